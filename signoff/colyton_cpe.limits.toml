@@ -87,3 +87,8 @@ min = 4.0
 [[goal]]
 figure = "bench_max_marker_to_hit_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: 2265.12 x 1617.84 um, 1.4:1, from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3665000
