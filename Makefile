@@ -11,63 +11,218 @@ FLOW_VARIANT ?= base
 FLOW_DIR = build/flow
 RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/colyton_cpe/$(FLOW_VARIANT)
 OBJECTS = $(FLOW_DIR)/objects/ihp-sg13g2/colyton_cpe/$(FLOW_VARIANT)
+STAMPS = $(OBJECTS)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(CURDIR)/$(FLOW_DIR) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 FLOW_TCL = FLOW_VARS=$(OBJECTS)/flow_vars.tcl openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 PLACED = $(RESULTS)/3_place.odb
 MODE_SDCS = flow/flow.sdc constraints/func.sdc constraints/shift.sdc
 
-# A stage reruns when one of its own scripts is newer than its database.
-stale = for script in $(1); do if [ -e $(2) ] && [ $$script -nt $(2) ]; then rm -f $(3); fi; done
+.PHONY: longlife synth floorplan global-place place check-floorplan check-floorplan-selftest early FORCE
 
-.PHONY: longlife synth floorplan global-place place check-floorplan check-floorplan-selftest early
+FORCE:
 
 longlife:
 	tclsh scripts/longlife.tcl $(FLOW_DIR)/longlife
 
-# Settings that the project's own flow scripts read, as ORFS resolves them
+# Steps and their inputs
+# A step reruns when the content of its inputs changes, and never for their dates alone. Its
+# inputs are the files that its ORFS variables name, the project files listed with it, and every
+# project file that those source. A flow stage also reruns when its database is missing.
+STEPS = synth synth-report floorplan global-place global-place-check place place-report cts route \
+        final final-picture
+
+synth_VARIABLES = VERILOG_FILES SDC_FILE PRE_SYNTH_TCL POST_SYNTH_TCL
+synth_FILES = flow/config.mk
+synth_RESULT = 1_synth.odb
+
+synth-report_BEFORE = synth
+synth-report_FILES = flow/report_synth.tcl
+
+floorplan_BEFORE = synth
+floorplan_VARIABLES = PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL MAKE_TRACKS FASTROUTE_TCL FOOTPRINT_TCL \
+                      IO_CONSTRAINTS MACRO_PLACEMENT_TCL PRE_MACRO_PLACE_TCL POST_MACRO_PLACE_TCL \
+                      TAPCELL_TCL PRE_TAPCELL_TCL POST_TAPCELL_TCL PRE_PDN_TCL PDN_TCL POST_PDN_TCL
+floorplan_FILES = flow/config.mk
+floorplan_RESULT = 2_floorplan.odb
+
+global-place_BEFORE = floorplan
+global-place_VARIABLES = PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL PRE_IO_PLACEMENT_TCL \
+                         POST_IO_PLACEMENT_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL
+global-place_FILES = flow/config.mk
+global-place_RESULT = 3_3_place_gp.odb
+
+global-place-check_BEFORE = global-place
+global-place-check_FILES = flow/check_flow.tcl $(MODE_SDCS)
+
+place_BEFORE = global-place
+place_VARIABLES = PRE_RESIZE_TCL POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
+place_FILES = flow/config.mk
+place_RESULT = 3_place.odb
+
+place-report_BEFORE = place
+place-report_FILES = flow/report_place.tcl flow/layout_image.py
+
+cts_BEFORE = place
+cts_VARIABLES = PRE_CTS_TCL POST_CTS_TCL CLOCK_NDR_TCL PROJECT_SDC
+cts_FILES = flow/config.mk
+cts_RESULT = 4_cts.odb
+
+route_BEFORE = cts
+route_VARIABLES = FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
+                  POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL POST_FILLCELL_TCL
+route_FILES = flow/config.mk
+route_RESULT = 5_route.odb
+
+final_BEFORE = route
+final_VARIABLES = PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
+final_FILES = flow/config.mk
+final_RESULT = 6_final.odb
+
+final-picture_BEFORE = final
+final-picture_FILES = flow/routed_image.py
+
+# Settings as ORFS resolves them
+# FLOW_VARS are the settings that the project's own flow scripts read. Both files are rewritten
+# only when their content changes.
 FLOW_VARS = RESULTS_DIR REPORTS_DIR LOG_DIR PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER \
             MAX_ROUTING_LAYER PLACE_DENSITY CORE_AREA DIE_AREA TECH_LEF SC_LEF ADDITIONAL_LEFS PROJECT_DIR
-$(OBJECTS)/flow_vars.tcl: flow/config.mk
-	mkdir -p $(OBJECTS)
-	$(ORFS) $(addprefix print-,$(FLOW_VARS)) | sed -n 's/^\([A-Z_]*\): \(.*\)$$/set env(\1) {\2}/p' > $@
+replace_changed = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+empty =
+bar = \|
 
-synth: longlife $(OBJECTS)/flow_vars.tcl
-	@$(call stale,$(MODE_SDCS),$(RESULTS)/1_synth.odb,$(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*)
-	$(ORFS) synth
+$(STAMPS)/variables: FORCE
+	@mkdir -p $(STAMPS)
+	@$(ORFS) $(addprefix print-,$(sort $(FLOW_VARS) $(foreach step,$(STEPS),$($(step)_VARIABLES)))) \
+	    | grep '^[A-Z_0-9]*: ' > $@.new
+	@$(call replace_changed,$@)
+
+$(OBJECTS)/flow_vars.tcl: $(STAMPS)/variables
+	@sed -n 's/^\($(subst $(empty) $(empty),$(bar),$(FLOW_VARS))\): \(.*\)$$/set env(\1) {\2}/p' $< > $@.new
+	@$(call replace_changed,$@)
+
+# Input sums
+# <step>.sum lists every input with its sha256 and is rewritten only when that list changes, so
+# make sees a new date there and nowhere else. <step>.done follows its own sum and the step
+# before it. A source line is followed where it names its file relative to the project, through
+# $::env(PROJECT_DIR) or through another ORFS variable. Files outside the project are left out.
+define step_rules
+$(STAMPS)/$(1).sum: $(STAMPS)/variables FORCE | longlife
+	@value() { sed -n "s/^$$$$1: //p" $(STAMPS)/variables; }; \
+	todo="$(addprefix $(CURDIR)/,$($(1)_FILES))"; \
+	for name in $($(1)_VARIABLES); do todo="$$$$todo $$$$(value $$$$name)"; done; \
+	inputs=" "; \
+	while [ -n "$$$${todo# }" ]; do \
+	    next=""; \
+	    for file in $$$$todo; do \
+	        case "$$$$inputs" in *" $$$$file "*) continue;; esac; \
+	        case $$$$file in $(CURDIR)/*) ;; *) continue;; esac; \
+	        inputs="$$$$inputs$$$$file "; \
+	        [ -f $$$$file ] || continue; \
+	        for ref in $$$$(sed -n 's/^[[:space:]]*source[[:space:]][[:space:]]*\([^[:space:];]*\).*/\1/p' $$$$file); do \
+	            case $$$$ref in \
+	                '$$$$::env('*) name=$$$${ref#*(}; ref=$$$$(value $$$${name%%)*})$$$${ref#*)};; \
+	                /*) ;; \
+	                *) ref=$(CURDIR)/$$$$ref;; \
+	            esac; \
+	            next="$$$$next $$$$ref"; \
+	        done; \
+	    done; \
+	    todo="$$$$next"; \
+	done; \
+	for file in $$$$(printf '%s\n' $$$$inputs | sort); do \
+	    if [ -f $$$$file ]; then sha256sum $$$$file; else echo "missing  $$$$file"; fi; \
+	done | sed 's|  $(CURDIR)/|  |' > $$@.new; \
+	if [ -f $$@ ] && ! cmp -s $$@.new $$@; then \
+	    echo "$(1): changed $$$$(diff $$@ $$@.new | sed -n 's/^> [^ ]*  //p' | tr '\n' ' ')"; fi; \
+	$(if $($(1)_RESULT),if [ ! -f $(RESULTS)/$($(1)_RESULT) ]; then rm -f $(STAMPS)/$(1).done $(STAMPS)/$(1).adopt; \
+	elif [ ! -f $$@ ]; then touch $(STAMPS)/$(1).adopt; fi;) \
+	$$(call replace_changed,$$@)
+
+$(STAMPS)/$(1).done: $(if $($(1)_BEFORE),$(STAMPS)/$($(1)_BEFORE).done) $(STAMPS)/$(1).sum | $(OBJECTS)/flow_vars.tcl
+endef
+$(foreach step,$(STEPS),$(eval $(call step_rules,$(step))))
+
+# A stage clears its own results and all later ones. ORFS is told that the earlier results are
+# up to date, because it would rebuild them for the dates of their inputs. A stage whose results
+# came before the sums (<step>.adopt) takes them as built from the present inputs. Under make -n
+# only the lines that call ORFS run, and ORFS runs dry too.
+ORFS_AFTER = $(ORFS) $$(for file in $(CURDIR)/$(RESULTS)/*; do [ -f $$file ] && printf -- '-o %s ' $$file; done)
+clear_stage = if [ -f $(STAMPS)/$(1).adopt ]; then \
+                  echo "$(1): results from before the sums taken as built from the present inputs"; \
+              else echo "$(1): ORFS"; rm -f $(addprefix $(RESULTS)/,$(2)); fi
+orfs_stage = [ -f $(STAMPS)/$(1).adopt ] || $(ORFS_AFTER) $(2)
+
+$(STAMPS)/synth.done:
+	@$(call clear_stage,synth,1_* 2_* 3_* 4_* 5_* 6_* clock_period.txt mem*.json route.guide)
+	@$(call orfs_stage,synth,synth)
+	rm -f $(STAMPS)/synth.adopt
+	touch $@
+
+$(STAMPS)/synth-report.done:
 	$(FLOW_TCL) flow/report_synth.tcl
+	touch $@
 
-floorplan: synth
-	@$(call stale,flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl,$(RESULTS)/2_1_floorplan.odb,$(RESULTS)/2_* $(RESULTS)/3_*)
-	@$(call stale,flow/scan_replace.tcl flow/pdn.tcl,$(RESULTS)/2_4_floorplan_pdn.odb,$(RESULTS)/2_4_* $(RESULTS)/2_floorplan* $(RESULTS)/3_*)
-	$(ORFS) floorplan
+$(STAMPS)/floorplan.done:
+	@$(call clear_stage,floorplan,2_* 3_* 4_* 5_* 6_* route.guide)
+	@$(call orfs_stage,floorplan,floorplan)
+	rm -f $(STAMPS)/floorplan.adopt
+	touch $@
 
-global-place: floorplan
-	@$(call stale,flow/blockages_lift.tcl,$(RESULTS)/3_1_place_gp_skip_io.odb,$(RESULTS)/3_*)
-	@$(call stale,flow/scan_stitch.tcl flow/global_place_post.tcl,$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/3_3_* $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place*)
-	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+$(STAMPS)/global-place.done:
+	@$(call clear_stage,global-place,3_* 4_* 5_* 6_* route.guide)
+	@$(call orfs_stage,global-place,$(CURDIR)/$(RESULTS)/3_3_place_gp.odb)
+	rm -f $(STAMPS)/global-place.adopt
+	touch $@
+
+$(STAMPS)/global-place-check.done:
 	for sdc in $(MODE_SDCS); do CHECK_SDC=$$sdc CHECK_LAYOUT=$$([ $$sdc = flow/flow.sdc ] && echo 1 || echo 0) \
 	    $(FLOW_TCL) flow/check_flow.tcl || exit 1; done
+	touch $@
 
-place: global-place
-	@$(call stale,flow/regions_release.tcl,$(RESULTS)/3_5_place_dp.odb,$(RESULTS)/3_5_* $(RESULTS)/3_place*)
-	$(ORFS) place
+$(STAMPS)/place.done:
+	@$(call clear_stage,place,3_4_* 3_5_* 3_place* 4_* 5_* 6_* route.guide)
+	@$(call orfs_stage,place,place)
+	rm -f $(STAMPS)/place.adopt
+	touch $@
+
+$(STAMPS)/place-report.done:
 	PICTURE=$(FLOW_DIR)/colyton_cpe_place.png $(FLOW_TCL) flow/report_place.tcl
+	touch $@
+
+synth: $(STAMPS)/synth.done $(STAMPS)/synth-report.done
+floorplan: synth $(STAMPS)/floorplan.done
+global-place: floorplan $(STAMPS)/global-place.done $(STAMPS)/global-place-check.done
+place: global-place $(STAMPS)/place.done $(STAMPS)/place-report.done
 
 # Clock tree, routing, fill and GDS
 .PHONY: cts route final routed-picture
 
-cts: place
-	@$(call stale,flow/cts_post.tcl,$(RESULTS)/4_1_cts.odb,$(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*)
-	$(ORFS) cts
+$(STAMPS)/cts.done:
+	@$(call clear_stage,cts,4_* 5_* 6_* route.guide)
+	@$(call orfs_stage,cts,cts)
+	rm -f $(STAMPS)/cts.adopt
+	touch $@
 
-route: cts
-	@$(call stale,flow/global_route_pre.tcl,$(RESULTS)/5_1_grt.odb,$(RESULTS)/5_* $(RESULTS)/6_*)
-	$(ORFS) route
+$(STAMPS)/route.done:
+	@$(call clear_stage,route,5_* 6_* route.guide)
+	@$(call orfs_stage,route,route)
+	rm -f $(STAMPS)/route.adopt
+	touch $@
 
-final: route
-	$(ORFS) finish
+$(STAMPS)/final.done:
+	@$(call clear_stage,final,6_*)
+	@$(call orfs_stage,final,finish)
+	rm -f $(STAMPS)/final.adopt
+	touch $@
+
+$(STAMPS)/final-picture.done:
 	$(MAKE) --no-print-directory routed-picture
+	touch $@
+
+cts: place $(STAMPS)/cts.done
+route: cts $(STAMPS)/route.done
+final: route $(STAMPS)/final.done $(STAMPS)/final-picture.done
 
 routed-picture:
 	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
@@ -130,6 +285,7 @@ mutants:
 -include mk/checks.mk
 -include mk/clock.mk
 -include mk/handoff.mk
+-include mk/slots.mk
 
 # Continuous integration: functional checks, the flow through global placement and its own checks
 ci: model-selftest cases-check xcheck xcheck-selftest mutants global-place check-floorplan check-floorplan-selftest early-gp scan-shift

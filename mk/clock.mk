@@ -18,24 +18,34 @@ check-clock:
 
 # Each planted fault must fail the check on its own item, naming the object it altered: an SRAM
 # clock pin behind three delay cells, the busiest core_clk trunk buffer made the weakest one, and a
-# long trunk net rerouted on Metal3 and at the default width on Metal4.
+# long trunk net rerouted on Metal3 and at the default width on Metal4. A fault run writes its trunk
+# report to selftest_<fault>_trunk.txt, and the real run's clock_trunk.txt must come out unchanged.
 CLOCK_FAULTS = sram_delay:insertion.core_clk.slow,skew.core_clk.slow slew_buffer:slew.func.slow \
                trunk_wire:trunk.layers,trunk.width
 check-clock-selftest:
-	@mkdir -p $(CLOCK_OUT); \
+	@mkdir -p $(CLOCK_OUT); real=$(CLOCK_OUT)/clock_trunk.txt; \
+	before=$$(sha256sum $$real 2>/dev/null | cut -d' ' -f1); \
 	for entry in $(CLOCK_FAULTS); do fault=$${entry%%:*}; log=$(CLOCK_OUT)/selftest_$$fault.log; \
+	    report=$(CLOCK_OUT)/selftest_$${fault}_trunk.txt; rm -f $$report; \
 	    if CHECK_FAULT=$$fault $(CLOCK_TCL) scripts/check_clock.tcl > $$log 2>&1; then \
 	        echo "check-clock-selftest: the check passed with the fault $$fault"; exit 1; fi; \
 	    if grep -q "^Error\|^\[ERROR\|^FAIL fault" $$log; then \
 	        echo "check-clock-selftest: the fault $$fault stopped the check, see $$log"; exit 1; fi; \
+	    if [ ! -s $$report ]; then \
+	        echo "check-clock-selftest: the fault $$fault wrote no trunk report $$report"; exit 1; fi; \
 	    target=$$(sed -n 's/^FAULT [a-z_]* \([^:]*\):.*/\1/p' $$log); \
 	    for item in $$(echo $${entry#*:} | tr , ' '); do item=$$(echo $$item | tr . ' '); \
 	        found=$$(awk -v head="FAIL $$item:" 'index($$0, head) == 1 { keep = 1; print; next } keep && /^  / { print; next } { keep = 0 }' $$log); \
 	        if [ -z "$$target" ] || ! echo "$$found" | grep -qF "$$target"; then \
 	            echo "check-clock-selftest: the fault $$fault did not fail $$item at $$target"; exit 1; fi; \
+	        case "$$item" in trunk*) if ! grep -qF "$$(echo "$$found" | head -1)" $$report; then \
+	            echo "check-clock-selftest: $$report lacks the failure of $$item"; exit 1; fi;; esac; \
 	        echo "check-clock-selftest: $$fault caught by $$item: $$(echo "$$found" | grep -m1 -F "$$target" | sed 's/^ *//')"; \
 	    done; \
-	done
+	done; \
+	after=$$(sha256sum $$real 2>/dev/null | cut -d' ' -f1); \
+	if [ "$$before" != "$$after" ]; then \
+	    echo "check-clock-selftest: the fault runs changed $$real"; exit 1; fi
 
 PYTHON_EXE ?= python3
 

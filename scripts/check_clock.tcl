@@ -423,7 +423,9 @@ foreach corner $corners {
 # router's jog to the access point); everywhere else it breaks the trunk rule. Clipping the
 # centre line keeps the figures the same however the wire is split into segments.
 if {$mode eq "func"} {
-    set report [open $out_dir/clock_trunk.txt w]
+    # A planted fault writes its own report, so the self-test leaves the real one alone.
+    set report_name [expr {$fault eq "" ? "clock_trunk.txt" : "selftest_${fault}_trunk.txt"}]
+    set report [open $out_dir/$report_name w]
     proc note {text} {
         global report
         puts $text
