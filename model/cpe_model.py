@@ -342,6 +342,8 @@ def write_case(folder, name, config, table, streams, regs=()):
         out.write(HEADER)
         for lane, stream in enumerate(streams):
             for gap, word in stream:
+                if not 0 <= gap <= 0xFF:
+                    raise ValueError(f"case {name}: gap {gap} does not fit its 8-bit field")
                 out.write(f"{gap:02x}{lane:02x}{word:024x}\n")
         out.write(END_IN + "\n")
     with open(path + "_out.hex", "w") as out:
@@ -457,21 +459,109 @@ def cases(folder):
     streams.insert(1, [(0, marker_word(200)), (20, marker_word(300)), (0, marker_word(301)), (0, marker_word(302))])
     case("jump_markers", {}, zero, streams, regs=counters)
 
-    # Second review case 4: all slots held, lane 1 returns with a later tag
+    # Second review case 4: every slot held by lanes 0, 2 and 3 at any SLOTS from 12 to 32, then lane 1
+    # returns with the tag of the 13th event. That is the first event without a slot at SLOTS = 12 and an
+    # open one above, so no lane has a word for an older unopened event and the outcome is the same at
+    # every SLOTS.
     streams = []
     for lane in range(LANES):
         if lane == 1:
-            words = cluster_stream(100, 1, row=50) + [(120, cluster_word(120, 60, 60, plain_charges(5, 30, 5))),
-                                                      (0, marker_word(120))]
+            words = cluster_stream(100, 1, row=50) + [(150, cluster_word(112, 60, 60, plain_charges(5, 30, 5)))]
+            words += [(0, marker_word(112))]
+            for tag in range(113, 133):
+                words += cluster_stream(tag, 1, row=70 + tag % 50) + [(0, marker_word(tag))]
         else:
             words = []
-            for tag in range(100, 117):
+            for tag in range(100, 133):
                 words += cluster_stream(tag, 1, row=30 + tag % 50) + [(0, marker_word(tag))]
-            words += [(0, marker_word(120))]
+        words += [(0, marker_word(140))]
         streams.append(words)
     case("case4_slots_full", {}, zero, streams, regs=counters)
 
+    # Latency behind a backlog. The event ahead holds hits of one or two lanes in the banks while
+    # the other lanes lag, and then the lagging lanes close it and the next one together.
+    markers = [(0, marker_word(tag)) for tag in (201, 202, 203)]
+    rounds = [[(0, lead_in(200, lane)), (100, markers)] for lane in range(3)]
+    rounds.append([(0, lead_in(200, 3)), (0, [(0, marker_word(201))] + cluster_stream(202, 40, row=400)
+                                          + [(0, marker_word(202)), (0, marker_word(203))])])
+    markers = [(0, marker_word(tag)) for tag in (204, 205, 206)]
+    for lane in range(2):
+        rounds[lane].append((330, markers))
+    for lane in range(2, 4):
+        rounds[lane].append((230, [(0, marker_word(204))] + cluster_stream(205, 24, row=100 * lane)
+                            + [(0, marker_word(205)), (0, marker_word(206))]))
+    case("latency_backlog", {}, zero, timed(rounds), regs=counters)
+
+    # Latency after a long lag. Lane 3 comes back with the marker of the 12th held event, so 11
+    # closed events leave ahead of it (16 events are held at SLOTS = 16). In the second round the
+    # held events carry 12 hits each.
+    rounds = [[(0, lead_in(300, lane))] for lane in range(LANES)]
+    for lane in range(3):
+        words = []
+        for tag in range(301, 317):
+            words += cluster_stream(tag, (2, 1, 3)[lane], row=40 + 60 * lane + tag % 16) + [(0, marker_word(tag))]
+        for tag in range(317, 329):
+            words += cluster_stream(tag, 4, row=40 + 60 * lane + tag % 16) + [(0, marker_word(tag))]
+        rounds[lane].append((10, words))
+    rounds[3].append((250, [(0, marker_word(tag)) for tag in range(312, 317)]))
+    rounds[3].append((509, [(0, marker_word(328))]))
+    case("latency_lag_marker", {}, zero, timed(rounds), regs=counters)
+
+    # Latency with format errors among a lagging lane's markers. The other lanes finish three
+    # events, the middle one large, and then the lagging lane sends its three markers. A format
+    # error carries the tag of the marker before it (kind 00, then kind 11) or of the one after it,
+    # and the last round has none.
+    def kind00(tag):
+        return (0, cluster_word(tag, 5, 5, plain_charges(4, 20, 4), kind=0))
+
+    def kind11(tag):
+        return (0, marker_word(tag, kind=3))
+
+    rounds = [[(0, lead_in(400, lane))] for lane in range(LANES)]
+    patterns = [
+        (3, lambda t: [(0, marker_word(t)), kind00(t), (0, marker_word(t + 1)), kind00(t + 1),
+                       (0, marker_word(t + 2))]),
+        (3, lambda t: [(0, marker_word(t)), kind11(t), (0, marker_word(t + 1)), kind11(t + 1),
+                       (0, marker_word(t + 2))]),
+        (0, lambda t: [(0, marker_word(t)), kind00(t + 1), (0, marker_word(t + 1)), kind11(t + 2),
+                       (0, marker_word(t + 2))]),
+        (0, lambda t: [(0, marker_word(t)), (0, marker_word(t + 1)), (0, marker_word(t + 2))]),
+    ]
+    for number, (lagging, pattern) in enumerate(patterns):
+        first = 401 + 3 * number
+        start = 50 + 200 * number
+        for lane in range(LANES):
+            if lane == lagging:
+                rounds[lane].append((start + 100, pattern(first)))
+                continue
+            words = []
+            for step, count in enumerate((2, 40, 2)):
+                words += cluster_stream(first + step, count, row=30 + 100 * lane) + [(0, marker_word(first + step))]
+            rounds[lane].append((start, words))
+    case("latency_format_errors", {}, zero, timed(rounds), regs=counters)
+
     return written
+
+
+def lead_in(tag, lane):
+    """One cluster and the marker of an event that every lane takes before the case proper."""
+    return cluster_stream(tag, 1, row=20 + 50 * lane) + [(0, marker_word(tag))]
+
+
+def timed(lanes):
+    """Streams from segments (start cycle, words): each segment's first word waits until its start."""
+    streams = []
+    for segments in lanes:
+        stream = []
+        free = 0
+        for start, words in segments:
+            for index, (gap, word) in enumerate(words):
+                if index == 0:
+                    gap = max(gap, start - free)
+                stream.append((gap, word))
+                free += gap + 1
+        streams.append(stream)
+    return streams
 
 
 # Self-test

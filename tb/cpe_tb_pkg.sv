@@ -361,7 +361,6 @@ package cpe_tb_pkg;
   class cpe_tb_event;
     logic [15:0] tag;
     bit closed [4];
-    bit real_marker [4];
     bit implied [4];
     bit truncated [4];
     bit flag_free [4];
@@ -369,6 +368,7 @@ package cpe_tb_pkg;
     expected_hit_t hits [4][$];
     int taken [4];
     bit loose;
+    bit closing_seen;
     int last_marker_cycle;
     bit latency_armed;
     bit ready_dropped;
@@ -379,7 +379,6 @@ package cpe_tb_pkg;
       tag = event_tag;
       for (int lane = 0; lane < 4; lane++) begin
         closed[lane] = 1'b0;
-        real_marker[lane] = 1'b0;
         implied[lane] = 1'b0;
         truncated[lane] = 1'b0;
         flag_free[lane] = 1'b0;
@@ -387,6 +386,7 @@ package cpe_tb_pkg;
         taken[lane] = 0;
       end
       loose = 1'b0;
+      closing_seen = 1'b0;
       last_marker_cycle = 0;
       latency_armed = 1'b0;
       ready_dropped = 1'b0;
@@ -396,10 +396,6 @@ package cpe_tb_pkg;
 
     function bit complete();
       return closed[0] && closed[1] && closed[2] && closed[3];
-    endfunction
-
-    function bit all_real_markers();
-      return real_marker[0] && real_marker[1] && real_marker[2] && real_marker[3];
     endfunction
 
     function logic [3:0] flags();

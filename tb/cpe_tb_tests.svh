@@ -13,7 +13,7 @@
   logic [15:0] background_tag = 16'd0;
   string case_names [$] = '{"worked_example", "r1_table_reads", "r3_trace_a", "r3_trace_b", "r4_prefetch",
                              "r5_saturation", "r6_markers", "case4_slots_full", "case5_late_cluster", "case6_far_tag",
-                             "jump_markers"};
+                             "jump_markers", "latency_backlog", "latency_lag_marker", "latency_format_errors"};
   logic [55:0] case_table [0:4095];
   logic [111:0] case_input [0:32767];
   logic [63:0] case_output [0:32767];
@@ -198,8 +198,8 @@
     ring_read(ADDRESS_STATUS, status);
     open_slots = int'(status[5:0]);
     note($sformatf("STATUS with every slot held: %h", status));
-    if (status[31:6] != 26'd0 || open_slots < 12 || open_slots > 32) begin
-      fail($sformatf("STATUS %h while every slot is held", status));
+    if (status[31:6] != 26'd0 || open_slots != SLOTS) begin
+      fail($sformatf("STATUS %h while every slot is held, %0d slots expected", status, SLOTS));
     end
 
     // Lane 3 comes back with the first tag that found no slot
@@ -1277,6 +1277,7 @@
     logic [31:0] seen_hits [4][$];
     logic [15:0] target;
     bit known;
+    int latency_before;
     prefix = {"tests/cases/", name};
     foreach (case_table[i]) case_table[i] = '1;
     foreach (case_input[i]) case_input[i] = '1;
@@ -1295,6 +1296,8 @@
       $readmemh({prefix, "_regs.hex"}, case_registers);
     end
     note($sformatf("case %s", name));
+    case_latency_worst = 0;
+    latency_before = latency_events;
 
     // Fresh registers and counters; tables keep what earlier cases loaded
     @(posedge ring_clk);
@@ -1375,6 +1378,8 @@
     if (event_index != recorded_tag.size()) begin
       fail($sformatf("case %s: %0d events left, %0d expected", name, recorded_tag.size(), event_index));
     end
+    note($sformatf("case %s: latency measured on %0d events, worst %0d cycles", name, latency_events - latency_before,
+                   case_latency_worst));
 
     // Registers after the case, each value carried out by the frame after its read
     for (line = 0; line < 1024 && case_registers[line] !== '1; line++) begin
