@@ -1,6 +1,6 @@
 // Colyton-CPE top level
 module colyton_cpe #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 12
 ) (
   input  logic         core_clk,
   input  logic         ring_clk,
