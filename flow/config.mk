@@ -58,11 +58,13 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/regions_release.tcl
 
 # Clock tree
-# The kit's fanout limit of 8 binds the leaves. Buffers 300 um apart on the upper levels gave the
-# lowest insertion delay and skew of 100 to 400 um on the placed block, for a few slews over
-# the clock limit at placement estimates.
+# flow/clock_trunk.tcl builds the trunk of core_clk (roots, branches and one tap per region) and
+# sets the tree builder's arguments. The kit's fanout limit of 8 binds the leaves. Buffers 300 um
+# apart on the upper levels gave the lowest insertion delay and skew of 100 to 400 um on the
+# placed block.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
 # Port budgets follow the tree's mean arrival, so timing is repaired after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl

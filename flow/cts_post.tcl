@@ -1,6 +1,12 @@
-# Clock tree finishing: gate buffers, trunk rule, port budgets at the tree's arrival, repair
+# Clock tree finishing: balance, gate buffers, trunk rule, port budgets at the tree's arrival, repair
 
 set block [ord::get_db_block]
+
+# Balance of the tree below the taps, with propagated clocks
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 
 # Buffer behind each clock gate
 # A gate whose output drives anything but a single buffer gets one, so the weak gate cell
@@ -57,6 +63,12 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Data slew after the tree
+# The tree builder moves each clock gate next to its registers, up to 300 um from the cell that
+# drives its enable, after placement's repair has run. In run R1 those enables reached 1.9 ns of
+# slew at sign-off, so the design rules are repaired again here.
+repair_design_helper
 
 # Repair
 repair_timing_helper

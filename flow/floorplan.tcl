@@ -213,7 +213,8 @@ puts "$cuts rows cut at blockages"
 # Pins
 # The constraints are kept in the database, and the flow places the pins on Metal3 (east and west)
 # and Metal4 (south) once the cells have a first placement. Each cluster stream enters in the band of its lane, lane 0 at the south. Hits leave on the
-# east edge below the keep-out, and clocks, resets, ring and test ports sit at the southwest.
+# east edge below the keep-out, ring_clk, resets, ring and test ports sit at the southwest, and
+# core_clk sits below the gap between the table and bank columns.
 set channel_a_mid [expr {$row_y0(0) + $row_span + $channel_height / 2.0}]
 set middle [expr {$row_y0(1) + $row_span + $halo + $back_gap / 2.0}]
 set channel_b_mid [expr {$row_y0(2) + $row_span + $channel_height / 2.0}]
@@ -233,7 +234,9 @@ foreach port [$block getBTerms] {
     set name [$port getName]
     if {[string match hit_* $name]} {
         lappend hit_names $name
-    } elseif {[regexp {^(core_clk|ring_clk|core_rst_n|ring_rst_n|ring_in_|ring_out_|scan_|test_mode)} $name]} {
+    } elseif {$name eq "core_clk"} {
+        continue
+    } elseif {[regexp {^(ring_clk|core_rst_n|ring_rst_n|ring_in_|ring_out_|scan_|test_mode)} $name]} {
         lappend south_names $name
     } elseif {![string match clu* $name] && [$port getSigType] ni {POWER GROUND}} {
         error "floorplan: port $name has no side"
@@ -245,6 +248,23 @@ set merger_y0 [expr {$row_y0(0) + $row_span + $channel_height / 2.0}]
 set merger_y1 [expr {min($row_y0(2) + $row_span + $channel_height / 2.0, $keepout_y0 - 100.0)}]
 set_io_pin_constraint -pin_names $hit_names -region right:[expr {int($merger_y0)}]-[expr {int($merger_y1)}]
 set_io_pin_constraint -pin_names $south_names -region bottom:[expr {int($core_x0) + 5}]-[expr {int($west_x1)}]
+
+# core_clk enters below the gap between the table and bank columns, on a Metal4 track. From
+# there the clock trunk reaches both channels, the west column and the merger over the shortest
+# distance (see the clock trunk in the clock tree stage).
+set clock_layer [$tech findLayer Metal4]
+set clock_grid [$block findTrackGrid $clock_layer]
+set gap_x [expr {$table_x + $table_width + $macro_gap / 2.0}]
+set clock_x $gap_x
+set clock_distance 1e9
+foreach track [$clock_grid getGridX] {
+    if {abs([um $track] - $gap_x) < $clock_distance} {
+        set clock_distance [expr {abs([um $track] - $gap_x)}]
+        set clock_x [um $track]
+    }
+}
+place_pin -pin_name core_clk -layer Metal4 -location [list $clock_x 0.36] -pin_size {0.2 0.72}
+puts [format "core_clk pin at x %.2f on Metal4" $clock_x]
 
 # Placement regions
 # The back end, the prefetch buffer and the SRAM interface registers of each lane go into the

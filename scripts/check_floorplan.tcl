@@ -206,6 +206,12 @@ set east_edge [$die xMax]
 set south_edge [$die yMin]
 set macro_west [$core xMax]
 dict for {name inst} $macros { set macro_west [expr {min($macro_west, [[$inst getBBox] xMin])}] }
+set table_east [$core xMin]
+set bank_west [$core xMax]
+dict for {name inst} $macros {
+    if {[string match u_table* $name]} { set table_east [expr {max($table_east, [[$inst getBBox] xMax])}] }
+    if {[string match u_bank* $name]} { set bank_west [expr {min($bank_west, [[$inst getBBox] xMin])}] }
+}
 set bands {}
 set misplaced {}
 foreach port [$block getBTerms] {
@@ -224,6 +230,10 @@ foreach port [$block getBTerms] {
     } elseif {[string match hit_* $name]} {
         if {[$box xMax] != $east_edge || $layer ne "Metal3"} { lappend misplaced "$name not east on Metal3" }
         if {$keepout ne "" && [$box yMax] > [$keepout yMin]} { lappend misplaced "$name beside the keep-out" }
+    } elseif {$name eq "core_clk"} {
+        if {[$box yMin] != $south_edge || $layer ne "Metal4" || [$box xMin] < $table_east || [$box xMax] > $bank_west} {
+            lappend misplaced "$name not south on Metal4 below the gap between tables and banks"
+        }
     } else {
         if {[$box yMin] != $south_edge || $layer ne "Metal4" || [$box xMax] > $macro_west} { lappend misplaced "$name not southwest on Metal4" }
     }
