@@ -248,3 +248,22 @@ foreach chain $ordered_chains {
         $index [llength $chain] $fall $pairs [lindex [dict get $flops [lindex $chain 0]] 1]]
     incr index
 }
+
+# Scan input buffers
+# The flow buffers its ports before global placement, when the scan inputs drive nothing yet, so
+# each one gets its buffer here, at its pin.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach port [$block getBTerms] {
+    if {![string match {scan_in\[*} [$port getName]]} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+        -buffer_name scan_input_buffer_$buffered
+    incr buffered
+}
+puts "scan: $buffered scan inputs buffered at their pins"
