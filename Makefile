@@ -282,6 +282,11 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/mutants
 
+# Cells and area by unit, and what each stage of the flow added (the specification's Sizes tables)
+.PHONY: unit-sizes
+unit-sizes:
+	scripts/unit_sizes.sh $(RESULTS)
+
 -include mk/checks.mk
 -include mk/clock.mk
 -include mk/handoff.mk

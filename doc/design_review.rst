@@ -3,6 +3,9 @@ Colyton-CPE design review
 
 The plan was reviewed twice against the requirements by working concrete
 cases through it. The first review found R1 to R10 and the second S1 to S6.
+After the first full pass the latency argument was reviewed (L1 to L10) and
+the clock structure (C1 onwards), each from the requirements and the
+specification alone.
 Each case below held for the plan as it then stood. The fix is part of the
 specification, and the last column names the test or run that covers it. A
 run named ``test=...`` is a run of the top-level testbench.
@@ -130,3 +133,70 @@ run named ``test=...`` is a run of the top-level testbench.
      - A maximum forward step (TAG_STEP). A farther word is dropped unless the
        next word on the stream confirms the jump.
      - ``test=errors``, ``test=directed``.
+   * - L1
+     - The guaranteed hold after ``hit_ready`` was low: a lane whose event
+       has nothing older is never held, puts 200 hits into its bank, then
+       sends the marker. An empty event closed next by all lanes leaves 23 to
+       55 cycles after its markers, since the reader drains one hit a cycle.
+     - high
+     - Not built, since the guaranteed hold is not in the RTL. The
+       specification names the missing term (hits not yet in a prefetch
+       buffer, one a cycle).
+     - None yet. ``test=ring`` shows the same backlog under the RTL's rule
+       (188 cycles, listed as a miss).
+   * - L2
+     - ``SLOTS`` = 12: the directed run and the random run with seed 1 were
+       said to fail on event order without a cause.
+     - medium
+     - The cause was the scoreboard, which opened an event when a word was
+       taken rather than when a slot was free. Fixed in the testbench.
+     - ``make bench-slots`` at 12, 16 and 32.
+   * - L3
+     - Rule 4 and the slot-table text disagree on a token whose tag lies
+       between open tags: does it close the slot at the cursor at once or
+       wait for the lane's next word?
+     - medium
+     - Open. Which of the two the RTL does has not been checked yet.
+     - None yet (a directed case with slots 10 and 12 open and lane 0
+       sending tag 11 then going idle).
+   * - L4
+     - The interface limited the bound to the testbench's workloads.
+     - medium
+     - The interface states the requirement and lists the misses.
+     - The bench's per-event measurement and the goal on
+       ``bench_max_marker_to_hit_cycles``.
+   * - L5
+     - The lower bound of the impossibility argument was given as 15 cycles;
+       the latency table gives 17.
+     - low
+     - Corrected to 17.
+     - ``latency_backlog`` and the rotated-close stimulus.
+   * - L6
+     - "7 cycles after its last count" read as the cluster in S2 gives 9.
+     - low
+     - Open, a wording fix in the guaranteed hold (8 cycles after S2).
+     - None.
+   * - L7
+     - The RTL's clause "n exceeds ``LATENCY_BEATS``" compares events with
+       19 and never acts with 12 or 16 slots.
+     - low
+     - Stated in the specification. The RTL is frozen and the clause stays.
+     - ``test=ring`` (the backlog case it might have caught).
+   * - L8
+     - The latency's start is undefined when the last closing word is an
+       implied marker.
+     - low
+     - Measured from the word that closed the event last, marker or not.
+     - The bench's per-event measurement, ``latency_format_errors``.
+   * - L9
+     - "Every run stays within 12 cycles" while two runs stall under the
+       guaranteed hold.
+     - low
+     - Reworded to the events that left.
+     - None.
+   * - L10
+     - The guaranteed hold's figures assume one register stage; timing needs
+       two.
+     - low
+     - Open, with L1: to be rederived if the hold is ever built.
+     - None.

@@ -90,13 +90,17 @@ An earlier beat carries the flags known when it left, which can be fewer,
 because hits leave before the event is complete. A flag set on one beat stays
 set on every later beat of the event.
 
-Latency: while ``hit_ready`` stays high, the first beat of an event is
-transferred at most 14 cycles after the transfer of its last end marker in
-the workloads of the testbench. A first beat that leaves before that marker
-counts as zero. The bound is not guaranteed for every stream: it can be
-exceeded when several lanes close an event together behind a long backlog,
-and when a lane's first word after a long lag is the marker of an event
-queued behind many held ones (see Latency hold in the specification).
+Latency: the first beat of an event is required to leave at most 14 cycles
+after the transfer of the word that closed it last (its last end marker, or
+the word whose later tag implied one), while ``hit_ready`` stays high over
+that interval. A first beat that leaves before that word counts as zero. The
+block meets this on the rotated workload (13 cycles) but does not guarantee
+it: it is exceeded when several lanes close an event together behind a
+backlog, when a lagging lane returns with the marker of an event queued
+behind held ones, and after ``hit_ready`` has been low long enough to leave a
+backlog (up to 188 cycles in the testbench). The specification's Latency
+hold section gives the cases, their figures, and why no hold can meet the
+bound on every stream at 4.0 words a cycle.
 
 Ring
 ----

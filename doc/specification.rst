@@ -262,10 +262,14 @@ Latency hold
 ~~~~~~~~~~~~
 
 The first beat of an event should leave within 14 cycles of its last end
-marker's transfer while ``hit_ready`` stays high. The hits of older events
-that are still held in the block leave first, so the lanes that can bring an
-event's last marker are held back while the events ahead of it would take too
-long to leave.
+marker's transfer while ``hit_ready`` stays high. With nothing ahead the
+first beat leaves at cycle 11 (see the latency table under Banks, prefetch
+and merger). The hits of older events leave first, so the lanes that can
+bring an event's last marker are held back while the events ahead of it would
+take too long to leave.
+
+Rule in the RTL
+^^^^^^^^^^^^^^^
 
 A lane's reach is its cursor plus the markers that it has taken and that have
 not yet passed S2. Each cycle the merger flags whether the head event alone,
@@ -275,22 +279,167 @@ lane's hits that are not yet in its prefetch buffer one a cycle after four
 cycles of latency. With n the number of events below the lowest reach, a lane
 at the lowest reach lowers ``cluN_ready`` while at most two lanes are at that
 reach and n is 1 with the head flag, 2 with the pair flag, or 3 or more.
-Every lane at the lowest reach lowers it while n exceeds ``LATENCY_BEATS``. A
+The RTL also lowers it for every lane at the lowest reach while n exceeds
+``LATENCY_BEATS``, which compares a count of events with 19 and so never
+acts with 12 or 16 slots.A
 lane whose reach is two or more below every other lane's takes one word at a
 time (after a marker or a word with a new tag, the next word waits until that
 one left S2 two cycles before) while the events ahead of the last event of
 its run number more than five, or are two or more with the pair flag, or one
 with the head flag.
 
-This rule keeps every run of the testbench within 14 cycles at 4.0 words a
-cycle, but it is not a guarantee. The value 19 was found by simulation:
-budgets of 14 to 17 stall the rotated workload to 2.2 to 2.6 words a cycle.
-The bound can be exceeded when several lanes close an event together behind a
-long backlog (about 15 cycles, since those streams look exactly like the
-rotated workload until the words arrive), and when a lane's first word after a
-long lag is the marker of an event queued behind many held ones (45 cycles
-with 16 held events). With ``SLOTS`` = 12 or 32 the directed and slots runs
-fail, so ``SLOTS`` stays at 16.
+This rule keeps the rotated workload at 4.0 words a cycle and 13 cycles, but
+it is not a guarantee. The value 19 was found by simulation, and budgets of 14
+to 17 stall the rotated workload to 2.2 to 2.6 words a cycle. The testbench
+measures every event whose interval from the word that closed it last (a
+marker, or the word whose tag implied one) to its first beat saw
+``hit_ready`` high, lists each miss and reports the worst as
+``marker_to_hit_cycles``. With ``SLOTS`` = 12 the misses are:
+
+====================================================================  ======  ======
+Run or case                                                           Worst   Misses
+====================================================================  ======  ======
+``test=slots``: events held for a lagging lane, closed by its         19      5
+implied marker
+``test=ring``: lanes close an event after ``hit_ready`` returns,      188     1
+behind about 400 hits queued while it was low
+``test=random +seed=1``                                               15      1
+``test=directed``, ``latency_backlog``: lanes close together behind   33
+a backlog
+``test=directed``, ``latency_lag_marker``: a lane returns with the    37
+marker of the twelfth held event first
+``test=directed``, ``latency_format_errors``: a lagging lane's        29
+markers followed by format errors carrying the same tag
+``test=directed``, ``case4_slots_full``                               18
+====================================================================  ======  ======
+
+The directed run has 23 misses in all. The other runs stay within 14 cycles.
+With 16 and 32 slots the slots run reaches 26 and 45 cycles. Every run passes
+its functional checks at 12, 16 and 32 slots (``make bench-slots``).
+
+Why the bound cannot hold at 4.0 words a cycle
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No hold can give both the bound for every stream and 4.0 words a cycle on
+the rotated workload. At 4.0 words a cycle every ``cluN_ready`` is high in
+every cycle of that run, and a ready decided before a word arrives cannot
+depend on it. Take the run up to the cycle in which lanes 0 to 2 send the
+marker of event 4g+2 (cycle 30 of a group). If they send the marker of event
+4g+3 in the next cycle, with lane 3 doing the same, event 4g+3 is complete at
+once. The last hit of event 4g is taken at cycle 19 and, by the latency
+table, its beat leaves at cycle 31 at the earliest. Events 4g+1 and 4g+2
+carry 64 hits, which need 16 beats after it, so the first beat of event 4g+3
+leaves at cycle 48 at the earliest, 17 cycles after its last marker, whatever
+the hold does. A stimulus with this stream measures exactly 17 cycles.
+
+Guaranteed hold
+^^^^^^^^^^^^^^^
+
+A hold that does guarantee the bound has been simulated against the testbench
+and the stimuli above. It is not in the RTL, because it costs most of the
+workload rate. We give it here with its argument and its figures.
+
+A word that a lane takes can close any number of open events, either as a
+marker or through the implied marker of a later tag. So if a set of lanes is
+ready in a cycle, the events that can become complete in that cycle are those
+below the lowest reach among the lanes that are held. Holding a single lane
+stops every completion at and above its reach. The rule therefore holds each
+lane on its own: lane L is held while the events older than the latest slot
+it could complete need too long, where that slot is the one just below the
+next reach above L's (or any new event, when no lane is above L). The drain
+time grows with the slot, so the ready lanes always lie below the held ones
+and the condition holds for every set of lanes that is ready together.
+
+The drain time is bounded by the in-order service recurrence over the queue
+
+``F(i) = max(F(i-1) + beats(i), due(i))``, with ``F(-1) = 0``,
+
+where ``beats(i)`` is the event's remaining hits in beats of four (at least
+one, the head reduced by the hits already taken) and ``due(i)`` is the cycle
+by which its last hit and its completion can reach the merger. This bounds
+the cycle of the event's last beat because each prefetch reader delivers at
+most one word a cycle, so four lanes never bring more than one beat's worth,
+and the merger falls behind only while it is busy with older beats. For an
+event that every lane has closed, ``due`` is 7 cycles after its last count in
+S2. For one that a lane has still to close, ``due`` is the latest of 12
+cycles (a hit taken in the last cycle before the decision takes effect, less
+the cycles the lane has already been held) and 7 cycles plus its distance
+from the lowest cursor, because an implied marker closes one slot a cycle.
+The decision is taken two cycles before the word that it admits, and an
+event's first beat is transferred two cycles after the last beat of the
+events before it. The bound therefore holds when ``F`` of the slot before the
+latest one the lane could complete is at most 14 cycles after the decision.
+
+Margins cover what the registers do not show yet. Counts are a cycle
+old, and clusters in S0 to S2 are not counted, which adds two beats for each
+lane that may still take words and one for a lane held two cycles or more.
+A token, or a word with another tag, between S0 and S2 can close an unknown
+number of slots, so such a lane counts as above every open slot, and two
+beats and a new due event are added for each such lane when no lane is above
+the one being judged. A lane that takes a marker or a word with a new tag is
+paused for two cycles, so the slot table sees that word in the skid buffer
+before the hold for the next one is decided. Lanes above the lowest reach are
+held four beats earlier than the lowest lane. The events that only the
+lowest lane can complete were therefore within the budget when the other
+lanes closed them, so the lowest lane waits only for the output and for
+time, never for another lane.
+
+All inputs are registered. The per-slot beats and arrival counts are
+registered from the slot counters, and the recurrence, the choice of slot and
+the compare feed the ``latency_hold`` registers in the next cycle. The
+recurrence is a chain over the queue and must be built as a prefix over two
+register stages to close timing. Its cost in cells has not been measured.
+
+The price is set by the implied marker. A lane with an event still open can
+take one hit of it and then, in the next cycle, a later marker that closes
+every event up to that one. The events it skips can leave only after that
+hit, so the other lanes may run only a few beats ahead of any lane that has
+not closed its event. A lane whose source is idle therefore stops the others
+after about one event. Measured with ``SLOTS`` = 16 (rate in words a cycle,
+latency in cycles):
+
+======================  ========  ===========  =========  =====  ======  ======
+Hold                    Workload  Independent  Bench max  Close  Lag     Errors
+======================  ========  ===========  =========  =====  ======  ======
+Rule in the RTL         4.000     3.873        14         17     35      38
+Guaranteed, budget 14   1.294     1.559        12         9      9       6
+Budget 20, pause        1.712     1.926                   5      10      10
+Budget 28, pause        2.679     2.400                   8      10      10
+Budget 28, no pause     3.086     2.984                   7      12      12
+Budget 40, no pause     4.000     3.540                   17     29      12
+======================  ========  ===========  =========  =====  ======  ======
+
+In the first two rows Close is the worse of the two closing stimuli and Lag
+the worse of the two lagging-lane stimuli (with and without hits). The rows
+with a budget above 14 were run on the workload, the independent run and the
+stimuli with hits only, so their bench column is empty. They bound the
+latency by about their budget at most, and without the pause even that bound
+is not covered by the argument. At budget 40 the independent run reaches 20
+cycles.
+
+With the guaranteed hold at budget 14, every event that left stayed within
+12 cycles.
+The workload run fails on its rate. The slots run fails because lanes 0 to 2
+stop with 2 open slots instead of filling the queue, and its lagging lane
+then never gets its words, because the source waits for the other lanes to
+go idle. The same wait stalls the format-error stimulus. The directed run
+fails on ``case4_slots_full`` and ``jump_markers``, whose expected events and
+stale counts depend on how far the lanes run ahead of each other, and the
+both-reset run fails because its 30 events are not through before the
+reset. ``SLOTS`` = 12 and 32 give the same figures as
+16, since the hold never lets more than a few slots fill.
+
+The derivation above misses one case, so this hold is not a guarantee as
+written either. ``due`` assumes that an event's hits reach the merger within
+7 cycles of their count, and ``beats`` that they are already in the prefetch
+buffers. After ``hit_ready`` has been low, a lane's bank can hold hundreds of
+hits of the head event, which its reader delivers at one a cycle. A lane at
+the lowest reach whose event has nothing older is never held, sends 200 hits
+of it while ``hit_ready`` is low and then its marker, and an empty event
+closed next by all lanes leaves 23 to 55 cycles later. The recurrence needs a
+third term, each lane's hits up to the event that are not yet in its prefetch
+buffer, at one a cycle plus the read latency. This was found in review and
+has not been simulated.
 
 Banks, prefetch and merger
 --------------------------
@@ -462,6 +611,69 @@ within 2.7 ns over every register and SRAM clock pin of a clock, at each
 corner, and the slew within 0.4 ns at every pin of the tree. For the
 falling-edge sinks the arrival is counted from the falling edge.
 
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on the south edge below the 40 um gap between the table
+and bank columns (x = 1066 um). From there a vertical Metal4 run in the gap
+reaches both channels without crossing a macro, and the west column and the
+merger are about as far on either side. The upper part of the tree is built
+by our own script before the tool's tree, and is the same three stages of
+``sg13g2_buf_16`` for every sink:
+
+=========  ======  ===================================================================
+Stage      Count   Place and load
+=========  ======  ===================================================================
+root       2       at the pin, one for the south and one for the north half
+branch     4       at the mean position of its taps, one for each quarter of the block
+tap        9       at the mean position of its sinks, one for each region below
+=========  ======  ===================================================================
+
+The regions are the south and north halves of the west column (lane front
+ends, slot table, core registers), the west and east halves of channel A and
+of channel B (lane back ends, prefetch readers, SRAM interface registers),
+the merger, and the SRAM clock inverters of each channel. No tap spreads its
+sinks over much more than 600 um, and no trunk net is longer than about
+1.5 mm. Every trunk net (a clock net that drives only clock buffers or gates)
+takes the long-life rule of double width and double spacing and is routed on
+Metal4 and Metal5 only.
+
+Below each tap the tool builds its tree with clusters of at most eight sinks,
+and a tree behind every clock gate, so each gate drives exactly one buffer.
+In each SRAM wrapper the clock inverter drives the SRAM and one buffer, and
+the 32 read capture registers hang on a small tree behind that buffer. They
+are therefore clocked later than the SRAM, which gives their 0.45 ns read
+path some of the 2 ns of hold slack that they have at the fast corner.
+
+Given a list of nets, the tool does not balance a gated branch against the
+registers next to it, and a gate with its own tree is about 0.7 ns later than
+the registers on the same tap. A balancing step after the tree measures each
+sink's latency at the slow corner and walks down from the taps. A branch whose
+latest sink is more than 0.1 ns ahead of the block's latest sink gets a chain
+of ``sg13g2_buf_4`` in front of it, one for about 0.13 ns, and is not entered
+further. Two passes take up the error of the first delay estimate.
+``ring_clk`` is balanced the same way from its port. The same step splits any
+clock net with more than eight loads into groups of eight, each behind a
+buffer, since the tool's root buffer on a gated clock of 96 registers drives
+16.
+
+The tree's figures at placement (run CT5, the placed database of run R1,
+slow corner aged, wire estimated as Metal4):
+
+==============================  ==============  ========
+Figure                          Value           Limit
+==============================  ==============  ========
+insertion delay, latest sink    2.32 ns         2.7 ns
+skew                            0.30 ns         0.6 ns
+padding buffers                 396
+``ring_clk`` skew               0.17 ns         0.6 ns
+==============================  ==============  ========
+
+With the platform's clock wire estimate (2.5 ohm/um, five times a trunk at
+double width) the same tree reads 2.75 ns and 0.56 ns. On run R1 that
+estimate read 0.40 ns more insertion delay than the routed and extracted
+tree, so the routed figures are the ones that count.
+
 Resets
 ------
 
@@ -618,5 +830,179 @@ access to a lane's table: ``access_request`` (level, held until done),
 Sizes
 -----
 
-``SLOTS`` is the sizing parameter (planned 16, accepted 12 to 32). It is set
-after the first synthesis to bring the placed count nearest 30,000 cells.
+``SLOTS`` is the sizing parameter (accepted 12 to 32). The block was planned
+at about 30,000 cells as placed with 16 slots, at about 260 cells a slot. Run
+R1 has 46,806 standard cells after synthesis, 58,314 after placement and
+62,390 in the final layout, all at ``SLOTS`` = 16. A slot costs 267 cells
+synthesized and about 330 as placed, near the planned figure, so the
+shortfall lies in the other units and in what the flow adds. The figures
+below replace the plan.
+
+The counts were taken with ``scripts/unit_sizes.sh`` on the RTL and on the
+databases of run R1, and the rest of this section is derived from them. The
+script synthesizes each unit as its own top with the flow's synthesis steps
+(every module kept, ABC's area script at 8,333 ps on the typical-corner
+Liberty) and, given the results folder of a flow run, counts what each stage
+of that run added or removed. Synthesized counts leave out ABC's buffers and
+the tie cells, because the floorplan removes the buffers and puts a tie on
+each constant pin. Flops and clock gates are counted as cells.
+
+Units
+~~~~~
+
+The units at ``SLOTS`` = 16, each synthesized on its own:
+
+==================  ===================  ======  ======  ==========  =====  ===========  ==========
+Unit                Module               Copies  Cells   Area (um2)  Flops  Cells, all   Area, all
+                                                                            copies       copies
+                                                                                         (um2)
+==================  ===================  ======  ======  ==========  =====  ===========  ==========
+lane front end      ``cpe_lane_front``   4       2,582   41,551      432    10,328       166,204
+lane back end       ``cpe_lane_back``    4       1,931   27,130      244    7,724        108,520
+slot table          ``cpe_slot_table``   1       7,673   111,461     940    7,673        111,461
+prefetch reader     ``cpe_prefetch``     4       2,410   43,262      556    9,640        173,048
+merger              ``cpe_merger``       1       5,028   63,355      439    5,028        63,355
+core registers      ``cpe_config``       1       2,726   39,119      389    2,726        39,119
+ring node           ``cpe_ring_node``    1       239     6,192       103    239          6,192
+table wrapper       ``cpe_table_sram``   4       67      3,164       64     268          12,656
+bank wrapper        ``cpe_bank_sram``    4       65      3,146       64     260          12,584
+reset synchronizer  ``cpe_reset_sync``   2       6       138         2      12           276
+synchronizer        ``cpe_sync``         2       2       98          2      4            196
+sum of the units                                                            43,902       693,615
+whole block         ``colyton_cpe``      1       43,743  692,615     7,320  43,743       692,615
+==================  ===================  ======  ======  ==========  =====  ===========  ==========
+
+The block synthesized as one top comes within 0.4% of the sum of its units,
+and the flow's own synthesis in run R1 gives 43,669 cells of 692,921 um2 on
+the same terms. Unit by unit, R1's netlist differs from the table by up to
+10% in cells and 5% in area (the slot table has 6,974 cells of 105,975 um2
+there), while the totals agree. Flops are half of the area, so the registers
+set the size more than the logic does.
+
+Each lane back end carries 254 cells that drive nothing, the remainder logic
+of its last two divider steps. In the block the four stage-token flops of each
+back end are dead as well, since ``s6_close`` feeds only an assertion. The
+floorplan removes these 1,036 cells.
+
+What the flow adds
+~~~~~~~~~~~~~~~~~~
+
+Run R1 at ``SLOTS`` = 16, counted stage by stage from its databases:
+
+=================================================  ========  ==========
+Step                                               Cells     Area (um2)
+=================================================  ========  ==========
+synthesis, without buffers and ties                43,669    692,921
+ABC's buffers and ties in the netlist              +3,137    +30,296
+**synthesized netlist**                            46,806    723,216
+dead cells removed                                 -1,036    -10,125
+ABC's buffers removed                              -3,069    -29,802
+ties, one a constant pin                           +7,314    +53,082
+7,304 flops swapped for scan flops                           +106,019
+**floorplan (start)**                              50,015    842,391
+port buffers                                       +569      +4,130
+repair in global placement (fanout 8 and slew)     +6,276    +63,542
+repair after global placement                      +1,470    +11,944
+sizing, ties merged                                -16       +1,377
+**placed (P9)**                                    58,314    923,384
+clock tree buffers and inverters                   +2,780    +104,996
+SRAM clock inverters taken over by the tree        -8        -87
+setup and slew repair after the clock tree         +85       +790
+hold buffers                                       +843      +13,766
+sizing                                                       +893
+antenna diodes                                     +376      +2,047
+**final layout**                                   62,390    1,045,788
+=================================================  ========  ==========
+
+Fill adds 336,096 cells of 1,189,579 um2 to the final layout and is not
+counted. The kit has no tap or endcap cells, so none are placed.
+
+Ties are the largest group of added cells but cost little area. Every flop
+of the kit has a reset pin, so 5,724 of the 7,366 placed ties hold the reset
+pins of flops without a reset, and most of the rest tie unused SRAM pins. The
+wrappers, with 544 cells of logic, therefore receive 1,986 ties. The scan swap
+adds 29.6% to the flop area. The kit's fanout limit of 8 drives the repair in
+placement. On its first repair, global placement found 1,025 fanout and 786
+slew violations and buffered 1,551 nets. The clock tree consists of 461
+buffers in the trees proper, 1,514 buffers below the 198 clock gates, 268
+copies of the eight SRAM clock inverters, 151 delay buffers, 384 dummy loads
+and 2 buffers on long clock wires.
+
+Where the placed cells of R1 sit, all copies together:
+
+================  ===========  ======  ==========  =====  =======
+Unit              Synthesized  Placed  Placed      Ties   Repair
+                  cells        cells   area (um2)         buffers
+================  ===========  ======  ==========  =====  =======
+lane front ends   10,508       12,821  210,804     1,692  621
+lane back ends    7,676        8,059   122,664     896    523
+slot table        6,974        8,703   135,303     272    1,457
+prefetch readers  9,884        13,916  238,693     2,084  1,948
+merger            5,254        7,490   100,051     282    1,954
+core registers    2,578        3,028   47,788      93     357
+ring node         235          333     8,506       60     38
+wrappers          544          2,617   48,637      1,986  87
+top level         16           1,347   10,937      1      761
+total             43,669       58,314  923,384     7,366  7,746
+================  ===========  ======  ==========  =====  =======
+
+The top level also holds the 569 port buffers. Scan flops are counted in
+their units.
+
+Planned size
+~~~~~~~~~~~~
+
+The block synthesized as one top gives the change with ``SLOTS``. The
+placed and final figures for 16 slots are R1's. For 12 and 32 slots we add
+the change in synthesized cells times the slot table's growth from synthesis
+to placement in R1 (1.248 for cells and 1.277 for area), and scale the change
+in placed cells by the block's growth from placement to the final layout
+(1.070 for cells, 1.133 for area). The starting area takes the change in
+cell area, 29.6% of the change in flop area for scan, and 7.26 um2 for each
+added tie.
+
+=====  ===========  ===========  ==========  ======  ==========  ======  ==========  ========
+SLOTS  Synthesized  Synthesized  Starting    Placed  Placed      Final   Final       Starting
+       cells        area (um2)   area (um2)  cells   area (um2)  cells   area (um2)  use
+=====  ===========  ===========  ==========  ======  ==========  ======  ==========  ========
+12     42,347       669,447      815,700     56,600  893,800     60,500  1,012,300   51.3%
+16     43,743       692,615      842,391     58,314  923,384     62,390  1,045,788   52.1%
+32     47,690       771,880      935,700     63,200  1,024,600   67,700  1,160,400   54.9%
+=====  ===========  ===========  ==========  ======  ==========  ======  ==========  ========
+
+A slot costs about 267 cells and 5,120 um2 synthesized and about 330 cells
+and 6,540 um2 as placed. Over the accepted range the placed count runs from
+about 56,600 to 63,200 cells, so no value of ``SLOTS`` brings the block near
+30,000 cells. The testbench passes at 12, 16 and 32 slots with 4.0 words a
+cycle and 13 cycles of latency on the workload, so ``SLOTS`` is set to 12,
+the value nearest the estimate. The corrected planned size is therefore about
+56,600 cells of 894,000 um2 as placed and 60,500 cells in the final layout,
+against the estimate of 30,000 cells.
+
+Outline
+~~~~~~~
+
+The outline is sized on the starting area, which is the floorplan's cells
+(after dead cells and ABC's buffers are removed, ties are added and the
+flops are swapped for scan flops) plus the eight SRAMs. In R1 that is
+842,391 um2 of cells and 921,480 um2 of macros (four tables of
+416.64 x 191.34 um and four banks of 685.49 x 219.77 um), 1,763,871 um2 in
+all. At 52% this needs 3,392,060 um2 of core less the keep-out.
+
+For a die of width W and height W / 1.4, a core inset by 10.08 um
+(21 sites) at the sides and 11.34 um (3 rows) at top and bottom, and a
+keep-out square of W / 5 at the northeast corner, the core less the keep-out
+is::
+
+   (W - 20.16) (W / 1.4 - 22.68) - (W / 5 - 10.08) (W / 5 - 11.34)
+
+Setting it to 3,392,060 um2 gives W = 2267.2 um. The outline was fixed at
+RTL freeze at 2265.12 x 1617.84 um (4719 sites by 428 rows), which is 2.1 um
+narrower. Its core is 3,581,070 um2, the keep-out is 453.12 um square with
+195,726 um2 inside the core, and the core less the keep-out is
+3,385,344 um2. R1 starts at 52.1% in it, placement brings it to 54.5% and the
+final layout to 58.1%. The flow's own area report gives 49% at the start,
+because it divides by the whole core.
+
+The same outline would start at 51.3% with 12 slots and 54.9% with 32, which
+would need a width of 2250.2 um or 2325.8 um for 52%.
