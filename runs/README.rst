@@ -31,6 +31,8 @@ P10    P9 with the tree of commit      global route   -0.787     -13.7      +0.0
        e5b430d, six threads
 R1     make signoff, clean clone of    GDS, sign-off  -1.066     -31.2      -0.031   0          0     55% (flow's design area)
        e5b430d
+CT1-5  R1's placement, own clock trunk   clock tree     --         --         --       --         --    insertion 2.42 to 3.76 ns,
+       (see ct1_ct5_clock_trunk.rst)                                                                      skew 0.38 to 1.44 ns
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
@@ -46,7 +48,9 @@ Utilization is of the core less the keep-out, cells and macros together. The
 floorplan itself sits at 52.0%.
 
 Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
-``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``.
+``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``,
+``ct1_ct5_clock_trunk.rst``, ``l1_latency_hold.rst`` (a testbench study, not
+a flow run).
 
 P3 to P6 use a die of 2265.12 x 1617.84 um. P4 moved the SRAM wrappers' capture
 registers into the lane regions, which took the SRAM read paths off the
@@ -74,3 +78,11 @@ The RTL is frozen at commit b085225, the RTL of runs P9, P10 and R1. Its bench
 passes all 12 runs with 99.7% line and 98.9% branch coverage, and coverage and
 mutants run in CI. A later RTL change needs a reason from a report, a review
 or a failing test, and is recorded here with that reason.
+
+RTL changes after the freeze:
+
+- ``SLOTS`` from 16 to 12 (commit a7e333f). Reason: the parameter must work
+  over its accepted range, and with the scoreboard's slot rules corrected the
+  bench passes at 12, 16 and 32 (``make bench-slots``) with 4.0 words a cycle
+  and 13 cycles on the workload. The specification's Sizes section puts 12
+  slots nearest the planned size (about 1,400 cells fewer than 16).
