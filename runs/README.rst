@@ -31,8 +31,8 @@ P10    P9 with the tree of commit      global route   -0.787     -13.7      +0.0
        e5b430d, six threads
 R1     make signoff, clean clone of    GDS, sign-off  -1.066     -31.2      -0.031   0          0     55% (flow's design area)
        e5b430d
-CT1-5  R1's placement, own clock trunk   clock tree     --         --         --       --         --    insertion 2.42 to 3.76 ns,
-       (see ct1_ct5_clock_trunk.rst)                                                                      skew 0.38 to 1.44 ns
+CT1-5  R1's placement, own clock        clock tree     --         --         --       --         --    insertion 2.42 to 3.76 ns,
+       trunk                                                                                              skew 0.38 to 1.44 ns
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
