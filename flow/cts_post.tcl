@@ -71,6 +71,9 @@ estimate_parasitics -placement
 repair_design_helper
 
 # Repair
+# Hold is repaired to 0.1 ns. R1 repaired to the flow's 0.03 ns and missed by 0.031 ns at sign-off,
+# whose extraction and OCV read the fast corner's hold paths shorter.
+set ::env(HOLD_SLACK_MARGIN) 0.1
 repair_timing_helper
 detailed_placement
 check_placement -verbose

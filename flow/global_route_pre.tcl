@@ -8,3 +8,6 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Clock trunks stay on Metal4 and Metal5.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+
+# The repair at global route keeps the same hold margin as the repair after the tree.
+set ::env(HOLD_SLACK_MARGIN) 0.1
