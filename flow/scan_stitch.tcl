@@ -251,19 +251,28 @@ foreach chain $ordered_chains {
 
 # Scan input buffers
 # The flow buffers its ports before global placement, when the scan inputs drive nothing yet, so
-# each one gets its buffer here, at its pin.
+# each one gets its buffer here, at its pin. They are made in the database, since the resizer's
+# insert_buffer stops on the parasitics of the placement in progress (EST-0104).
 set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set buffered 0
 foreach port [$block getBTerms] {
     if {![string match {scan_in\[*} [$port getName]]} continue
     set net [$port getNet]
     if {$net eq "NULL"} continue
     set box [$port getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
-        -buffer_name scan_input_buffer_$buffered
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    set buffer [odb::dbInst_create $block $buffer_master scan_input_buffer_$buffered]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered_net [odb::dbNet_create $block scan_input_net_$buffered]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered_net
     incr buffered
 }
 puts "scan: $buffered scan inputs buffered at their pins"
