@@ -116,15 +116,16 @@ puts $channel "# OCV of [format %.0f [expr {($ocv - 1.0) * 100}]]% on cells and 
 puts $channel "set_timing_derate -early [format %.4f $derate_early] -cell_delay"
 puts $channel "set_timing_derate -early [format %.4f $derate_early] -net_delay"
 puts $channel "set_timing_derate -late [format %.4f $derate_late] -net_delay"
-puts $channel "set_timing_derate -late -clock [format %.4f $derate_late] -cell_delay"
 puts $channel ""
-puts $channel "# Aging lengthens slow-corner data cells by [format %.0f [expr {($aging - 1.0) * 100}]]% on top of the OCV, for setup only."
-puts $channel "# A session with every corner loaded (the flow) takes the aged value everywhere, because OpenSTA derates"
-puts $channel "# by min and max rather than by corner, and setup binds only at the slow corner."
+puts $channel "# Aging lengthens slow-corner cells by [format %.0f [expr {($aging - 1.0) * 100}]]% on top of the OCV, data and clock cells alike, for"
+puts $channel "# setup only. A session with every corner loaded (the flow) takes the aged value everywhere, because"
+puts $channel "# OpenSTA derates by min and max rather than by corner, and setup binds only at the slow corner."
 puts $channel "if {\[info exists ::env(SIGNOFF_ROLE)\] && \$::env(SIGNOFF_ROLE) ne \"slow\"} {"
 puts $channel "    set_timing_derate -late -data [format %.4f $derate_late] -cell_delay"
+puts $channel "    set_timing_derate -late -clock [format %.4f $derate_late] -cell_delay"
 puts $channel "} else {"
 puts $channel "    set_timing_derate -late -data [format %.4f $derate_late_data] -cell_delay"
+puts $channel "    set_timing_derate -late -clock [format %.4f $derate_late_data] -cell_delay"
 puts $channel "}"
 puts $channel ""
 puts $channel "# Transition limits in ns, the kit's [format %.4f $kit_transition] ns where tighter"
@@ -145,7 +146,7 @@ puts $channel "set longlife_trunk_layers {$trunk_layers}"
 puts $channel "create_ndr -name clock_trunk -width {$widths} -spacing {$spacings}"
 close $channel
 
-puts [format "late data cell derate %.4f (%.2f OCV x %.2f aging), other derates %.2f / %.2f" \
+puts [format "late cell derate %.4f (%.2f OCV x %.2f aging), other derates %.2f / %.2f" \
     $derate_late_data $ocv $aging $derate_early $derate_late]
 puts [format "max transition %.2f ns on data, %.2f ns on clocks (kit %.4f ns)" \
     $data_transition $clock_transition $kit_transition]
