@@ -200,3 +200,65 @@ run named ``test=...`` is a run of the top-level testbench.
      - low
      - Open, with L1: to be rederived if the hold is ever built.
      - None.
+   * - C1
+     - Leaf nets built to 0.23 ns at slow give about 0.151 ns at typical,
+       over sign-off's 150 ps at register clock pins (typical to slow ratio
+       0.65 to 0.66).
+     - medium
+     - The leaf target is 0.21 ns at slow. The tool's leaves are
+       ``sg13g2_buf_16`` with at most eight loads.
+     - Sign-off's clock slew at typical on the routed block.
+   * - C2
+     - A clock gate clustered in one leaf net with registers: the registers
+       stay 0.6 to 0.7 ns early, or each needs its own padding chain.
+     - medium
+     - The tool builds separate trees below a tap for gate pins and for
+       registers (its log names a net "for macros" and one "for registers"),
+       so mixed leaf nets should not occur. To be confirmed on the routed
+       block.
+     - A count of leaf nets that drive both a gate and a register, run R2.
+   * - C3
+     - Clock cells were not aged: the long-life set-up derated only data
+       cells by 7%, so insertion delay and launch clock paths were unaged.
+     - medium
+     - The aging derate now applies to slow-corner clock cells too.
+     - Run R2 and ``make check-clock`` read with the new set-up.
+   * - C4
+     - The clock section called a net into a clock gate a trunk, the
+       long-life section a leaf.
+     - medium
+     - One definition: a net into a clock pin of a register, SRAM or gate is
+       a leaf.
+     - Trunk report of ``make check-clock``.
+   * - C5
+     - Nets between two padding buffers are trunk nets whose metal is almost
+       all Metal2 and Metal3 pin access.
+     - low
+     - The trunk report leaves out wire within 2 um of a pin; padding
+       buffers are placed side by side. Longer off-layer wire is reported.
+     - Trunk report on run R2.
+   * - C6
+     - The north root's net is about 2 mm long, not 1.5 mm, with 0.23 to
+       0.30 ns of slew at slow when routed at double width.
+     - low
+     - Length corrected in the specification; it is the worst trunk net.
+     - ``make check-clock`` slew at the branch inputs.
+   * - C7
+     - The platform's clock wire estimate is eight to ten times a
+       double-width trunk, not five.
+     - low
+     - Corrected.
+     - None.
+   * - C8
+     - SRAM read data stays valid 2.2 ns, not 2.3 ns, after the next SRAM
+       clock at fast with OCV.
+     - low
+     - Corrected; about 1.9 ns of hold slack remains.
+     - Sign-off hold at fast on the SRAM read paths.
+   * - C9
+     - The half-period paths (SRAM inputs, capture hand-off) depend on the
+       clock's duty cycle, which no document states.
+     - low
+     - Open: the duty cycle is the chip's to state; a 45/55 clock takes
+       0.42 ns of about 2 ns of margin.
+     - None yet.

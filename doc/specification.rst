@@ -250,13 +250,23 @@ S6 has written them, and removes the event. A pop from the merger is
 registered in the slot table, which moves its slots a cycle later and shows
 head and next as after the move.
 
-The two Murphi models of the reorder buffer (message order and cycle-by-cycle
-pipeline, two lanes and two slots) check ownership, data, order and freedom
-from deadlock. They found the confirmation rule of rule 5 and the implied
-marker of rule 2. Without either, a lane that skips tags or loses its first
-word to a core reset leaves a slot that never completes. The models were
-written for the flag-based slot table that came before the cursors, and have
-not been run against the cursor form.
+The two Murphi models of the reorder buffer describe the cursor form as
+built, at two lanes and two slots. In the message model every lane step,
+table answer and merger step happens on its own in any order. The pipeline
+model steps S0 to the merger one cycle at a time, with both lanes at the
+table in the same cycle. They check that each lane writes only its own
+counter at its cursor, that every counted hit leaves exactly once with its
+event, that events leave in tag order, and that the block never deadlocks.
+The deadlock result holds for every latency hold that stalls only lanes at
+the lowest reach, and only while an event below the lowest reach has not
+left. A hold that also counts the open event at the lowest reach deadlocks
+in both models. The models found the confirmation rule of rule 5. Without
+it, a lane that skips tags drops every later word and never closes its
+slots. The implied marker of rule 2 was needed by the flag-based table that
+came before. In the cursor form the first word after a core reset walks the
+cursor itself, and the queue drains without its token. The models leave out
+three slots, ``latency_single``, the merger's registered head copy, the
+output skid buffer and truncation (see the models' README).
 
 Latency hold
 ~~~~~~~~~~~~
@@ -598,7 +608,7 @@ Every SRAM is clocked on the falling edge of ``core_clk`` through an
 ``sg13g2_inv_4`` in its wrapper. The kit SRAMs need up to 1.4 ns of hold on
 their inputs, which the half period gives without hold buffers. Their read
 data is valid from 7.5 ns after the SRAM clock at the slow corner, aged with
-OCV, until 2.3 ns after the next SRAM clock at the fast corner. The only
+OCV, until 2.2 ns after the next SRAM clock at the fast corner with OCV. The only
 capture edge inside that window at every corner is the falling edge one period
 later, so each wrapper captures DOUT in registers at the pins on its inverted
 clock and hands the word to the rising edge half a period later. A read
@@ -633,8 +643,7 @@ The regions are the south and north halves of the west column (lane front
 ends, slot table, core registers), the west and east halves of channel A and
 of channel B (lane back ends, prefetch readers, SRAM interface registers),
 the merger, and the SRAM clock inverters of each channel. No tap spreads its
-sinks over much more than 600 um, and no trunk net is longer than about
-1.5 mm. Every trunk net (a clock net that drives only clock buffers or gates)
+sinks over much more than 600 um. Every trunk net (a clock net that drives only clock buffers or gates)
 takes the long-life rule of double width and double spacing and is routed on
 Metal4 and Metal5 only.
 
@@ -669,8 +678,10 @@ padding buffers                 396
 ``ring_clk`` skew               0.17 ns         0.6 ns
 ==============================  ==============  ========
 
-With the platform's clock wire estimate (2.5 ohm/um, five times a trunk at
-double width) the same tree reads 2.75 ns and 0.56 ns. On run R1 that
+With the platform's clock wire estimate (2.5 ohm/um, eight to ten times a
+trunk at double width) the same tree reads 2.75 ns and 0.56 ns. These
+figures are from before the aging derate was applied to clock cells as well,
+which adds about 7% to the insertion delay. On run R1 that
 estimate read 0.40 ns more insertion delay than the routed and extracted
 tree, so the routed figures are the ones that count.
 
@@ -735,9 +746,9 @@ Long-life set-up
 A script run at build time reads the installed kit and writes the long-life
 set-up, which can only tighten the kit:
 
-- a late data-path cell derate of 1.1235 at the slow corner (5% OCV times
-  7% end-of-life aging), for setup only, while hold is checked unaged with
-  5% OCV;
+- a late cell derate of 1.1235 at the slow corner on data and clock paths
+  alike (5% OCV times 7% end-of-life aging), for setup only, while hold is
+  checked unaged with 5% OCV;
 - a maximum transition of 1.0 ns on data nets and 0.4 ns on clock nets, or
   the kit's own limit where that is tighter;
 - a non-default rule of twice the minimum width and spacing on Metal4 and
@@ -745,8 +756,9 @@ set-up, which can only tighten the kit:
 
 A trunk is a clock net that drives only clock buffers and inverters. Nets
 that reach a register, SRAM or clock-gate clock pin are leaf nets, as the
-global router counts them, and are built to about 0.23 ns of slew at the
-slow corner so that sign-off's 150 ps at the typical corner holds. Each clock
+global router counts them, and are built to at most 0.21 ns of slew at the
+slow corner, since the typical corner's slew is about two thirds of the slow
+one and sign-off holds register clock pins to 150 ps at typical. Each clock
 gate drives one buffer, which drives its registers.
 
 Floorplan

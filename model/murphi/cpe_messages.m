@@ -34,16 +34,25 @@ const
   STRICT_FIRST_WORD: false;
   STRICT_SOLE_WORD: false;
 
+  -- Seeded fault for the self-test: the hold may also stall a lane while
+  -- the event at the lowest reach is still open. Runs that look for a
+  -- plain deadlock turn the stall check off, so that rumur reports it.
+  HOLD_ON_OPEN: false;
+  CHECK_STALLS: true;
+
 type
   lane_t: scalarset(LANES);
   slot_t: 0..SLOTS-1;
-  slot_or_none: 0..SLOTS;
+  position_t: 0..SLOTS;
+  reach_t: 0..SLOTS+2;
   tag_t: 0..TAGS-1;
   count_t: 0..HIT_LIMIT;
   index_t: 0..HIT_LIMIT-1;
   event_t: 0..FINISHED;
   kind_t: enum { CLUSTER, MARKER, FORMAT_ERROR };
-  mask_t: array[slot_t] of boolean;
+  item_kind_t: enum { HIT, CLOSE };
+  answer_t: enum { NONE, WAIT, JUDGE, WALK, TOKEN_LEAVES, STALE, COUNT, TRUNCATE,
+                   CLOSE_AT_CURSOR, OPEN };
 
   word_t: record
     kind: kind_t;
@@ -57,22 +66,8 @@ type
   end;
 
   item_t: record
-    token: boolean;
+    kind: item_kind_t;
     hit: hit_t;
-    mask: mask_t;
-  end;
-
-  share_t: record
-    count: count_t;
-    closed: boolean;
-    done: boolean;
-    truncated: boolean;
-    missing: boolean;
-  end;
-
-  slot_entry_t: record
-    tag: tag_t;
-    share: array[lane_t] of share_t;
   end;
 
   source_t: record
@@ -93,11 +88,15 @@ type
     jump: tag_t;
   end;
 
+  -- An implied token waits in S2 ahead of its word and carries its tag.
+  -- judged and judged_later hold the registered compare with the newest
+  -- tag, judged_later being kept false without judged.
   stage2_t: record
-    implied: boolean;
-    mask: mask_t;
+    token: boolean;
     valid: boolean;
     word: word_t;
+    judged: boolean;
+    judged_later: boolean;
   end;
 
   pipe_t: record
@@ -118,14 +117,21 @@ var
   stage2: array[lane_t] of stage2_t;
   pipe: array[lane_t] of pipe_t;
   bank: array[lane_t] of hits_t;
-  slot: array[slot_t] of slot_entry_t;
-  head: slot_t;
-  used: 0..SLOTS;
-  left_valid: boolean;
-  left_tag: tag_t;
   taken: array[lane_t] of count_t;
 
-  -- Ghost flags for the cost of a corrupted tag
+  -- slot table, oldest event at position 0
+  open_count: position_t;
+  slot_tag: array[slot_t] of tag_t;
+  slot_count: array[slot_t] of array[lane_t] of count_t;
+  slot_flag: array[slot_t] of array[lane_t] of boolean;
+  cursor: array[lane_t] of position_t;
+  newest_valid: boolean;
+  newest_tag: tag_t;
+  pops: position_t;
+
+  -- Ghost state for the checks
+  left_valid: boolean;
+  left_tag: tag_t;
   far_fault: boolean;
   far_first_word: boolean;
   far_sole_word: boolean;
@@ -147,74 +153,22 @@ begin
   return (FIRST_TAG + event) % TAGS;
 end;
 
--- Slot queue
-
-function slot_at(position: 0..SLOTS-1): slot_t;
-begin
-  return (head + position) % SLOTS;
-end;
-
-function is_open(s: slot_t): boolean;
-begin
-  return (s + SLOTS - head) % SLOTS < used;
-end;
-
-function find_slot(t: tag_t): slot_or_none;
-begin
-  for p: 0..SLOTS-1 do
-    if p < used & slot[slot_at(p)].tag = t then
-      return slot_at(p);
-    endif;
-  endfor;
-  return SLOTS;
-end;
-
-function is_new(t: tag_t): boolean;
-begin
-  for p: 0..SLOTS-1 do
-    if p < used & !later(t, slot[slot_at(p)].tag) then
-      return false;
-    endif;
-  endfor;
-  return !left_valid | later(t, left_tag);
-end;
+-- Lane queues
 
 function stage2_busy(l: lane_t): boolean;
 begin
-  return stage2[l].implied | stage2[l].valid;
+  return stage2[l].token | stage2[l].valid;
 end;
-
-function open_slot(t: tag_t): slot_t;
-var s: slot_t;
-begin
-  s := slot_at(used);
-  slot[s].tag := t;
-  for l: lane_t do
-    slot[s].share[l].count := 0;
-    slot[s].share[l].truncated := false;
-    slot[s].share[l].missing := false;
-    -- a lane already past the new tag can never bring a word for it
-    if stage2_busy(l) & later(stage2[l].word.tag, t) then
-      slot[s].share[l].closed := true;
-      slot[s].share[l].done := true;
-    else
-      slot[s].share[l].closed := false;
-      slot[s].share[l].done := false;
-    endif;
-  endfor;
-  used := used + 1;
-  return s;
-end;
-
--- Lane queues
 
 function pipe_hits(l: lane_t): 0..PIPE_DEPTH;
 var n: 0..PIPE_DEPTH;
 begin
   n := 0;
   for i: 0..PIPE_DEPTH-1 do
-    if i < pipe[l].fill & !pipe[l].item[i].token then
-      n := n + 1;
+    if i < pipe[l].fill then
+      if pipe[l].item[i].kind = HIT then
+        n := n + 1;
+      endif;
     endif;
   endfor;
   return n;
@@ -246,24 +200,16 @@ begin
   undefine link[l].word;
 end;
 
-procedure pipe_push_hit(l: lane_t; t: tag_t; index: index_t);
+procedure pipe_push(l: lane_t; k: item_kind_t; t: tag_t; index: count_t);
 begin
   if pipe[l].fill = PIPE_DEPTH then
     error "lane pipeline overflow";
   endif;
-  pipe[l].item[pipe[l].fill].token := false;
+  pipe[l].item[pipe[l].fill].kind := k;
   pipe[l].item[pipe[l].fill].hit.tag := t;
-  pipe[l].item[pipe[l].fill].hit.index := index;
-  pipe[l].fill := pipe[l].fill + 1;
-end;
-
-procedure pipe_push_token(l: lane_t; mask: mask_t);
-begin
-  if pipe[l].fill = PIPE_DEPTH then
-    error "lane pipeline overflow";
+  if k = HIT then
+    pipe[l].item[pipe[l].fill].hit.index := index;
   endif;
-  pipe[l].item[pipe[l].fill].token := true;
-  pipe[l].item[pipe[l].fill].mask := mask;
   pipe[l].fill := pipe[l].fill + 1;
 end;
 
@@ -291,79 +237,169 @@ begin
   q.fill := q.fill - 1;
 end;
 
-procedure stage2_enter(l: lane_t; w: word_t; implied: boolean);
-begin
-  stage2[l].valid := true;
-  stage2[l].word := w;
-  stage2[l].implied := implied;
-  if implied then
-    for s: slot_t do
-      stage2[l].mask[s] := false;
-    endfor;
-  endif;
-end;
-
-procedure stage2_clear(l: lane_t);
+procedure stage2_clear_word(l: lane_t);
 begin
   stage2[l].valid := false;
   undefine stage2[l].word;
+  stage2[l].judged := false;
+  stage2[l].judged_later := false;
 end;
 
--- S2 count of one cluster in a slot that it matched or opened
-procedure count_cluster(l: lane_t; s: slot_t);
-var h: hit_t;
+-- Slot table answer for the item at the front of S2 (the token, else the
+-- word), as the specification's rules give it
+
+function front_tag(l: lane_t): tag_t;
 begin
-  if slot[s].share[l].closed then
-    error "cluster for an event that its lane has closed";
-  endif;
-  if slot[s].share[l].count = HIT_LIMIT then
-    slot[s].share[l].truncated := true;
-  else
-    pipe_push_hit(l, slot[s].tag, slot[s].share[l].count);
-    slot[s].share[l].count := slot[s].share[l].count + 1;
-  endif;
+  return stage2[l].word.tag;
 end;
 
-procedure close_by_marker(l: lane_t; s: slot_t);
-var mask: mask_t;
+function matches(l: lane_t; position: position_t): boolean;
 begin
-  if slot[s].share[l].closed then
-    error "marker for an event that its lane has closed";
-  endif;
-  slot[s].share[l].closed := true;
-  for i: slot_t do
-    mask[i] := (i = s);
-  endfor;
-  pipe_push_token(l, mask);
+  return position < open_count & slot_tag[position] = front_tag(l);
 end;
 
--- Oldest open slot that an implied token of lane l must still close
-function implied_target(l: lane_t): slot_or_none;
+function match_any(l: lane_t): boolean;
 begin
-  for p: 0..SLOTS-1 do
-    if p < used then
-      if later(stage2[l].word.tag, slot[slot_at(p)].tag)
-         & !slot[slot_at(p)].share[l].closed then
-        return slot_at(p);
-      endif;
+  for s: slot_t do
+    if matches(l, s) then
+      return true;
     endif;
   endfor;
-  return SLOTS;
+  return false;
 end;
 
--- Whether the word in S2 can act now (clusters wait for bank space, new
--- tags wait for a free slot)
-function stage2_ready(l: lane_t): boolean;
-var t: tag_t;
+function match_closed(l: lane_t): boolean;
 begin
-  t := stage2[l].word.tag;
-  if stage2[l].word.kind = CLUSTER & !bank_space(l) then
+  for s: slot_t do
+    if s < cursor[l] & matches(l, s) then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function later_now(l: lane_t): boolean;
+begin
+  return !newest_valid | later(front_tag(l), newest_tag);
+end;
+
+-- A word at the tail that matches no open tag, and is offered to the table
+function fresh(l: lane_t): boolean;
+begin
+  if !stage2[l].valid | stage2[l].token then
     return false;
   endif;
-  if find_slot(t) = SLOTS & is_new(t) & used = SLOTS then
+  if stage2[l].word.kind = FORMAT_ERROR | (stage2[l].word.kind = CLUSTER & !bank_space(l)) then
     return false;
   endif;
-  return pipe[l].fill < PIPE_DEPTH;
+  return cursor[l] = open_count & !match_any(l);
+end;
+
+function answer(l: lane_t): answer_t;
+var is_token: boolean;
+    unplaced: boolean;
+    older_waiting: boolean;
+begin
+  if !stage2_busy(l) then
+    return NONE;
+  endif;
+  is_token := stage2[l].token;
+  if !is_token & stage2[l].word.kind = CLUSTER & !bank_space(l) then
+    return NONE;
+  endif;
+
+  -- beyond the cursor: close the slot at the cursor and wait
+  if match_any(l) & !matches(l, cursor[l]) & !match_closed(l) then
+    return WALK;
+  endif;
+
+  -- no match while the lane still has open slots: one cycle for the
+  -- registered compare with the newest tag
+  unplaced := !match_any(l) & cursor[l] != open_count;
+  if unplaced & !stage2[l].judged then
+    return JUDGE;
+  endif;
+  if unplaced & stage2[l].judged_later then
+    return WALK;
+  endif;
+
+  if is_token then
+    return TOKEN_LEAVES;
+  endif;
+  if match_closed(l) | unplaced then
+    return STALE;
+  endif;
+  if matches(l, cursor[l]) then
+    if stage2[l].word.kind = MARKER then
+      return CLOSE_AT_CURSOR;
+    elsif slot_count[cursor[l]][l] = HIT_LIMIT then
+      return TRUNCATE;
+    else
+      return COUNT;
+    endif;
+  endif;
+
+  -- a new tag at the tail opens when a slot is free and no other lane
+  -- holds an older new tag at the tail
+  if cursor[l] = open_count & !match_any(l) then
+    if !later_now(l) then
+      error "new tag at the tail is not later than the newest";
+    endif;
+    older_waiting := false;
+    for k: lane_t do
+      if k != l & fresh(k) then
+        if later(front_tag(l), front_tag(k)) then
+          older_waiting := true;
+        endif;
+      endif;
+    endfor;
+    if open_count = SLOTS | older_waiting then
+      return WAIT;
+    endif;
+    return OPEN;
+  endif;
+
+  error "S2 word that no slot table rule covers";
+  return NONE;
+end;
+
+-- Latency hold
+-- Any rule of this form is covered: only lanes at the lowest reach are
+-- held, and only while at least one event lies below the lowest reach.
+
+function markers_pending(l: lane_t): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  if link[l].valid then
+    if link[l].word.kind = MARKER then
+      n := n + 1;
+    endif;
+  endif;
+  if stage2[l].valid then
+    if stage2[l].word.kind = MARKER then
+      n := n + 1;
+    endif;
+  endif;
+  return n;
+end;
+
+function reach(l: lane_t): reach_t;
+begin
+  return cursor[l] + markers_pending(l);
+end;
+
+function hold_allowed(l: lane_t): boolean;
+begin
+  for k: lane_t do
+    if reach(k) < reach(l) then
+      return false;
+    endif;
+  endfor;
+  if HOLD_ON_OPEN then
+    return reach(l) > pops | open_count > pops;
+  endif;
+  return reach(l) > pops;
 end;
 
 procedure block_reset();
@@ -375,18 +411,26 @@ begin
     tag_state[l].marker_taken := false;
     tag_state[l].pending := false;
     undefine tag_state[l].jump;
-    stage2[l].implied := false;
-    undefine stage2[l].mask;
-    stage2_clear(l);
+    stage2[l].token := false;
+    stage2_clear_word(l);
     pipe[l].fill := 0;
     undefine pipe[l].item;
     bank[l].fill := 0;
     undefine bank[l].entry;
     taken[l] := 0;
+    cursor[l] := 0;
   endfor;
-  undefine slot;
-  head := 0;
-  used := 0;
+  open_count := 0;
+  undefine slot_tag;
+  for s: slot_t do
+    for l: lane_t do
+      slot_count[s][l] := 0;
+      slot_flag[s][l] := false;
+    endfor;
+  endfor;
+  newest_valid := false;
+  undefine newest_tag;
+  pops := 0;
   left_valid := false;
   undefine left_tag;
 end;
@@ -411,11 +455,20 @@ begin
   return faults < FAULTS & (FAULT_ONLY = 0 | FAULT_ONLY = class);
 end;
 
+function can_send_cluster(l: lane_t): boolean;
+begin
+  return source[l].event < PAYLOAD_EVENTS & source[l].clusters < MAX_CLUSTERS & !link[l].valid;
+end;
+
+function can_send_marker(l: lane_t): boolean;
+begin
+  return source[l].event <= LAST_EVENT & !link[l].valid;
+end;
+
 ruleset l: lane_t do
 
   rule "send cluster"
-    source[l].event < PAYLOAD_EVENTS & source[l].clusters < MAX_CLUSTERS
-    & !link[l].valid
+    can_send_cluster(l)
   ==>
   begin
     link_push(l, CLUSTER, event_tag(source[l].event));
@@ -423,7 +476,7 @@ ruleset l: lane_t do
   end;
 
   rule "send marker"
-    source[l].event <= LAST_EVENT & !link[l].valid
+    can_send_marker(l)
   ==>
   begin
     link_push(l, MARKER, event_tag(source[l].event));
@@ -530,9 +583,14 @@ begin
   endif;
 end;
 
+function can_s1(l: lane_t): boolean;
+begin
+  return link[l].valid & !stage2_busy(l);
+end;
+
 ruleset l: lane_t do
   rule "S1"
-    link[l].valid & !stage2_busy(l)
+    can_s1(l)
   ==>
   var w: word_t;
       step: tag_t;
@@ -556,9 +614,12 @@ ruleset l: lane_t do
       take := !tag_state[l].marker_taken;
     elsif later(w.tag, tag_state[l].current) then
       step := distance(w.tag, tag_state[l].current);
-      if step <= TAG_STEP | jump_confirmed(l, w.tag) then
+      if step <= TAG_STEP then
         take := true;
         implied := !tag_state[l].marker_taken | step > 1;
+      elsif jump_confirmed(l, w.tag) then
+        take := true;
+        implied := true;
       else
         tag_state[l].jump := w.tag;
         keep_jump := true;
@@ -582,102 +643,191 @@ ruleset l: lane_t do
       tag_state[l].started := true;
       tag_state[l].current := w.tag;
       tag_state[l].marker_taken := (w.kind = MARKER);
-      stage2_enter(l, w, implied);
+      stage2[l].valid := true;
+      stage2[l].word := w;
+      stage2[l].token := implied;
+      stage2[l].judged := false;
+      stage2[l].judged_later := false;
     endif;
   end;
 endruleset;
 
 -- S2 slot table
+-- A lane writes only the counter and flag of the slot at its own cursor,
+-- and only its own lane's column.
+
+function can_s2(l: lane_t): boolean;
+var a: answer_t;
+begin
+  a := answer(l);
+  if a = COUNT | a = CLOSE_AT_CURSOR | a = OPEN then
+    return pipe[l].fill < PIPE_DEPTH;
+  endif;
+  return a != NONE & a != WAIT;
+end;
+
+procedure write_check(l: lane_t; position: position_t);
+begin
+  if position != cursor[l] | position >= open_count then
+    error "a lane writes a slot other than its cursor slot";
+  endif;
+end;
 
 ruleset l: lane_t do
-
-  rule "S2 implied marker walk"
-    stage2[l].implied & implied_target(l) != SLOTS
+  rule "S2"
+    can_s2(l)
   ==>
-  var s: slot_t;
-  begin
-    s := implied_target(l);
-    slot[s].share[l].closed := true;
-    slot[s].share[l].missing := true;
-    stage2[l].mask[s] := true;
-  end;
-
-  rule "S2 implied marker leaves"
-    stage2[l].implied & implied_target(l) = SLOTS & pipe[l].fill < PIPE_DEPTH
-  ==>
-  begin
-    pipe_push_token(l, stage2[l].mask);
-    stage2[l].implied := false;
-    undefine stage2[l].mask;
-  end;
-
-  rule "S2 word"
-    stage2[l].valid & !stage2[l].implied & stage2_ready(l)
-  ==>
-  var s: slot_or_none;
+  var a: answer_t;
       w: word_t;
+      s: slot_t;
   begin
+    a := answer(l);
     w := stage2[l].word;
-    s := find_slot(w.tag);
-    if s = SLOTS & is_new(w.tag) then
-      s := open_slot(w.tag);
-    endif;
-    if s != SLOTS then
-      if w.kind = CLUSTER then
-        count_cluster(l, s);
-      else
-        close_by_marker(l, s);
-      endif;
-    elsif faults = 0 then
-      error "stale word in a run without faults";
-    elsif far_fault & (STRICT_FIRST_WORD | !far_first_word)
-          & (STRICT_SOLE_WORD | !far_sole_word) then
-      error "a corrupted tag cost more than its own word";
-    endif;
-    stage2_clear(l);
-  end;
+    switch a
+    case JUDGE:
+      stage2[l].judged := true;
+      stage2[l].judged_later := later_now(l);
 
+    case WALK:
+      s := cursor[l];
+      write_check(l, s);
+      slot_flag[s][l] := true;
+      cursor[l] := cursor[l] + 1;
+      if stage2[l].judged then
+        stage2[l].judged_later := later_now(l);
+      endif;
+
+    case TOKEN_LEAVES:
+      stage2[l].token := false;
+      stage2[l].judged := false;
+      stage2[l].judged_later := false;
+
+    case STALE:
+      if faults = 0 then
+        error "stale word in a run without faults";
+      elsif far_fault & (STRICT_FIRST_WORD | !far_first_word)
+            & (STRICT_SOLE_WORD | !far_sole_word) & !w.corrupt then
+        error "a corrupted tag cost more than its own word";
+      endif;
+      stage2_clear_word(l);
+
+    case COUNT:
+      s := cursor[l];
+      write_check(l, s);
+      pipe_push(l, HIT, w.tag, slot_count[s][l]);
+      slot_count[s][l] := slot_count[s][l] + 1;
+      stage2_clear_word(l);
+
+    case TRUNCATE:
+      s := cursor[l];
+      write_check(l, s);
+      slot_flag[s][l] := true;
+      stage2_clear_word(l);
+
+    case CLOSE_AT_CURSOR:
+      pipe_push(l, CLOSE, w.tag, 0);
+      cursor[l] := cursor[l] + 1;
+      stage2_clear_word(l);
+
+    case OPEN:
+      s := open_count;
+      slot_tag[s] := w.tag;
+      open_count := open_count + 1;
+      newest_valid := true;
+      newest_tag := w.tag;
+      write_check(l, s);
+      if w.kind = CLUSTER then
+        pipe_push(l, HIT, w.tag, 0);
+        slot_count[s][l] := 1;
+      else
+        pipe_push(l, CLOSE, w.tag, 0);
+        cursor[l] := cursor[l] + 1;
+      endif;
+      stage2_clear_word(l);
+      -- an opening makes every pending compare with the newest tag void
+      for k: lane_t do
+        stage2[k].judged := false;
+        stage2[k].judged_later := false;
+      endfor;
+
+    else
+      error "S2 step without an answer";
+    endswitch;
+  end;
 endruleset;
 
--- S6 bank write and done flags
+-- S6 bank write, and the slot table's check of each closing marker
+
+function marker_closed(l: lane_t; t: tag_t): boolean;
+begin
+  for s: slot_t do
+    if s < open_count & s >= cursor[l] then
+      if slot_tag[s] = t then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function can_s6(l: lane_t): boolean;
+begin
+  return pipe[l].fill > 0;
+end;
 
 ruleset l: lane_t do
   rule "S6"
-    pipe[l].fill > 0
+    can_s6(l)
   ==>
   var item: item_t;
   begin
     item := pipe[l].item[0];
     pipe_pop(l);
-    if item.token then
-      for s: slot_t do
-        if item.mask[s] then
-          if !is_open(s) | !slot[s].share[l].closed then
-            error "done flag for a slot that its lane has not closed";
-          endif;
-          slot[s].share[l].done := true;
-        endif;
-      endfor;
-    else
+    switch item.kind
+    case HIT:
       if bank[l].fill = BANK_DEPTH then
         error "bank write with the bank full";
       endif;
       hits_push(bank[l], item.hit);
-    endif;
+    case CLOSE:
+      if !marker_closed(l, item.hit.tag) then
+        error "marker at S6 for a slot that its lane has not closed";
+      endif;
+    endswitch;
   end;
 endruleset;
 
--- Merger
+-- Merger, on the head event as after the pops that the slot table has
+-- not yet applied
+
+function head_complete(): boolean;
+begin
+  for l: lane_t do
+    if cursor[l] <= pops | taken[l] != slot_count[pops][l] then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function can_take(l: lane_t): boolean;
+begin
+  return open_count > pops & bank[l].fill > 0 & taken[l] < slot_count[pops][l];
+end;
+
+function can_send_last(): boolean;
+begin
+  return open_count > pops & head_complete();
+end;
 
 ruleset l: lane_t do
-
   rule "merger takes a hit"
-    used > 0 & bank[l].fill > 0 & taken[l] < slot[head].share[l].count
+    can_take(l)
   ==>
   var h: hit_t;
   begin
     h := bank[l].entry[0];
-    if h.tag != slot[head].tag then
+    if h.tag != slot_tag[pops] then
       error "hit sent with another event";
     endif;
     if h.index != taken[l] then
@@ -686,34 +836,53 @@ ruleset l: lane_t do
     hits_pop(bank[l]);
     taken[l] := taken[l] + 1;
   end;
-
 endruleset;
 
-function head_complete(): boolean;
-begin
-  for l: lane_t do
-    if !slot[head].share[l].done | taken[l] != slot[head].share[l].count then
-      return false;
-    endif;
-  endfor;
-  return true;
-end;
-
 rule "merger sends the last beat"
-  used > 0 & head_complete()
+  can_send_last()
 ==>
 begin
-  if left_valid & !later(slot[head].tag, left_tag) then
+  if left_valid & !later(slot_tag[pops], left_tag) then
     error "events out of tag order";
   endif;
   left_valid := true;
-  left_tag := slot[head].tag;
-  undefine slot[head];
-  head := (head + 1) % SLOTS;
-  used := used - 1;
+  left_tag := slot_tag[pops];
+  pops := pops + 1;
   for l: lane_t do
     taken[l] := 0;
   endfor;
+end;
+
+-- The pop is registered in the slot table, which moves the slots later.
+rule "slot table applies a pop"
+  pops > 0
+==>
+begin
+  for l: lane_t do
+    if cursor[l] = 0 then
+      error "pop of a head that a lane has not closed";
+    endif;
+    cursor[l] := cursor[l] - 1;
+  endfor;
+  for s: slot_t do
+    if s + 1 < SLOTS then
+      if s + 1 < open_count then
+        slot_tag[s] := slot_tag[s+1];
+      else
+        undefine slot_tag[s];
+      endif;
+      slot_count[s] := slot_count[s+1];
+      slot_flag[s] := slot_flag[s+1];
+    else
+      undefine slot_tag[s];
+      for l: lane_t do
+        slot_count[s][l] := 0;
+        slot_flag[s][l] := false;
+      endfor;
+    endif;
+  endfor;
+  open_count := open_count - 1;
+  pops := pops - 1;
 end;
 
 -- End of the run
@@ -726,7 +895,7 @@ begin
       return false;
     endif;
   endfor;
-  return used = 0;
+  return open_count = 0;
 end;
 
 rule "idle"
@@ -737,61 +906,86 @@ end;
 
 -- Properties
 
+-- With every lane that the rule allows held, and with every lane that has
+-- a word in S0 to S2 paused as under latency_single, some step must still
+-- be possible wherever one is possible without them. The plain deadlock
+-- is left to rumur.
+function block_can_move(stalls: boolean): boolean;
+begin
+  if pops > 0 | can_send_last() then
+    return true;
+  endif;
+  for l: lane_t do
+    if can_s1(l) | can_s2(l) | can_s6(l) | can_take(l) then
+      return true;
+    endif;
+    if can_send_cluster(l) | can_send_marker(l) then
+      if !stalls | (!hold_allowed(l) & !stage2_busy(l)) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+invariant "a stalled lane never stops the block"
+  !CHECK_STALLS | block_can_move(true) | !block_can_move(false);
+
 function held(l: lane_t; t: tag_t): 0..PIPE_DEPTH+BANK_DEPTH;
 var n: 0..PIPE_DEPTH+BANK_DEPTH;
 begin
   n := 0;
   for i: 0..PIPE_DEPTH-1 do
-    if i < pipe[l].fill & !pipe[l].item[i].token then
-      if pipe[l].item[i].hit.tag = t then
+    if i < pipe[l].fill then
+      if pipe[l].item[i].kind = HIT & pipe[l].item[i].hit.tag = t then
         n := n + 1;
       endif;
     endif;
   endfor;
   for i: 0..BANK_DEPTH-1 do
-    if i < bank[l].fill & bank[l].entry[i].tag = t then
-      n := n + 1;
+    if i < bank[l].fill then
+      if bank[l].entry[i].tag = t then
+        n := n + 1;
+      endif;
     endif;
   endfor;
   return n;
 end;
 
 invariant "open slots in tag order"
-  forall p: 0..SLOTS-2 do
-    p + 1 < used -> later(slot[slot_at(p+1)].tag, slot[slot_at(p)].tag)
-  end
-  & (used > 0 & left_valid -> later(slot[head].tag, left_tag));
-
-invariant "done only after closed"
   forall s: slot_t do
-    is_open(s) -> forall l: lane_t do
-      slot[s].share[l].done -> slot[s].share[l].closed
+    s + 1 < open_count -> later(slot_tag[s+1], slot_tag[s])
+  end
+  & (open_count > pops & left_valid -> later(slot_tag[pops], left_tag));
+
+invariant "cursors inside the queue"
+  pops <= open_count
+  & forall l: lane_t do cursor[l] <= open_count & cursor[l] >= pops end;
+
+invariant "free slots hold zero counters and flags"
+  forall s: slot_t do
+    s >= open_count -> forall l: lane_t do
+      slot_count[s][l] = 0 & !slot_flag[s][l]
     end
   end;
 
 -- Each counted hit is held exactly once: in the pipeline, in the bank or
--- already sent with the head event
+-- already taken by the merger
 invariant "counted hits held once"
   forall s: slot_t do
-    is_open(s) -> forall l: lane_t do
-      slot[s].share[l].count = (s = head ? taken[l] : 0) + held(l, slot[s].tag)
-    end
-  end;
-
-invariant "done only when the lane's hits are in the bank"
-  forall s: slot_t do
-    is_open(s) -> forall l: lane_t do
-      slot[s].share[l].done -> forall i: 0..PIPE_DEPTH-1 do
-        i < pipe[l].fill -> (pipe[l].item[i].token
-                             | pipe[l].item[i].hit.tag != slot[s].tag)
-      end
+    s < open_count -> forall l: lane_t do
+      (s < pops -> held(l, slot_tag[s]) = 0)
+      & (s = pops -> slot_count[s][l] = taken[l] + held(l, slot_tag[s]))
+      & (s > pops -> slot_count[s][l] = held(l, slot_tag[s]))
     end
   end;
 
 invariant "held hits belong to open events"
   forall l: lane_t do
     forall i: 0..BANK_DEPTH-1 do
-      i < bank[l].fill -> find_slot(bank[l].entry[i].tag) != SLOTS
+      i < bank[l].fill -> exists s: slot_t do
+        s < open_count & s >= pops & slot_tag[s] = bank[l].entry[i].tag
+      end
     end
   end;
 

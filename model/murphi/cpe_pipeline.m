@@ -2,7 +2,6 @@
 
 const
   LANES: 2;
-  S0_DEPTH: 1;
   SLOTS: 2;
   TAGS: 16;
   HALF: 8;
@@ -12,7 +11,6 @@ const
   BANK_DEPTH: 1;
   BUFFER_DEPTH: 1;
   BEAT_WIDTH: 2;
-  LATENCY_HITS: 1;
 
   -- Events 0 and 1 carry clusters and may lose markers. Event 2 is
   -- marker-only and closes whatever the faults left open.
@@ -23,18 +21,24 @@ const
   FAULTS: 1;
   STALL_LIMIT: 3;
 
+  -- Seeded fault for the self-test: the hold may also stall a lane while
+  -- the event at the lowest reach is still open.
+  HOLD_ON_OPEN: false;
+
 type
   lane_t: 0..LANES-1;
   slot_t: 0..SLOTS-1;
-  slot_or_none: 0..SLOTS;
+  position_t: 0..SLOTS;
+  reach_t: 0..SLOTS+3;
   tag_t: 0..TAGS-1;
   count_t: 0..HIT_LIMIT;
   index_t: 0..HIT_LIMIT-1;
   event_t: 0..FINISHED;
   pointer_t: 0..2*BANK_DEPTH-1;
-  kind_t: enum { CLUSTER, MARKER };
+  entry_t: 0..BANK_DEPTH-1;
+  kind_t: enum { CLUSTER, MARKER, TOKEN };
   action_t: enum { IDLE, SEND_CLUSTER, SEND_MARKER, LOSE_MARKER, LOSE_EVENT };
-  mask_t: array[slot_t] of boolean;
+  lane_set_t: array[lane_t] of boolean;
 
   word_t: record
     kind: kind_t;
@@ -48,27 +52,13 @@ type
 
   stage_t: record
     valid: boolean;
-    token: boolean;
     hit: hit_t;
-    mask: mask_t;
   end;
 
   read_t: record
     valid: boolean;
+    entry: entry_t;
     hit: hit_t;
-  end;
-
-  share_t: record
-    count: count_t;
-    closed: boolean;
-    done: boolean;
-    truncated: boolean;
-    missing: boolean;
-  end;
-
-  slot_entry_t: record
-    tag: tag_t;
-    share: array[lane_t] of share_t;
   end;
 
   lane_state_t: record
@@ -76,31 +66,30 @@ type
     event: event_t;
     clusters: 0..MAX_CLUSTERS;
 
-    -- S0 skid buffer and registered ready
+    -- S0 and its registered ready
     ready: boolean;
-    s0: array[0..S0_DEPTH-1] of word_t;
-    s0_fill: 0..S0_DEPTH;
+    s0_valid: boolean;
+    s0: word_t;
 
-    -- S1 word and tag rules
+    -- S1 and the tag rules
     s1_valid: boolean;
     s1: word_t;
-    s1_implied: boolean;
-    started: boolean;
+    token_sent: boolean;
+    first_word: boolean;
     current: tag_t;
     marker_taken: boolean;
 
     -- S2 word or implied token
-    s2_valid: boolean;
-    s2_token: boolean;
+    s2_full: boolean;
     s2: word_t;
-    s2_mask: mask_t;
+    bank_space: 0..BANK_DEPTH;
 
-    -- S3 to S6
+    -- S3 to S6, hits only
     stage: array[3..6] of stage_t;
 
     -- bank, prefetch reader and buffer
-    bank: array[0..BANK_DEPTH-1] of hit_t;
-    written: array[0..BANK_DEPTH-1] of boolean;
+    bank: array[entry_t] of hit_t;
+    written: array[entry_t] of boolean;
     commit_pointer: pointer_t;
     read_pointer: pointer_t;
     read: array[1..2] of read_t;
@@ -111,21 +100,40 @@ type
     taken: count_t;
   end;
 
+  table_t: record
+    open_count: position_t;
+    tag: array[slot_t] of tag_t;
+    count: array[slot_t] of array[lane_t] of count_t;
+    flag: array[slot_t] of array[lane_t] of boolean;
+    cursor: array[lane_t] of position_t;
+    newest_valid: boolean;
+    newest_tag: tag_t;
+    shift: boolean;
+
+    -- Wait-one-cycle registers. Fields that the slot table reads only
+    -- together with judged or order_kept are kept false without them.
+    judged: lane_set_t;
+    judged_later: lane_set_t;
+    order_kept: boolean;
+    order_first: lane_set_t;
+    valid_before: lane_set_t;
+  end;
+
   block_t: record
     lane: array[lane_t] of lane_state_t;
-    slot: array[slot_t] of slot_entry_t;
-    head: slot_t;
-    used: 0..SLOTS;
-    left_valid: boolean;
-    left_tag: tag_t;
+    table: table_t;
     faults: 0..FAULTS;
   end;
 
 var
   block: block_t;
 
-  -- Cycles in a row with hit_ready high, every unfinished source sending
-  -- and no change in the block
+  -- Ghost state for the checks
+  left_valid: boolean;
+  left_tag: tag_t;
+  lost_lane: lane_t;
+  lost_first: event_t;
+  lost_last: event_t;
   stalled: 0..STALL_LIMIT;
 
 -- Tag arithmetic
@@ -145,73 +153,27 @@ begin
   return (FIRST_TAG + event) % TAGS;
 end;
 
--- Slot queue, read from the state at the start of a cycle
+-- Lane helpers
 
-function slot_at(position: 0..SLOTS-1): slot_t;
+function visible(l: lane_t): boolean;
 begin
-  return (block.head + position) % SLOTS;
+  return block.lane[l].s2_full
+         & (block.lane[l].s2.kind != CLUSTER | block.lane[l].bank_space > 0);
 end;
 
-function is_open(s: slot_t): boolean;
+function markers_pending(l: lane_t): 0..3;
+var n: 0..3;
 begin
-  return (s + SLOTS - block.head) % SLOTS < block.used;
-end;
-
-function find_slot(t: tag_t): slot_or_none;
-begin
-  for position: 0..SLOTS-1 do
-    if position < block.used then
-      if block.slot[slot_at(position)].tag = t then
-        return slot_at(position);
-      endif;
-    endif;
-  endfor;
-  return SLOTS;
-end;
-
-function is_new(t: tag_t): boolean;
-begin
-  for position: 0..SLOTS-1 do
-    if position < block.used then
-      if !later(t, block.slot[slot_at(position)].tag) then
-        return false;
-      endif;
-    endif;
-  endfor;
-  return !block.left_valid | later(t, block.left_tag);
-end;
-
--- Open slots that an implied token of lane l still has to close, counted
--- from the oldest; skip = 1 gives the second one
-function implied_target(l: lane_t; skip: 0..1): slot_or_none;
-var seen: 0..SLOTS;
-    s: slot_t;
-begin
-  seen := 0;
-  for position: 0..SLOTS-1 do
-    if position < block.used then
-      s := slot_at(position);
-      if later(block.lane[l].s2.tag, block.slot[s].tag) & !block.slot[s].share[l].closed then
-        if seen = skip then
-          return s;
-        endif;
-        seen := seen + 1;
-      endif;
-    endif;
-  endfor;
-  return SLOTS;
-end;
-
--- Bank entries written or in flight and not yet read out
-function bank_used(l: lane_t): 0..BANK_DEPTH+4;
-var n: 0..BANK_DEPTH+4;
-begin
-  n := (block.lane[l].commit_pointer + 2*BANK_DEPTH - block.lane[l].read_pointer) % (2*BANK_DEPTH);
-  for k: 3..6 do
-    if block.lane[l].stage[k].valid & !block.lane[l].stage[k].token then
-      n := n + 1;
-    endif;
-  endfor;
+  n := 0;
+  if block.lane[l].s0_valid & block.lane[l].s0.kind = MARKER then
+    n := n + 1;
+  endif;
+  if block.lane[l].s1_valid & block.lane[l].s1.kind = MARKER then
+    n := n + 1;
+  endif;
+  if block.lane[l].s2_full & block.lane[l].s2.kind = MARKER then
+    n := n + 1;
+  endif;
   return n;
 end;
 
@@ -221,75 +183,56 @@ begin
 end;
 
 -- Latency hold
+-- Any rule of this form is covered: only lanes at the lowest reach are
+-- held, and only while at least one event lies below the lowest reach.
+-- Within that the model chooses the hold freely every cycle.
 
-function hold(l: lane_t): boolean;
-var s: slot_t;
-    oldest: slot_or_none;
-    others_closed: boolean;
-    held: 0..SLOTS*LANES*HIT_LIMIT;
+function reach(l: lane_t): reach_t;
 begin
-  oldest := SLOTS;
-  held := 0;
-  for position: 0..SLOTS-1 do
-    if position < block.used then
-      s := slot_at(position);
-      if block.slot[s].share[l].closed then
-        for m: lane_t do
-          held := held + block.slot[s].share[m].count;
-          if position = 0 then
-            held := held - block.lane[m].taken;
-          endif;
-        endfor;
-      elsif oldest = SLOTS then
-        oldest := s;
-      endif;
+  return block.table.cursor[l] + markers_pending(l);
+end;
+
+function lowest_reach(): reach_t;
+var lowest: reach_t;
+begin
+  lowest := reach(0);
+  for l: lane_t do
+    if reach(l) < lowest then
+      lowest := reach(l);
     endif;
   endfor;
-  if oldest = SLOTS then
+  return lowest;
+end;
+
+function hold_allowed(l: lane_t): boolean;
+var ahead: reach_t;
+begin
+  if reach(l) != lowest_reach() then
     return false;
   endif;
-  others_closed := true;
-  for m: lane_t do
-    if m != l & !block.slot[oldest].share[m].closed then
-      others_closed := false;
-    endif;
-  endfor;
-  return others_closed & held > LATENCY_HITS;
-end;
-
--- Merger
-
-function head_complete(): boolean;
-begin
-  for l: lane_t do
-    if !block.slot[block.head].share[l].done then
-      return false;
-    endif;
-  endfor;
-  return true;
-end;
-
-function head_remaining(): 0..LANES*HIT_LIMIT;
-var n: 0..LANES*HIT_LIMIT;
-begin
-  n := 0;
-  for l: lane_t do
-    n := n + block.slot[block.head].share[l].count - block.lane[l].taken;
-  endfor;
-  return n;
+  ahead := lowest_reach() - (block.table.shift ? 1 : 0);
+  if HOLD_ON_OPEN then
+    return ahead >= 1 | block.table.open_count > (block.table.shift ? 1 : 0);
+  endif;
+  return ahead >= 1;
 end;
 
 -- Sources
 
 function action_enabled(l: lane_t; a: action_t): boolean;
+var ready: boolean;
+    unfinished: boolean;
 begin
+  ready := block.lane[l].ready;
+  unfinished := block.lane[l].event <= LAST_EVENT;
+  -- With ready low, every send has the same effect, so only one is tried.
   switch a
   case IDLE:
-    return true;
+    return ready | !unfinished;
   case SEND_CLUSTER:
-    return block.lane[l].event < PAYLOAD_EVENTS & block.lane[l].clusters < MAX_CLUSTERS;
+    return ready & block.lane[l].event < PAYLOAD_EVENTS & block.lane[l].clusters < MAX_CLUSTERS;
   case SEND_MARKER:
-    return block.lane[l].event <= LAST_EVENT;
+    return unfinished;
   case LOSE_MARKER:
     return block.faults < FAULTS & block.lane[l].event < PAYLOAD_EVENTS;
   case LOSE_EVENT:
@@ -299,11 +242,41 @@ begin
   return false;
 end;
 
+function sending(a: action_t): boolean;
+begin
+  return a = SEND_CLUSTER | a = SEND_MARKER;
+end;
+
+function losing(a: action_t): boolean;
+begin
+  return a = LOSE_MARKER | a = LOSE_EVENT;
+end;
+
+-- hit_ready low is tried only where the merger could act, because
+-- elsewhere it gives the same cycle as hit_ready high.
+function merger_busy(): boolean;
+var head: position_t;
+    complete: boolean;
+begin
+  head := block.table.shift ? 1 : 0;
+  if block.table.open_count <= head then
+    return false;
+  endif;
+  complete := true;
+  for l: lane_t do
+    if block.lane[l].buffer_fill > 0 then
+      return true;
+    endif;
+    complete := complete & block.table.cursor[l] > head;
+  endfor;
+  return complete;
+end;
+
 function drained(): boolean;
 begin
   for l: lane_t do
-    if block.lane[l].event != FINISHED | block.lane[l].s0_fill > 0 | block.lane[l].s1_valid
-       | block.lane[l].s2_valid | block.lane[l].commit_pointer != block.lane[l].read_pointer
+    if block.lane[l].event != FINISHED | block.lane[l].s0_valid | block.lane[l].s1_valid
+       | block.lane[l].s2_full | block.lane[l].commit_pointer != block.lane[l].read_pointer
        | reads_in_flight(l) > 0 | block.lane[l].buffer_fill > 0 then
       return false;
     endif;
@@ -313,10 +286,31 @@ begin
       endif;
     endfor;
   endfor;
-  return block.used = 0;
+  return block.table.open_count = 0 & !block.table.shift;
 end;
 
-procedure undefine_stage(var x: stage_t);
+-- A flag on lane l's share of an event is only right for an event whose
+-- marker the lane's source lost.
+function flag_expected(l: lane_t; t: tag_t): boolean;
+begin
+  if block.faults = 0 | l != lost_lane then
+    return false;
+  endif;
+  for e: 0..FINISHED-1 do
+    if e >= lost_first & e <= lost_last & event_tag(e) = t then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+procedure clear_stage(var x: stage_t);
+begin
+  undefine x;
+  x.valid := false;
+end;
+
+procedure clear_read(var x: read_t);
 begin
   undefine x;
   x.valid := false;
@@ -329,79 +323,281 @@ begin
     block.lane[l].event := 0;
     block.lane[l].clusters := 0;
     block.lane[l].ready := true;
-    block.lane[l].s0_fill := 0;
+    block.lane[l].s0_valid := false;
     block.lane[l].s1_valid := false;
-    block.lane[l].started := false;
+    block.lane[l].token_sent := false;
+    block.lane[l].first_word := true;
     block.lane[l].marker_taken := false;
-    block.lane[l].s2_valid := false;
+    block.lane[l].s2_full := false;
+    block.lane[l].bank_space := BANK_DEPTH;
     for k: 3..6 do
-      undefine_stage(block.lane[l].stage[k]);
+      clear_stage(block.lane[l].stage[k]);
     endfor;
-    for i: 0..BANK_DEPTH-1 do
+    for i: entry_t do
       block.lane[l].written[i] := false;
     endfor;
     block.lane[l].commit_pointer := 0;
     block.lane[l].read_pointer := 0;
     for k: 1..2 do
-      block.lane[l].read[k].valid := false;
+      clear_read(block.lane[l].read[k]);
     endfor;
     block.lane[l].buffer_fill := 0;
     block.lane[l].taken := 0;
   endfor;
-  block.head := 0;
-  block.used := 0;
-  block.left_valid := false;
+
+  block.table.open_count := 0;
+  for s: slot_t do
+    for l: lane_t do
+      block.table.count[s][l] := 0;
+      block.table.flag[s][l] := false;
+    endfor;
+  endfor;
+  for l: lane_t do
+    block.table.cursor[l] := 0;
+    block.table.judged[l] := false;
+    block.table.judged_later[l] := false;
+    block.table.order_first[l] := false;
+    block.table.valid_before[l] := false;
+  endfor;
+  block.table.newest_valid := false;
+  block.table.shift := false;
+  block.table.order_kept := false;
   block.faults := 0;
+
+  left_valid := false;
+  undefine left_tag;
+  undefine lost_lane;
+  undefine lost_first;
+  undefine lost_last;
   stalled := 0;
 end;
 
-ruleset a0: action_t; a1: action_t; hit_ready: boolean do
+ruleset a0: action_t; a1: action_t; hit_ready: boolean; h0: boolean; h1: boolean do
   rule "cycle"
-    action_enabled(0, a0) & action_enabled(1, a1)
-    & !((a0 = LOSE_MARKER | a0 = LOSE_EVENT) & (a1 = LOSE_MARKER | a1 = LOSE_EVENT))
+    action_enabled(0, a0) & action_enabled(1, a1) & !(losing(a0) & losing(a1))
+    & (hit_ready | merger_busy())
+    & (h0 -> hold_allowed(0)) & (h1 -> hold_allowed(1))
   ==>
   var next: block_t;
       compare: block_t;
-      cooperative: boolean;
+      t: table_t;
       action: array[lane_t] of action_t;
+      hold_choice: lane_set_t;
+      cooperative: boolean;
+
+      -- slot table answer
+      valid: lane_set_t;
+      is_token: lane_set_t;
+      is_marker: lane_set_t;
+      is_cluster: lane_set_t;
+      is_word: lane_set_t;
+      match_any: lane_set_t;
+      match: lane_set_t;
+      match_closed: lane_set_t;
+      at_tail: lane_set_t;
+      unplaced: lane_set_t;
+      later_now: lane_set_t;
+      walk: lane_set_t;
+      fresh: lane_set_t;
+      stale: lane_set_t;
+      waiting: lane_set_t;
+      contested: lane_set_t;
+      first_opener: lane_set_t;
+      lowest_fresh: lane_set_t;
+      opener: lane_set_t;
+      opens: lane_set_t;
+      open_now: boolean;
+      opened_tag: tag_t;
+      count_hit: lane_set_t;
+      truncate: lane_set_t;
+      marker_close: lane_set_t;
+      token_leaves: lane_set_t;
+      advance: lane_set_t;
+      keep: lane_set_t;
+      step: lane_set_t;
+      count_write: lane_set_t;
+      lane_count: count_t;
+      target: position_t;
+      written_now: array[slot_t] of lane_set_t;
+      preceded: boolean;
+      any_advance: boolean;
+      order_wait: boolean;
+      any_first: boolean;
+      tag_now: tag_t;
+      other: tag_t;
+
+      -- merger
+      head: position_t;
+      complete: boolean;
+      pop: boolean;
       take: array[lane_t] of 0..BEAT_WIDTH;
       room: 0..BEAT_WIDTH;
       left_over: 0..LANES*HIT_LIMIT;
-      available: 0..HIT_LIMIT+BUFFER_DEPTH;
-      entry: 0..BANK_DEPTH-1;
-      h: hit_t;
+      available: 0..BUFFER_DEPTH;
+
+      -- lanes
       item: stage_t;
-      s: slot_or_none;
-      second: slot_or_none;
-      advance: array[lane_t] of boolean;
-      result: array[lane_t] of stage_t;
-      wants_new: array[lane_t] of boolean;
-      new_tag: tag_t;
-      new_valid: boolean;
-      opened: slot_or_none;
+      h: hit_t;
+      entry: entry_t;
+      bank_free: boolean;
+      forward_cluster: boolean;
+      s2_leave: boolean;
       s2_free: boolean;
-      s1_free: boolean;
+      s1_load: boolean;
+      s1_leave: boolean;
+      take_word: boolean;
+      drop_word: boolean;
+      needs_token: boolean;
+      send_token: boolean;
+      send_word: boolean;
+      push: boolean;
       w: word_t;
-      step: tag_t;
-      keep: boolean;
-      implied: boolean;
+      distance_now: tag_t;
   begin
     next := block;
+    t := block.table;
     action[0] := a0;
     action[1] := a1;
+    hold_choice[0] := h0;
+    hold_choice[1] := h1;
 
-    -- Merger: one beat of the head event when hit_ready is high
-    if hit_ready & block.used > 0 then
-      room := BEAT_WIDTH;
-      left_over := head_remaining();
-      for l: lane_t do
-        available := block.slot[block.head].share[l].count - block.lane[l].taken;
-        if block.lane[l].buffer_fill < available then
-          available := block.lane[l].buffer_fill;
+    -- Slot table: each lane's S2 word against every open tag
+    for l: lane_t do
+      valid[l] := visible(l);
+      is_token[l] := valid[l] & block.lane[l].s2.kind = TOKEN;
+      is_marker[l] := valid[l] & block.lane[l].s2.kind = MARKER;
+      is_cluster[l] := valid[l] & block.lane[l].s2.kind = CLUSTER;
+      is_word[l] := is_cluster[l] | is_marker[l];
+      match_any[l] := false;
+      match[l] := false;
+      match_closed[l] := false;
+      if valid[l] then
+        tag_now := block.lane[l].s2.tag;
+        for s: slot_t do
+          if s < t.open_count then
+            if t.tag[s] = tag_now then
+              match_any[l] := true;
+              if s = t.cursor[l] then
+                match[l] := true;
+              elsif s < t.cursor[l] then
+                match_closed[l] := true;
+              endif;
+            endif;
+          endif;
+        endfor;
+        later_now[l] := !t.newest_valid | later(tag_now, t.newest_tag);
+      else
+        later_now[l] := false;
+      endif;
+      at_tail[l] := t.cursor[l] = t.open_count;
+      unplaced[l] := valid[l] & !match_any[l] & !at_tail[l];
+      walk[l] := valid[l] & ((match_any[l] & !match[l] & !match_closed[l])
+                             | (unplaced[l] & t.judged[l] & t.judged_later[l]));
+      fresh[l] := is_word[l] & at_tail[l] & !match_any[l];
+      stale[l] := is_word[l] & (match_closed[l]
+                                | (unplaced[l] & t.judged[l] & !t.judged_later[l]));
+      waiting[l] := is_word[l] & at_tail[l];
+      if fresh[l] & !later_now[l] then
+        error "new tag at the tail is not later than the newest";
+      endif;
+    endfor;
+
+    -- Opening: one new tag a cycle, the oldest first
+    for l: lane_t do
+      contested[l] := false;
+      first_opener[l] := fresh[l];
+      lowest_fresh[l] := fresh[l];
+      for k: lane_t do
+        if k != l then
+          if waiting[k] & valid[l] then
+            if block.lane[k].s2.tag != block.lane[l].s2.tag then
+              contested[l] := true;
+            endif;
+          endif;
+          if fresh[k] & fresh[l] then
+            tag_now := block.lane[l].s2.tag;
+            other := block.lane[k].s2.tag;
+            if tag_now = other then
+              preceded := false;
+            elsif distance(tag_now, other) = HALF then
+              preceded := k < l;
+            else
+              preceded := later(tag_now, other);
+            endif;
+            if preceded then
+              first_opener[l] := false;
+            endif;
+            if k < l then
+              lowest_fresh[l] := false;
+            endif;
+          endif;
         endif;
-        take[l] := 0;
-        while take[l] < available & take[l] < room
-              & (head_complete() | left_over > 1) do
+      endfor;
+    endfor;
+
+    open_now := false;
+    undefine opened_tag;
+    for l: lane_t do
+      opener[l] := fresh[l] & (!contested[l]
+                               | (t.order_kept & t.order_first[l] & valid[0] = t.valid_before[0]
+                                  & valid[1] = t.valid_before[1]));
+      opens[l] := opener[l] & t.open_count != SLOTS;
+      if opens[l] then
+        for k: lane_t do
+          if fresh[k] then
+            if later(block.lane[l].s2.tag, block.lane[k].s2.tag) then
+              error "a later new tag opened ahead of an older one";
+            endif;
+          endif;
+        endfor;
+        if open_now & opened_tag != block.lane[l].s2.tag then
+          error "two different tags open in one cycle";
+        endif;
+        open_now := true;
+        opened_tag := block.lane[l].s2.tag;
+      endif;
+    endfor;
+
+    -- Answers to the lanes
+    for l: lane_t do
+      lane_count := at_tail[l] ? 0 : t.count[t.cursor[l]][l];
+      count_hit[l] := is_cluster[l] & match[l] & lane_count < HIT_LIMIT;
+      truncate[l] := is_cluster[l] & match[l] & lane_count = HIT_LIMIT;
+      marker_close[l] := is_marker[l] & match[l];
+      token_leaves[l] := is_token[l] & !walk[l] & !(unplaced[l] & !t.judged[l]);
+      advance[l] := stale[l] | count_hit[l] | truncate[l] | marker_close[l] | opens[l]
+                    | token_leaves[l];
+      keep[l] := count_hit[l] | marker_close[l] | opens[l] | token_leaves[l];
+      step[l] := walk[l] | marker_close[l] | (opens[l] & is_marker[l]);
+      count_write[l] := count_hit[l] | (opens[l] & is_cluster[l]);
+      if stale[l] & block.faults = 0 then
+        error "stale word in a run without faults";
+      endif;
+    endfor;
+
+    -- Merger: one beat of the head event, as after a pending move
+    head := t.shift ? 1 : 0;
+    pop := false;
+    for l: lane_t do
+      take[l] := 0;
+    endfor;
+    if hit_ready & t.open_count > head then
+      complete := true;
+      left_over := 0;
+      for l: lane_t do
+        if t.cursor[l] <= head then
+          complete := false;
+        endif;
+        left_over := left_over + t.count[head][l] - block.lane[l].taken;
+      endfor;
+      room := BEAT_WIDTH;
+      for l: lane_t do
+        available := block.lane[l].buffer_fill;
+        if t.count[head][l] - block.lane[l].taken < available then
+          available := t.count[head][l] - block.lane[l].taken;
+        endif;
+        -- one counted hit stays behind while the event is incomplete
+        while take[l] < available & room > 0 & (complete | left_over > 1) do
           take[l] := take[l] + 1;
           room := room - 1;
           left_over := left_over - 1;
@@ -412,7 +608,7 @@ ruleset a0: action_t; a1: action_t; hit_ready: boolean do
         for i: 0..BUFFER_DEPTH-1 do
           if i < take[l] then
             h := block.lane[l].buffer[i];
-            if h.tag != block.slot[block.head].tag then
+            if h.tag != t.tag[head] then
               error "hit sent with another event";
             endif;
             if h.index != block.lane[l].taken + i then
@@ -420,38 +616,131 @@ ruleset a0: action_t; a1: action_t; hit_ready: boolean do
             endif;
           endif;
         endfor;
-        for i: 0..BUFFER_DEPTH-1 do
-          if i + take[l] < BUFFER_DEPTH then
-            next.lane[l].buffer[i] := block.lane[l].buffer[i + take[l]];
-          else
-            undefine next.lane[l].buffer[i];
-          endif;
-        endfor;
-        next.lane[l].buffer_fill := block.lane[l].buffer_fill - take[l];
         next.lane[l].taken := block.lane[l].taken + take[l];
       endfor;
 
-      -- The beat that carries hit_last leaves only with the event complete.
-      if head_complete() & left_over = 0 then
-        if block.left_valid & !later(block.slot[block.head].tag, block.left_tag) then
+      if complete & left_over = 0 then
+        pop := true;
+        if left_valid & !later(t.tag[head], left_tag) then
           error "events out of tag order";
         endif;
-        next.left_valid := true;
-        next.left_tag := block.slot[block.head].tag;
-        undefine next.slot[block.head];
-        next.head := (block.head + 1) % SLOTS;
-        next.used := block.used - 1;
+        if block.faults = 0 & left_valid & t.tag[head] != (left_tag + 1) % TAGS then
+          error "event lost in a run without faults";
+        endif;
+        left_valid := true;
+        left_tag := t.tag[head];
         for l: lane_t do
           next.lane[l].taken := 0;
         endfor;
       endif;
     endif;
 
+    -- Slot registers: each lane writes only the counter and flag of its own
+    -- cursor slot, then a pending pop moves every slot down one place.
+    for s: slot_t do
+      for l: lane_t do
+        written_now[s][l] := false;
+      endfor;
+    endfor;
+    if open_now then
+      next.table.tag[t.open_count] := opened_tag;
+    endif;
+    for l: lane_t do
+      if count_write[l] | walk[l] | truncate[l] then
+        if opens[l] then
+          target := t.open_count;
+        else
+          target := SLOTS;
+          for s: slot_t do
+            if s < t.open_count & valid[l] & !walk[l] then
+              if t.tag[s] = block.lane[l].s2.tag then
+                target := s;
+              endif;
+            endif;
+          endfor;
+          if walk[l] then
+            target := t.cursor[l];
+          endif;
+        endif;
+        if target != t.cursor[l] | target = SLOTS then
+          error "a lane writes a slot other than its cursor slot";
+        endif;
+        if written_now[target][l] then
+          error "two writes to one counter in a cycle";
+        endif;
+        written_now[target][l] := true;
+        if count_write[l] then
+          next.table.count[target][l] := count_hit[l] ? t.count[target][l] + 1 : 1;
+        else
+          next.table.flag[target][l] := true;
+          if !flag_expected(l, t.tag[target]) then
+            error "missing-marker or truncation flag on a share that had its marker";
+          endif;
+        endif;
+      endif;
+    endfor;
+
+    next.table.open_count := t.open_count + (open_now ? 1 : 0);
+    for l: lane_t do
+      next.table.cursor[l] := t.cursor[l] + (step[l] ? 1 : 0);
+    endfor;
+    if t.shift then
+      for s: slot_t do
+        if s + 1 < SLOTS then
+          if s + 1 < next.table.open_count then
+            next.table.tag[s] := next.table.tag[s+1];
+          else
+            undefine next.table.tag[s];
+          endif;
+          next.table.count[s] := next.table.count[s+1];
+          next.table.flag[s] := next.table.flag[s+1];
+        else
+          undefine next.table.tag[s];
+          for l: lane_t do
+            next.table.count[s][l] := 0;
+            next.table.flag[s][l] := false;
+          endfor;
+        endif;
+      endfor;
+      next.table.open_count := next.table.open_count - 1;
+      for l: lane_t do
+        next.table.cursor[l] := next.table.cursor[l] - 1;
+      endfor;
+    endif;
+    next.table.shift := pop;
+    next.table.newest_valid := t.newest_valid | open_now;
+    if open_now then
+      next.table.newest_tag := opened_tag;
+    endif;
+
+    any_advance := false;
+    order_wait := false;
+    any_first := false;
+    for l: lane_t do
+      any_advance := any_advance | advance[l];
+      order_wait := order_wait | (fresh[l] & contested[l]);
+      any_first := any_first | first_opener[l];
+    endfor;
+    for l: lane_t do
+      next.table.judged[l] := unplaced[l] & !advance[l] & !open_now;
+      next.table.judged_later[l] := next.table.judged[l] & later_now[l];
+    endfor;
+    next.table.order_kept := order_wait & !any_advance;
+    for l: lane_t do
+      if next.table.order_kept then
+        next.table.order_first[l] := any_first ? first_opener[l] : lowest_fresh[l];
+        next.table.valid_before[l] := valid[l];
+      else
+        next.table.order_first[l] := false;
+        next.table.valid_before[l] := false;
+      endif;
+    endfor;
+
     for l: lane_t do
 
-      -- S6: bank write through port A, commit, done flags
+      -- S6 writes the bank through port A
       item := block.lane[l].stage[6];
-      if item.valid & !item.token then
+      if item.valid then
         entry := block.lane[l].commit_pointer % BANK_DEPTH;
         if block.lane[l].written[entry] then
           error "bank write over an entry that was not read";
@@ -459,38 +748,41 @@ ruleset a0: action_t; a1: action_t; hit_ready: boolean do
         next.lane[l].bank[entry] := item.hit;
         next.lane[l].written[entry] := true;
         next.lane[l].commit_pointer := (block.lane[l].commit_pointer + 1) % (2*BANK_DEPTH);
-      elsif item.valid then
-        for i: slot_t do
-          if item.mask[i] then
-            if !is_open(i) | !block.slot[i].share[l].closed then
-              error "done flag for a slot that its lane has not closed";
-            endif;
-            next.slot[i].share[l].done := true;
-          endif;
-        endfor;
       endif;
 
-      -- Prefetch: data two cycles after the read on port B
+      -- Prefetch: issue, port B read a cycle later, data in the buffer
+      -- at the end of the cycle after that
+      bank_free := block.lane[l].read[1].valid;
+      for i: 0..BUFFER_DEPTH-1 do
+        if i + take[l] < block.lane[l].buffer_fill then
+          next.lane[l].buffer[i] := block.lane[l].buffer[i + take[l]];
+        else
+          undefine next.lane[l].buffer[i];
+        endif;
+      endfor;
+      next.lane[l].buffer_fill := block.lane[l].buffer_fill - take[l];
       if block.lane[l].read[2].valid then
         next.lane[l].buffer[next.lane[l].buffer_fill] := block.lane[l].read[2].hit;
         next.lane[l].buffer_fill := next.lane[l].buffer_fill + 1;
       endif;
       next.lane[l].read[2] := block.lane[l].read[1];
-      undefine next.lane[l].read[1];
-      next.lane[l].read[1].valid := false;
-      if block.lane[l].read_pointer != block.lane[l].commit_pointer
-         & block.lane[l].buffer_fill + reads_in_flight(l) < BUFFER_DEPTH then
-        entry := block.lane[l].read_pointer % BANK_DEPTH;
+      if bank_free then
+        entry := block.lane[l].read[1].entry;
         if !block.lane[l].written[entry] then
           error "prefetch read of an entry that is not yet written";
         endif;
-        if item.valid & !item.token & block.lane[l].commit_pointer % BANK_DEPTH = entry then
+        if item.valid & block.lane[l].commit_pointer % BANK_DEPTH = entry then
           error "port A and port B on one address in one cycle";
         endif;
-        next.lane[l].read[1].valid := true;
-        next.lane[l].read[1].hit := block.lane[l].bank[entry];
+        next.lane[l].read[2].hit := block.lane[l].bank[entry];
         next.lane[l].written[entry] := false;
         undefine next.lane[l].bank[entry];
+      endif;
+      clear_read(next.lane[l].read[1]);
+      if block.lane[l].read_pointer != block.lane[l].commit_pointer
+         & block.lane[l].buffer_fill + reads_in_flight(l) < BUFFER_DEPTH then
+        next.lane[l].read[1].valid := true;
+        next.lane[l].read[1].entry := block.lane[l].read_pointer % BANK_DEPTH;
         next.lane[l].read_pointer := (block.lane[l].read_pointer + 1) % (2*BANK_DEPTH);
       endif;
 
@@ -498,175 +790,92 @@ ruleset a0: action_t; a1: action_t; hit_ready: boolean do
       next.lane[l].stage[6] := block.lane[l].stage[5];
       next.lane[l].stage[5] := block.lane[l].stage[4];
       next.lane[l].stage[4] := block.lane[l].stage[3];
-      undefine_stage(next.lane[l].stage[3]);
-    endfor;
+      clear_stage(next.lane[l].stage[3]);
 
-    -- S2 slot match for both lanes in one cycle
-    new_valid := false;
-    for l: lane_t do
-      advance[l] := false;
-      wants_new[l] := false;
-      undefine_stage(result[l]);
-      if block.lane[l].s2_valid & block.lane[l].s2_token then
-        s := implied_target(l, 0);
-        if s != SLOTS then
-          next.slot[s].share[l].closed := true;
-          next.slot[s].share[l].missing := true;
-          next.lane[l].s2_mask[s] := true;
-        endif;
-        second := implied_target(l, 1);
-        if second = SLOTS then
-          advance[l] := true;
-          result[l].valid := true;
-          result[l].token := true;
-          result[l].mask := next.lane[l].s2_mask;
-        endif;
-      elsif block.lane[l].s2_valid
-            & (block.lane[l].s2.kind = MARKER | bank_used(l) < BANK_DEPTH) then
-        s := find_slot(block.lane[l].s2.tag);
-        if s = SLOTS & is_new(block.lane[l].s2.tag) then
-          wants_new[l] := true;
-          if !new_valid | later(new_tag, block.lane[l].s2.tag) then
-            new_tag := block.lane[l].s2.tag;
-            new_valid := true;
-          endif;
-        elsif s = SLOTS then
-          if block.faults = 0 then
-            error "stale word in a run without faults";
-          endif;
-          advance[l] := true;
-        endif;
+      -- S2 leaves with the answer
+      s2_leave := valid[l] & advance[l];
+      forward_cluster := s2_leave & keep[l] & is_cluster[l];
+      if forward_cluster then
+        next.lane[l].stage[3].valid := true;
+        next.lane[l].stage[3].hit.tag := block.lane[l].s2.tag;
+        next.lane[l].stage[3].hit.index := count_hit[l] ? t.count[t.cursor[l]][l] : 0;
       endif;
-    endfor;
-
-    -- The oldest new tag opens one slot. Lanes that bring it share the
-    -- slot, and lanes with later new tags wait a cycle.
-    opened := SLOTS;
-    if new_valid & block.used < SLOTS then
-      opened := slot_at(block.used);
-      next.slot[opened].tag := new_tag;
-      for m: lane_t do
-        next.slot[opened].share[m].count := 0;
-        next.slot[opened].share[m].truncated := false;
-        next.slot[opened].share[m].missing := false;
-        if block.lane[m].s2_valid & later(block.lane[m].s2.tag, new_tag) then
-          next.slot[opened].share[m].closed := true;
-          next.slot[opened].share[m].done := true;
-        else
-          next.slot[opened].share[m].closed := false;
-          next.slot[opened].share[m].done := false;
-        endif;
-      endfor;
-      next.used := next.used + 1;
-    endif;
-
-    for l: lane_t do
-      if block.lane[l].s2_valid & !block.lane[l].s2_token & !advance[l] then
-        s := SLOTS;
-        if wants_new[l] then
-          if opened != SLOTS & block.lane[l].s2.tag = new_tag then
-            s := opened;
-          endif;
-        elsif block.lane[l].s2.kind = MARKER | bank_used(l) < BANK_DEPTH then
-          s := find_slot(block.lane[l].s2.tag);
-        endif;
-        if s != SLOTS then
-          advance[l] := true;
-          if next.slot[s].share[l].closed then
-            error "word for an event that its lane has closed";
-          endif;
-          if block.lane[l].s2.kind = CLUSTER then
-            if next.slot[s].share[l].count = HIT_LIMIT then
-              next.slot[s].share[l].truncated := true;
-            else
-              result[l].valid := true;
-              result[l].token := false;
-              result[l].hit.tag := block.lane[l].s2.tag;
-              result[l].hit.index := next.slot[s].share[l].count;
-              next.slot[s].share[l].count := next.slot[s].share[l].count + 1;
-            endif;
-          else
-            next.slot[s].share[l].closed := true;
-            result[l].valid := true;
-            result[l].token := true;
-            for i: slot_t do
-              result[l].mask[i] := (i = s);
-            endfor;
-          endif;
-        endif;
-      endif;
-      next.lane[l].stage[3] := result[l];
-    endfor;
-
-    for l: lane_t do
-
-      -- S1 to S2
-      s2_free := !block.lane[l].s2_valid | advance[l];
-      if s2_free then
-        next.lane[l].s2_valid := false;
+      next.lane[l].bank_space := block.lane[l].bank_space - (forward_cluster ? 1 : 0)
+                                 + (bank_free ? 1 : 0);
+      s2_free := !block.lane[l].s2_full | s2_leave;
+      if s2_leave then
+        next.lane[l].s2_full := false;
         undefine next.lane[l].s2;
-        undefine next.lane[l].s2_mask;
-        next.lane[l].s2_token := false;
-      endif;
-      s1_free := !block.lane[l].s1_valid;
-      if s2_free & block.lane[l].s1_valid then
-        next.lane[l].s2_valid := true;
-        next.lane[l].s2 := block.lane[l].s1;
-        if block.lane[l].s1_implied then
-          next.lane[l].s2_token := true;
-          for i: slot_t do
-            next.lane[l].s2_mask[i] := false;
-          endfor;
-          next.lane[l].s1_implied := false;
-        else
-          s1_free := true;
-          next.lane[l].s1_valid := false;
-          undefine next.lane[l].s1;
-          next.lane[l].s1_implied := false;
-        endif;
       endif;
 
-      -- S0 to S1 with the tag rules
-      if s1_free & block.lane[l].s0_fill > 0 then
-        w := block.lane[l].s0[0];
-        for i: 0..S0_DEPTH-1 do
-          if i + 1 < S0_DEPTH then
-            next.lane[l].s0[i] := block.lane[l].s0[i+1];
-          else
-            undefine next.lane[l].s0[i];
-          endif;
-        endfor;
-        next.lane[l].s0_fill := block.lane[l].s0_fill - 1;
-        keep := false;
-        implied := false;
-        if !block.lane[l].started then
-          keep := true;
-          implied := true;
+      -- S1 tag rules
+      send_token := false;
+      send_word := false;
+      s1_leave := false;
+      if block.lane[l].s1_valid then
+        w := block.lane[l].s1;
+        take_word := false;
+        drop_word := false;
+        needs_token := false;
+        if block.lane[l].token_sent then
+          take_word := true;
+        elsif block.lane[l].first_word then
+          take_word := true;
+          needs_token := true;
         elsif w.tag = block.lane[l].current then
-          keep := !block.lane[l].marker_taken;
+          take_word := !block.lane[l].marker_taken;
+          drop_word := block.lane[l].marker_taken;
         elsif later(w.tag, block.lane[l].current) then
-          step := distance(w.tag, block.lane[l].current);
-          if step > TAG_STEP then
+          distance_now := distance(w.tag, block.lane[l].current);
+          if distance_now > TAG_STEP then
             error "tag jump outside the modelled faults";
           endif;
-          keep := true;
-          implied := !block.lane[l].marker_taken | step > 1;
+          take_word := true;
+          needs_token := !block.lane[l].marker_taken | distance_now != 1;
+        else
+          drop_word := true;
         endif;
-        if !keep & block.faults = 0 then
+        if drop_word & block.faults = 0 then
           error "word dropped in S1 in a run without faults";
         endif;
-        if keep then
-          next.lane[l].started := true;
+        send_token := take_word & needs_token & s2_free;
+        send_word := take_word & !needs_token & s2_free;
+        s1_leave := drop_word | send_word;
+        if send_word then
+          next.lane[l].first_word := false;
+          next.lane[l].marker_taken := w.kind = MARKER;
           next.lane[l].current := w.tag;
-          next.lane[l].marker_taken := (w.kind = MARKER);
-          next.lane[l].s1_valid := true;
-          next.lane[l].s1 := w;
-          next.lane[l].s1_implied := implied;
         endif;
+        if send_token then
+          next.lane[l].s2_full := true;
+          next.lane[l].s2.kind := TOKEN;
+          next.lane[l].s2.tag := w.tag;
+        elsif send_word then
+          next.lane[l].s2_full := true;
+          next.lane[l].s2 := w;
+        endif;
+      endif;
+      s1_load := block.lane[l].s0_valid & (!block.lane[l].s1_valid | s1_leave);
+      next.lane[l].token_sent := !s1_load & (block.lane[l].token_sent | send_token);
+      if s1_leave then
+        next.lane[l].s1_valid := false;
+        undefine next.lane[l].s1;
+      endif;
+
+      -- S0 to S1
+      if s1_load then
+        next.lane[l].s1_valid := true;
+        next.lane[l].s1 := block.lane[l].s0;
+        next.lane[l].s0_valid := false;
+        undefine next.lane[l].s0;
       endif;
 
       -- Source to S0
-      if block.lane[l].ready & (action[l] = SEND_CLUSTER | action[l] = SEND_MARKER) then
+      push := block.lane[l].ready & sending(action[l]);
+      if push then
+        if next.lane[l].s0_valid then
+          error "S0 overflow";
+        endif;
         w.tag := event_tag(block.lane[l].event);
         if action[l] = SEND_CLUSTER then
           w.kind := CLUSTER;
@@ -676,24 +885,27 @@ ruleset a0: action_t; a1: action_t; hit_ready: boolean do
           next.lane[l].event := block.lane[l].event + 1;
           next.lane[l].clusters := 0;
         endif;
-        next.lane[l].s0[next.lane[l].s0_fill] := w;
-        next.lane[l].s0_fill := next.lane[l].s0_fill + 1;
-      elsif action[l] = LOSE_MARKER | action[l] = LOSE_EVENT then
+        next.lane[l].s0_valid := true;
+        next.lane[l].s0 := w;
+      elsif losing(action[l]) then
+        lost_lane := l;
+        lost_first := block.lane[l].event;
+        lost_last := block.lane[l].event + (action[l] = LOSE_MARKER ? 0 : 1);
         next.lane[l].event := block.lane[l].event + (action[l] = LOSE_MARKER ? 1 : 2);
         next.lane[l].clusters := 0;
         next.faults := block.faults + 1;
       endif;
 
-      next.lane[l].ready := next.lane[l].s0_fill < S0_DEPTH & !hold(l);
+      -- Registered ready with the latency hold
+      next.lane[l].ready := !next.lane[l].s0_valid & !hold_choice[l];
     endfor;
 
-    -- Deadlock check
+    -- No progress with hit_ready high and every unfinished source sending
     compare := next;
     cooperative := hit_ready & !drained();
     for l: lane_t do
       compare.lane[l].ready := block.lane[l].ready;
-      if action[l] != SEND_CLUSTER & action[l] != SEND_MARKER
-         & block.lane[l].event != FINISHED then
+      if !sending(action[l]) & block.lane[l].event != FINISHED then
         cooperative := false;
       endif;
     endfor;
@@ -712,33 +924,29 @@ endruleset;
 
 -- Properties
 
-
-
-function held(l: lane_t; t: tag_t): 0..10;
-var n: 0..10;
+function held(l: lane_t; t: tag_t): 0..8;
+var n: 0..8;
 begin
   n := 0;
   for k: 3..6 do
-    if block.lane[l].stage[k].valid & !block.lane[l].stage[k].token then
+    if block.lane[l].stage[k].valid then
       if block.lane[l].stage[k].hit.tag = t then
         n := n + 1;
       endif;
     endif;
   endfor;
-  for i: 0..BANK_DEPTH-1 do
+  for i: entry_t do
     if block.lane[l].written[i] then
       if block.lane[l].bank[i].tag = t then
         n := n + 1;
       endif;
     endif;
   endfor;
-  for k: 1..2 do
-    if block.lane[l].read[k].valid then
-      if block.lane[l].read[k].hit.tag = t then
-        n := n + 1;
-      endif;
+  if block.lane[l].read[2].valid then
+    if block.lane[l].read[2].hit.tag = t then
+      n := n + 1;
     endif;
-  endfor;
+  endif;
   for i: 0..BUFFER_DEPTH-1 do
     if i < block.lane[l].buffer_fill then
       if block.lane[l].buffer[i].tag = t then
@@ -749,34 +957,57 @@ begin
   return n;
 end;
 
-invariant "open slots in tag order"
-  forall position: 0..SLOTS-2 do
-    position + 1 < block.used
-      -> later(block.slot[slot_at(position+1)].tag,
-               block.slot[slot_at(position)].tag)
-  end
-  & (block.used > 0 & block.left_valid -> later(block.slot[block.head].tag, block.left_tag));
+function bank_entries(l: lane_t): 0..BANK_DEPTH+4;
+var n: 0..BANK_DEPTH+4;
+begin
+  n := 0;
+  for k: 3..6 do
+    if block.lane[l].stage[k].valid then
+      n := n + 1;
+    endif;
+  endfor;
+  for i: entry_t do
+    if block.lane[l].written[i] then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
 
+invariant "open slots in tag order"
+  forall s: slot_t do
+    s + 1 < block.table.open_count -> later(block.table.tag[s+1], block.table.tag[s])
+  end
+  & (block.table.open_count > (block.table.shift ? 1 : 0) & left_valid
+     -> later(block.table.tag[block.table.shift ? 1 : 0], left_tag));
+
+invariant "cursors inside the queue"
+  forall l: lane_t do
+    block.table.cursor[l] <= block.table.open_count
+    & (block.table.shift -> block.table.cursor[l] >= 1)
+  end;
+
+invariant "free slots hold zero counters and flags"
+  forall s: slot_t do
+    s >= block.table.open_count -> forall l: lane_t do
+      block.table.count[s][l] = 0 & !block.table.flag[s][l]
+    end
+  end;
+
+-- Each counted hit is held exactly once: in S3 to S6, in the bank, in the
+-- prefetch reader or buffer, or already sent with the head event
 invariant "counted hits held once"
   forall s: slot_t do
-    is_open(s) -> forall l: lane_t do
-      block.slot[s].share[l].count
-        = (s = block.head ? block.lane[l].taken : 0) + held(l, block.slot[s].tag)
+    s < block.table.open_count -> forall l: lane_t do
+      (s < (block.table.shift ? 1 : 0) -> held(l, block.table.tag[s]) = 0)
+      & (s = (block.table.shift ? 1 : 0)
+         -> block.table.count[s][l] = block.lane[l].taken + held(l, block.table.tag[s]))
+      & (s > (block.table.shift ? 1 : 0)
+         -> block.table.count[s][l] = held(l, block.table.tag[s]))
     end
   end;
 
-invariant "done only when the lane's hits are committed"
-  forall s: slot_t do
-    is_open(s) -> forall l: lane_t do
-      block.slot[s].share[l].done -> forall k: 3..6 do
-        (block.lane[l].stage[k].valid & !block.lane[l].stage[k].token)
-          -> block.lane[l].stage[k].hit.tag != block.slot[s].tag
-      end
-    end
-  end;
-
-invariant "bank holds no more than its depth"
+invariant "bank space matches the entries in use"
   forall l: lane_t do
-    bank_used(l) <= BANK_DEPTH
+    block.lane[l].bank_space + bank_entries(l) = BANK_DEPTH
   end;
-

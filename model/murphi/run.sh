@@ -41,7 +41,7 @@ check() {
     sed -i "s/^  $key: .*;/  $key: $value;/" "$source"
   done
 
-  if ! rumur --colour off --deadlock-detection stuck --threads "$threads" \
+  if ! rumur --colour off --pack-state off --deadlock-detection stuck --threads "$threads" \
       --output "$work/$name.c" "$source" >"$work/$name.rumur.log" 2>&1; then
     echo "$name: rumur failed, see $work/$name.rumur.log"
     return 1
@@ -100,9 +100,17 @@ check messages      cpe_messages 4 pass || failed=1
 check pipeline      cpe_pipeline 4 pass || failed=1
 
 # The same models with each rule as first written
-check jump_same_tag          cpe_messages 1 counterexample CONFIRM_NEAR_JUMP=false FAULT_ONLY=6 || failed=1
-check reset_first_word       cpe_messages 1 counterexample FIRST_WORD_IMPLIES=false FAULT_ONLY=7 || failed=1
+check jump_same_tag          cpe_messages 1 counterexample CONFIRM_NEAR_JUMP=false FAULT_ONLY=6 CHECK_STALLS=false || failed=1
 check corrupted_first_word   cpe_messages 1 counterexample STRICT_FIRST_WORD=true FAULT_ONLY=4 || failed=1
 check corrupted_only_marker  cpe_messages 1 counterexample STRICT_SOLE_WORD=true FAULT_ONLY=4 || failed=1
+
+# The slot table walks a word as well as its token, so a first word after a
+# core reset closes what the other lanes opened even without its token.
+check reset_first_word       cpe_messages 4 pass FIRST_WORD_IMPLIES=false FAULT_ONLY=7 || failed=1
+
+# Self-test: a hold that also counts the open event at the lowest reach
+# must deadlock in both models.
+check hold_open_messages     cpe_messages 1 counterexample HOLD_ON_OPEN=true || failed=1
+check hold_open_pipeline     cpe_pipeline 1 counterexample HOLD_ON_OPEN=true || failed=1
 
 exit $failed
