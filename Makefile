@@ -237,7 +237,7 @@ check-floorplan:
 
 # Each planted fault must make the check fail on its own item.
 SELFTEST_FAULTS = keepout_cell:keep-out macro_orient:pins.face pin_side:pin.sides chain_break:chains \
-                  west_density:west.column utilization:utilization
+                  west_density:west.column utilization:utilization rail_floating:followpin.rails
 check-floorplan-selftest:
 	@for entry in $(SELFTEST_FAULTS); do fault=$${entry%%:*}; item=$${entry#*:}; \
 	    log=$(OBJECTS)/check_floorplan_$$fault.log; \

@@ -643,7 +643,7 @@ The regions are the south and north halves of the west column (lane front
 ends, slot table, core registers), the west and east halves of channel A and
 of channel B (lane back ends, prefetch readers, SRAM interface registers),
 the merger, and the SRAM clock inverters of each channel. No tap spreads its
-sinks over much more than 600 um. Every trunk net (a clock net that drives only clock buffers or gates)
+XX
 takes the long-life rule of double width and double spacing and is routed on
 Metal4 and Metal5 only.
 

@@ -1,8 +1,8 @@
 # Floorplan and scan targets on the placed design
 #
 # Run by 'make check-floorplan'. CHECK_FAULT names a fault to plant in the loaded design first
-# (keepout_cell, macro_orient, pin_side, chain_break, west_density, utilization); the check must
-# then fail, which 'make check-floorplan-selftest' confirms.
+# (keepout_cell, macro_orient, pin_side, chain_break, west_density, utilization, rail_floating);
+# the check must then fail, which 'make check-floorplan-selftest' confirms.
 
 source $::env(FLOW_VARS)
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
@@ -102,6 +102,26 @@ switch -- $fault {
     utilization {
         set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
         $property setValue [expr {[$property getValue] * 1.2}]
+    }
+    rail_floating {
+        set net [$block findNet VSS]
+        set rail ""
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getWireShapeType] eq "FOLLOWPIN" && [[$box getTechLayer] getName] eq "Metal1" &&
+                    ($rail eq "" || abs([$box yMin] - [$core yCenter]) < abs([$rail yMin] - [$core yCenter]))} { set rail $box }
+            }
+        }
+        set stacks {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$x >= [$rail xMin] && $x <= [$rail xMax] && $y >= [$rail yMin] && $y <= [$rail yMax]} { lappend stacks $box }
+            }
+        }
+        foreach box $stacks { odb::dbSBox_destroy $box }
     }
     default {
         puts "FAIL: unknown fault $fault"
@@ -260,6 +280,105 @@ foreach net [$block getNets] {
     }
 }
 check {$high_wires == 0} "no signal wire above $max_layer"
+
+# Followpin rails to the TopMetal1 straps
+# A rail, or a run of touching rails in one row, needs a via of every layer pair at one point under
+# a TopMetal1 strap of its net.
+set stack_pairs {Metal1-Metal2 Metal2-Metal3 Metal3-Metal4 Metal4-Metal5 Metal5-TopMetal1}
+set rail_count 0
+set floating {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        lappend floating "$net_name missing"
+        continue
+    }
+    set vias {}
+    set rows {}
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} { set via [$box getTechVia] }
+                set pair "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
+                dict set vias $pair "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]" 1
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "Metal1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                dict lappend rows "[$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
+                incr rail_count
+            } elseif {$layer eq "TopMetal1"} {
+                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    # Complete stacks by row
+    set stacks {}
+    set columns {}
+    if {[dict exists $vias Metal1-Metal2]} {
+        foreach point [dict keys [dict get $vias Metal1-Metal2]] {
+            lassign $point x y
+            set complete 1
+            foreach pair [lrange $stack_pairs 1 end] {
+                if {![dict exists $vias $pair $point]} {
+                    set complete 0
+                    break
+                }
+            }
+            if {!$complete} continue
+            if {![dict exists $columns $x]} {
+                dict set columns $x [lmap strap $straps {
+                    if {[lindex $strap 0] <= $x && $x <= [lindex $strap 2]} { set strap } else continue
+                }]
+            }
+            foreach strap [dict get $columns $x] {
+                if {[lindex $strap 1] <= $y && $y <= [lindex $strap 3]} {
+                    dict lappend stacks $y $x
+                    break
+                }
+            }
+        }
+    }
+
+    # Runs of touching rails in each row
+    dict for {span segments} $rows {
+        lassign $span y0 y1
+        set row_stacks {}
+        dict for {y xs} $stacks {
+            if {$y0 <= $y && $y <= $y1} { lappend row_stacks {*}$xs }
+        }
+        set runs {}
+        foreach segment [lsort -integer -index 0 $segments] {
+            lassign $segment x0 x1
+            if {[llength $runs] && $x0 <= [lindex $runs end 1]} {
+                lset runs end 1 [expr {max($x1, [lindex $runs end 1])}]
+                lset runs end 2 end+1 $segment
+            } else {
+                lappend runs [list $x0 $x1 [list $segment]]
+            }
+        }
+        foreach run $runs {
+            lassign $run x0 x1 members
+            set reached 0
+            foreach x $row_stacks {
+                if {$x0 <= $x && $x <= $x1} {
+                    set reached 1
+                    break
+                }
+            }
+            if {$reached} continue
+            foreach segment $members {
+                lappend floating [format "%s y %.2f x %.2f-%.2f" $net_name [um [expr {($y0 + $y1) / 2}]] \
+                    [um [lindex $segment 0]] [um [lindex $segment 1]]]
+            }
+        }
+    }
+}
+check {$rail_count > 0 && ![llength $floating]} \
+    "followpin rails: $rail_count segments, [llength $floating] without a via stack to a TopMetal1 strap of their net [lrange $floating 0 3]"
 
 # Scan chains
 proc clock_of {inst} {
