@@ -643,9 +643,12 @@ The regions are the south and north halves of the west column (lane front
 ends, slot table, core registers), the west and east halves of channel A and
 of channel B (lane back ends, prefetch readers, SRAM interface registers),
 the merger, and the SRAM clock inverters of each channel. No tap spreads its
-XX
-takes the long-life rule of double width and double spacing and is routed on
-Metal4 and Metal5 only.
+sinks over much more than 600 um. Every trunk net (a clock net that drives
+only clock buffers and inverters) takes the long-life rule of double width
+and double spacing and is routed on Metal4 and Metal5 only. A net into a
+clock gate's clock pin is a leaf, as in the long-life set-up. The longest
+trunk nets are the north root's, about 2 mm from the pin to the north
+branches.
 
 Below each tap the tool builds its tree with clusters of at most eight sinks,
 and a tree behind every clock gate, so each gate drives exactly one buffer.
