@@ -218,27 +218,39 @@ class Model:
         self.slots.append(slot)
         return slot
 
+    def close_older(self, lane, tag):
+        for slot in self.slots:
+            if later(tag, slot.tag) and not slot.closed[lane]:
+                slot.closed[lane] = True
+                slot.flags |= 1 << lane
+
     # S2: slot rules for one item; returns False when the item must wait
     def slot_rules(self, lane, item):
         kind, tag, word = item
+        placed = self.find(tag) is not None or not self.slots or later(tag, self.slots[-1].tag)
         if kind == 3:
-            for slot in self.slots:
-                if later(tag, slot.tag) and not slot.closed[lane]:
-                    slot.closed[lane] = True
-                    slot.flags |= 1 << lane
+            # A token between open tags closes nothing, as in the RTL. The lane's next word that
+            # matches or is new closes the older slots.
+            if placed:
+                self.close_older(lane, tag)
             self.lanes[lane].s2_tag = tag
             return True
         slot = self.find(tag)
+        if slot is not None and slot.closed[lane]:
+            self.count(lane, STALE)
+            return True
         if slot is None:
             fresh = self.newest_left is None or later(tag, self.newest_left)
-            if self.slots and not later(tag, self.slots[-1].tag):
+            if not placed:
                 fresh = False
             if not fresh:
                 self.count(lane, STALE)
                 return True
             if len(self.slots) >= SLOTS:
+                self.close_older(lane, tag)
                 return False
             slot = self.open_slot(tag)
+        self.close_older(lane, tag)
         if kind == KIND_CLUSTER:
             if len(slot.hits[lane]) >= 255:
                 self.count(lane, TRUNC)
@@ -539,6 +551,46 @@ def cases(folder):
                 words += cluster_stream(first + step, count, row=30 + 100 * lane) + [(0, marker_word(first + step))]
             rounds[lane].append((start, words))
     case("latency_format_errors", {}, zero, timed(rounds), regs=counters)
+
+    # Murphi pipeline model counterexample for a hold on open events: lane 0 is idle while lanes 1 to 3
+    # run 36 marker-only events ahead, more than SLOTS at 12, 16 or 32, and then lane 0 sends one
+    # marker an event. In the first round lane 0's first marker is also its first word after the
+    # reset, and in the second lane 0 waits after a lead-in event that every lane took.
+    ahead = [(0, marker_word(tag)) for tag in range(600, 636)]
+    again = [(0, marker_word(tag)) for tag in range(651, 687)]
+    streams = [[(200, marker_word(600))] + ahead[1:] + lead_in(650, 0) + [(200, marker_word(651))] + again[1:]]
+    streams += [ahead + lead_in(650, lane) + again for lane in range(1, LANES)]
+    case("hold_open_idle_lane", {}, zero, streams, regs=counters)
+
+    # Murphi message model counterexample for the same hold: lane 1 sends one cluster and nothing else
+    # until every lane sends the event's marker, first right after the reset and then once more
+    # with every lane started.
+    streams = [[(40, marker_word(800)), (99, marker_word(801))] for _ in range(LANES)]
+    streams[1] = [(0, cluster_word(800, 44, 55, plain_charges(7, 30, 12))), (39, marker_word(800)),
+                  (59, cluster_word(801, 66, 77, plain_charges(12, 30, 7))), (39, marker_word(801))]
+    case("hold_open_one_cluster", {}, zero, streams, regs=counters)
+
+    # Token between open tags: lanes 1 to 3 skip event 11, so 10 and 12 are open when lane 0, still
+    # in event 10, sends a cluster of 11. Its implied marker leaves S2 without closing slot 10, the
+    # cluster is stale, and slot 10 waits through 200 idle cycles for lane 0's next word, whose own
+    # implied marker closes it. In the second round lane 0 also sends the marker of 21, so its next
+    # word carries no implied marker and closes slot 20 itself.
+    def between(base, marker):
+        words = [(0, cluster_word(base, 30, 40, plain_charges(6, 30, 9))),
+                 (30, cluster_word(base + 1, 31, 41, plain_charges(8, 30, 6)))]
+        words += [(0, marker_word(base + 1))] if marker else []
+        words += [(200, cluster_word(base + 2, 32, 42, plain_charges(9, 30, 5))), (0, marker_word(base + 2)),
+                  (0, marker_word(base + 3))]
+        rounds = [words]
+        for lane in range(1, LANES):
+            rounds.append(cluster_stream(base, 1, row=100 * lane) + [(0, marker_word(base))]
+                          + cluster_stream(base + 2, 1, row=100 * lane + 1) + [(0, marker_word(base + 2)),
+                                                                               (120, marker_word(base + 3))])
+        return rounds
+
+    first, second = between(10, False), between(20, True)
+    streams = timed([[(0, first[lane]), (300, second[lane])] for lane in range(LANES)])
+    case("token_between_open_tags", {}, zero, streams, regs=counters)
 
     return written
 

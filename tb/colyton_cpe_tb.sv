@@ -397,6 +397,7 @@ module colyton_cpe_tb;
   bit s2_waiting [4];
   int s2_waiting_since [4];
   bit s2_unsure [4];
+  bit s2_judged [4];
   bit pop_shown = 1'b0;
   int hidden_pop_cycle = -1000;
   logic [15:0] recent_tag [$];
@@ -411,6 +412,7 @@ module colyton_cpe_tb;
       s2_waiting[lane] = 1'b0;
       s2_waiting_since[lane] = 0;
       s2_unsure[lane] = 1'b0;
+      s2_judged[lane] = 1'b0;
     end
     pop_shown = 1'b0;
     recent_tag.delete();
@@ -442,6 +444,29 @@ module colyton_cpe_tb;
       item.ready = s2_queue[lane][$].ready + 1;
     end
     s2_queue[lane].push_back(item);
+  endfunction
+
+  // A tag is placed in the queue when it matches an event or is later than every event opened
+  function automatic bit tag_placed(logic [15:0] tag);
+    return find_event(tag) != null || !newest_valid || tag_later(tag, newest_tag);
+  endfunction
+
+  function automatic cpe_tb_event older_open(int lane, logic [15:0] tag);
+    foreach (events[i]) begin
+      if (tag_later(tag, events[i].tag) && !events[i].closed[lane]) begin
+        return events[i];
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic bit lane_open(int lane);
+    foreach (events[i]) begin
+      if (!events[i].closed[lane]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic bit needs_slot(s2_item_t item);
@@ -481,6 +506,9 @@ module colyton_cpe_tb;
       end
       lane_s2_valid[lane] = 1'b1;
       lane_s2_tag[lane] = s2_queue[lane][0].tag;
+      if (s2_walk(lane)) begin
+        continue;
+      end
       if (needs_slot(s2_queue[lane][0])) begin
         s2_waiting[lane] = 1'b1;
         s2_waiting_since[lane] = cycle;
@@ -530,6 +558,30 @@ module colyton_cpe_tb;
     end
   endfunction
 
+  // A word after a token that could not be placed closes the lane's older events itself, one a cycle,
+  // after a cycle for the compare when its tag is new
+  function automatic bit s2_walk(int lane);
+    s2_item_t item;
+    cpe_tb_event record;
+    item = s2_queue[lane][0];
+    if (item.kind == KIND_TOKEN || !tag_placed(item.tag)) begin
+      return 1'b0;
+    end
+    record = older_open(lane, item.tag);
+    if (record == null) begin
+      return 1'b0;
+    end
+    s2_free_cycle[lane] = cycle + 1;
+    if (find_event(item.tag) == null && !s2_judged[lane]) begin
+      s2_judged[lane] = 1'b1;
+      return 1'b1;
+    end
+    record.closed[lane] = 1'b1;
+    record.implied[lane] = 1'b1;
+    latency_start(record, item.taken_cycle);
+    return 1'b1;
+  endfunction
+
   // An older new tag opens ahead of a later one that waited first only if it reached S2 before the
   // slot freed, which the port shows only when the slot freed well after it and no pop was hidden.
   function automatic bit order_unsure(logic [15:0] tag, int since, int opener);
@@ -564,14 +616,20 @@ module colyton_cpe_tb;
   function automatic void s2_leave(int lane);
     s2_item_t item;
     int closed;
+    bit unplaced;
     item = s2_queue[lane].pop_front();
     s2_free_cycle[lane] = cycle + 1;
+    s2_judged[lane] = 1'b0;
     if (item.kind == KIND_TOKEN) begin
+      unplaced = find_event(item.tag) == null && lane_open(lane);
       closed = slot_implied(lane, item.tag, item.taken_cycle);
 
-      // A token walks one slot a cycle, after a cycle for the compare when its tag is new
+      // A token walks one slot a cycle, after a cycle for the compare when its tag is new, and one
+      // that cannot be placed leaves after that cycle
       if (closed > 0) begin
         s2_free_cycle[lane] = cycle + closed + (find_event(item.tag) == null ? 2 : 1);
+      end else if (unplaced) begin
+        s2_free_cycle[lane] = cycle + 2;
       end
     end else begin
       slot_word(lane, item);
@@ -625,10 +683,16 @@ module colyton_cpe_tb;
     end
   endfunction
 
-  // An implied marker token closes the lane's share of every older event
+  // An implied marker token closes the lane's share of every older event, unless its tag lies between
+  // open events. The RTL cannot place such a token, so it leaves S2 and closes nothing.
   function automatic int slot_implied(int lane, logic [15:0] tag, int taken_cycle);
     int closed;
     closed = 0;
+    lane_s2_valid[lane] = 1'b1;
+    lane_s2_tag[lane] = tag;
+    if (!tag_placed(tag)) begin
+      return 0;
+    end
     foreach (events[i]) begin
       if (tag_later(tag, events[i].tag) && !events[i].closed[lane]) begin
         events[i].closed[lane] = 1'b1;
@@ -637,8 +701,6 @@ module colyton_cpe_tb;
         closed++;
       end
     end
-    lane_s2_valid[lane] = 1'b1;
-    lane_s2_tag[lane] = tag;
     return closed;
   endfunction
 
