@@ -156,9 +156,10 @@ run named ``test=...`` is a run of the top-level testbench.
        between open tags: does it close the slot at the cursor at once or
        wait for the lane's next word?
      - medium
-     - Open. Which of the two the RTL does has not been checked yet.
-     - None yet (a directed case with slots 10 and 12 open and lane 0
-       sending tag 11 then going idle).
+     - The RTL follows the slot-table text: the token closes nothing and
+       the lane's next word closes slot 10 (event 10 left 207 cycles after
+       the cluster of 11, 6 after the next word). Rule 4 now says so.
+     - ``test=directed``, case ``token_between_open_tags``.
    * - L4
      - The interface limited the bound to the testbench's workloads.
      - medium

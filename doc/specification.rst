@@ -172,9 +172,12 @@ pending jump tag. S1 applies these rules in order to every word:
 4. A word that is later by at most ``TAG_STEP`` (a register, default 64) is
    taken and becomes the lane's current event. If the lane has not taken the
    marker of its previous event, or the step is more than one, an implied
-   marker token enters S2 one cycle ahead of the word. It closes the lane's
-   share of every open event older than the new tag and flags each of them as
-   missing this lane's marker.
+   marker token enters S2 one cycle ahead of the word. In the slot table it
+   closes the lane's share of every open event older than the new tag and
+   flags each of them as missing this lane's marker, except where the new
+   tag falls between open tags and matches no slot: then the token closes
+   nothing, and the lane's next word closes the older slots (see Slot
+   table). Until that word comes, an idle lane keeps those events open.
 5. A word that is later by more than ``TAG_STEP`` is dropped and counted as a
    tag jump, and its tag is kept as the pending jump. If the next word on the
    same stream carries the pending tag, or a tag later than it by at most
@@ -203,7 +206,7 @@ that only its own implied marker can free.
 Slot table
 ----------
 
-Events are kept in a queue of ``SLOTS`` slots (16) in the order in which they
+Events are kept in a queue of ``SLOTS`` slots (12) in the order in which they
 open, which is tag order, the oldest in slot 0. Each slot holds its tag and,
 for each lane, an 8-bit hit counter and a flag for an incomplete share
 (missing marker or truncation). A lane closes slots in queue order, so a
@@ -223,8 +226,9 @@ table answers each lane in that cycle:
   later than every open tag while the lane still has an open slot, closes
   the slot at the cursor with its missing-marker flag and waits, one slot a
   cycle. A token whose tag matches the slot at the cursor or lies between open
-  tags leaves at once, and the lane's next word that matches or is new closes
-  the older slots.
+  tags leaves after the one-cycle compare with the newest tag and closes
+  nothing, and the lane's next word that matches or is new closes the older
+  slots, one a cycle.
 - A word whose tag matches no slot opens one at the tail, when its tag is
   later than every open tag and than the newest event that has left. Lanes
   that bring the same new tag share that one new slot. When another lane at
