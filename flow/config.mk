@@ -53,6 +53,10 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 # Routability mode inflates the slot table past its region and never converges (GPL-0087).
 export GPL_ROUTABILITY_DRIVEN = 0
+# Global placement stops at 20% overflow, where R1's placer stopped when it reverted a diverging
+# step (GPL-0999). Run to the default 10% it spread the prefetch-to-merger cone to -3.1 ns of
+# placed slack, against -2.1 ns at 20%; detailed placement legalizes the rest.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/blockages_lift.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/regions_release.tcl

@@ -1,0 +1,390 @@
+# ECO on a routed database: drive, setup and hold repair, then incremental routing and fill
+
+source $::env(FLOW_VARS)
+set source_odb $::env(ECO_ODB)
+set report_path $::env(REPORTS_DIR)/eco.txt
+set spef_dir $::env(ECO_WORK)
+set corners {slow fast}
+set fill_cells $::env(ECO_FILL_CELLS)
+set started [clock seconds]
+file mkdir $spef_dir $::env(REPORTS_DIR)
+
+# Margins
+# The flow repairs hold with 0.03 ns, and that left nothing once the block was extracted and
+# signed off. We ask for 0.05 ns here, and for 0.02 ns of setup, to cover the nets that are
+# timed on placement estimates during repair and extracted only at the end.
+set setup_margin 0.02
+set hold_margin 0.05
+# As the mode SDCs set it
+set fanout_limit 8
+
+proc note {text} {
+    global started
+    puts [format "eco %6.1f min: %s" [expr {([clock seconds] - $started) / 60.0}] $text]
+}
+
+# Design and constraints
+# Sign-off's functional mode is repaired, not the flow's SDC: that one leaves scan_en free
+# with no budget, which gives hold misses on paths that no sign-off mode times.
+define_corners {*}$corners
+foreach corner $corners {
+    foreach library $::env([string toupper $corner]_LIB_FILES) { read_liberty -corner $corner $library }
+}
+read_db $source_odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(ECO_DONT_USE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/global_route_pre.tcl
+
+# Parasitics
+# The platform's rules are nominal only. As in the hand-off extraction, every capacitance is
+# scaled through the unit line, up 12% for the slow corner and down 12% for the fast one.
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+    global spef_dir corners
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set nominal $spef_dir/${name}_nominal.spef
+    write_spef $nominal
+    set channel [open $nominal r]
+    set text [read $channel]
+    close $channel
+    if {[string first "*C_UNIT 1 PF" $text] < 0} { error "$nominal has no *C_UNIT 1 PF line" }
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set spef $spef_dir/${name}_$corner.spef
+        set channel [open $spef w]
+        puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+        close $channel
+        read_spef -corner $corner $spef
+    }
+    file delete $nominal
+}
+
+# Figures
+# Slew and capacitance come from the timer, fanout from the netlist, since the timer's own
+# fanout check crashes in this build. Clock nets are counted apart: the ECO leaves them alone.
+proc clock_net {net} {
+    return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
+
+proc pin_net {name} {
+    global block
+    set slash [string last / $name]
+    if {$slash < 0} {
+        set port [$block findBTerm $name]
+        return [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    }
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { return NULL }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+proc limit_violators {check} {
+    tee -quiet -variable text [list report_check_types $check -violators -no_line_splits]
+    set found {data {} clock {}}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> pin slack]} continue
+        dict lappend found [expr {[clock_net [pin_net $pin]] ? "clock" : "data"}] "$pin $slack"
+    }
+    return $found
+}
+
+# Tie cells and ports under case analysis drive constants, which no limit applies to. Antenna
+# diodes are no loads either.
+proc constant_net {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    }
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "INPUT"} { set driver [$port getName] }
+    }
+    if {$driver eq ""} { return 0 }
+    set pin [sta::find_pin $driver]
+    return [expr {$pin ne "NULL" && [sta::pin_sim_logic_value $pin] in {0 1}}]
+}
+
+proc fanout_violators {} {
+    global block fanout_limit
+    set found {data {} clock {}}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { incr loads }
+        }
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "OUTPUT"} { incr loads }
+        }
+        if {$loads <= $fanout_limit || [constant_net $net]} continue
+        dict lappend found [expr {[clock_net $net] ? "clock" : "data"}] "[$net getName] $loads"
+    }
+    return $found
+}
+
+proc path_violators {corner side} {
+    tee -quiet -variable text [list report_checks -corner $corner -path_delay $side -format end -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1 -digits 3]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+) .*\s(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} { lappend found "$pin $slack" }
+    }
+    return $found
+}
+
+proc measure {} {
+    set figures [dict create]
+    dict set figures setup_wns [sta::worst_slack -corner slow -max]
+    dict set figures setup_tns [sta::total_negative_slack -corner slow -max]
+    dict set figures setup_paths [path_violators slow max]
+    dict set figures hold_wns [sta::worst_slack -corner fast -min]
+    dict set figures hold_tns [sta::total_negative_slack -corner fast -min]
+    dict set figures hold_paths [path_violators fast min]
+    dict set figures slew [limit_violators -max_slew]
+    dict set figures cap [limit_violators -max_capacitance]
+    dict set figures fanout [fanout_violators]
+    return $figures
+}
+
+proc listing {items} {
+    set text ""
+    foreach item [lrange $items 0 19] { append text "\n    $item" }
+    if {[llength $items] > 20} { append text "\n    and [expr {[llength $items] - 20}] more" }
+    return $text
+}
+
+# Netlist snapshot
+# Cells by master and place, and nets by the pins they join, so that the edits can be found.
+proc snapshot {} {
+    global block
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set pins {}
+        foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+        foreach port [$net getBTerms] { lappend pins [$port getName] }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets]
+}
+
+note "extracting [file tail $source_odb]"
+remove_fillers
+extract before
+set before [measure]
+lassign [snapshot] cells_before nets_before
+note "before: setup [format %.3f [dict get $before setup_wns]] ns, hold [format %.3f [dict get $before hold_wns]] ns"
+
+# Clock network
+# Clock nets are kept out of the edits, and so are the registers: a resized register would
+# move its clock pin and send its leaf net back to the router. A dont_touch register would
+# also refuse a buffer at its data pin, so its master is barred instead.
+set released {}
+foreach net [$block getNets] {
+    if {[clock_net $net] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend released $net
+    }
+}
+set register_masters [lsort -unique [lmap register [all_registers -cells] { get_property $register ref_name }]]
+set_dont_use $register_masters
+note "[llength $released] clock nets held, registers barred from resizing: $register_masters"
+
+# Edits
+# Nets that the edits change get placement estimates, and the others keep their extracted
+# parasitics. Global routes would serve better, but those read back from the database's guides
+# reach only some of a net's pins (RSZ-0074).
+est::set_parasitics_src placement
+global_route -start_incremental
+repair_design -verbose
+note "drive repaired"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+note "setup repaired"
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+note "hold repaired"
+
+# Legalization
+# Cells that the edits left alone are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now eq [dict get $cells_before $name]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach object $released { $object setDoNotTouch 0 }
+check_placement
+
+# Changed nets
+# A net is rerouted when its pins changed, or when a cell on it was added, resized or moved.
+lassign [snapshot] cells_after nets_after
+set changed_cells {}
+dict for {name place} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} { lappend changed_cells $name }
+}
+set removed_cells {}
+dict for {name place} $cells_before {
+    if {![dict exists $cells_after $name]} { lappend removed_cells $name }
+}
+set rerouted {}
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set rerouted $name 1 }
+}
+foreach name $changed_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set rerouted [$net getName] 1 }
+    }
+}
+set touched_clock {}
+foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
+    if {[clock_net $net]} { lappend touched_clock $name }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+# Wires that the router cannot read back
+# The detailed router stops with DRT-1010 on wires of its own that end in an extended point (at
+# SRAM and port pins), so those nets are routed again as well. They keep their guides.
+set decoder [odb::dbWireDecoder]
+proc extended_wire {net} {
+    global decoder
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_POINT_EXT} { return 1 }
+    }
+    return 0
+}
+set extended 0
+set extended_clock 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || ![extended_wire $net]} continue
+    incr extended
+    if {[clock_net $net]} { incr extended_clock }
+    odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+note "[dict size $rerouted] nets to route again, [llength $changed_cells] cells added or changed,\
+    [llength $removed_cells] removed, and $extended nets ($extended_clock clock) for extended wire ends"
+set estimated [measure]
+note "estimated: setup [format %.3f [dict get $estimated setup_wns]] ns at [llength [dict get $estimated setup_paths]] endpoints,\
+    hold [format %.3f [dict get $estimated hold_wns]] ns, [llength [dict get $estimated slew data]] data pins over the slew limit[listing [dict get $estimated slew data]]"
+
+# Detailed routing
+# The settings of the flow's own run. The layers (Metal2 to Metal5) come from the global route
+# settings above, and the clock nets keep the non-default rule that the database carries.
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+proc route {} {
+    global drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
+route
+note "routed"
+
+# Antennas
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    route
+    incr antenna_rounds
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+note "$antenna_rounds antenna repair rounds"
+
+# Fill and supplies
+filler_placement $fill_cells
+global_connect
+set placement_errors [catch { check_placement } placement_message]
+
+# After
+extract after
+set after [measure]
+note "after: setup [format %.3f [dict get $after setup_wns]] ns, hold [format %.3f [dict get $after hold_wns]] ns"
+
+set drc_count 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report r]
+    set drc_count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+}
+set unrouted [expr {![design_is_routed]}]
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Report
+set added [dict create]
+set resized 0
+foreach name $changed_cells {
+    set master [lindex [dict get $cells_after $name] 0]
+    if {![dict exists $cells_before $name]} {
+        dict incr added $master
+    } elseif {[lindex [dict get $cells_before $name] 0] ne $master} {
+        incr resized
+    }
+}
+set failures {}
+proc check {passed item text} {
+    global failures
+    if {!$passed} { lappend failures "FAIL $item: $text" }
+}
+check [expr {[dict get $after setup_wns] >= 0}] "setup slow" \
+    "WNS [format %.3f [dict get $after setup_wns]] ns at [llength [dict get $after setup_paths]] endpoints[listing [dict get $after setup_paths]]"
+check [expr {[dict get $after hold_wns] >= 0}] "hold fast" \
+    "WNS [format %.3f [dict get $after hold_wns]] ns at [llength [dict get $after hold_paths]] endpoints[listing [dict get $after hold_paths]]"
+foreach kind {slew cap fanout} {
+    set pins [dict get $after $kind data]
+    check [expr {[llength $pins] == 0}] "$kind" "[llength $pins] data pins or nets over the limit[listing $pins]"
+}
+check [expr {[llength $touched_clock] == 0}] "clock nets" "[llength $touched_clock] clock nets rerouted[listing $touched_clock]"
+check [expr {$drc_count == 0}] "routing" "$drc_count violations of the detailed router, see [file tail $drc_report]"
+check [expr {$antenna_nets == 0}] "antennas" "$antenna_nets nets over the antenna ratio"
+check [expr {!$unrouted}] "unrouted" "nets left unrouted"
+check [expr {!$placement_errors}] "placement" $placement_message
+
+set channel [open $report_path w]
+puts $channel "ECO of [file tail [file dirname $source_odb]]/[file tail $source_odb]: func mode, setup at slow and hold at fast,"
+puts $channel "extracted with capacitance scaled by 1.12 and 0.88, hold margin $hold_margin ns, setup margin $setup_margin ns"
+puts $channel ""
+puts $channel [format "%-32s %12s %12s" "" before after]
+foreach {label key} {"setup WNS, slow (ns)" setup_wns "setup TNS, slow (ns)" setup_tns "hold WNS, fast (ns)" hold_wns \
+                     "hold TNS, fast (ns)" hold_tns} {
+    puts $channel [format "%-32s %12.3f %12.3f" $label [dict get $before $key] [dict get $after $key]]
+}
+foreach {label key} {"setup endpoints, slow" setup_paths "hold endpoints, fast" hold_paths} {
+    puts $channel [format "%-32s %12d %12d" $label [llength [dict get $before $key]] [llength [dict get $after $key]]]
+}
+foreach kind {slew cap fanout} {
+    foreach net_kind {data clock} {
+        puts $channel [format "%-32s %12d %12d" "$kind over the limit, $net_kind" \
+            [llength [dict get $before $kind $net_kind]] [llength [dict get $after $kind $net_kind]]]
+    }
+}
+puts $channel ""
+puts $channel "cells added [tcl::mathop::+ 0 {*}[dict values $added]], resized $resized, removed [llength $removed_cells]"
+dict for {master count} [lsort -stride 2 -index 0 $added] { puts $channel "    $master $count" }
+puts $channel "nets routed again [dict size $rerouted], clock nets among them [llength $touched_clock]"
+puts $channel "nets routed again for extended wire ends $extended, clock nets among them $extended_clock"
+puts $channel "detailed router violations $drc_count, antenna repair rounds $antenna_rounds, antenna nets $antenna_nets"
+puts $channel [format "run time %.1f min on %d threads" [expr {([clock seconds] - $started) / 60.0}] [ord::thread_count]]
+puts $channel ""
+if {[llength $failures]} {
+    puts $channel [join $failures "\n"]
+} else {
+    puts $channel "PASS every violation that the ECO repairs is gone"
+}
+close $channel
+puts [exec cat $report_path]
