@@ -291,6 +291,7 @@ unit-sizes:
 -include mk/clock.mk
 -include mk/handoff.mk
 -include mk/slots.mk
+-include mk/eco.mk
 
 # Continuous integration: functional checks, the flow through global placement and its own checks
 ci: model-selftest cases-check xcheck xcheck-selftest mutants global-place check-floorplan check-floorplan-selftest early-gp scan-shift
