@@ -293,8 +293,10 @@ unit-sizes:
 -include mk/slots.mk
 -include mk/eco.mk
 
-# Continuous integration: functional checks, the flow through global placement and its own checks
-ci: model-selftest cases-check xcheck xcheck-selftest mutants global-place check-floorplan check-floorplan-selftest early-gp scan-shift
+# Continuous integration: functional checks, the flow through detailed placement and its own checks.
+# The floorplan check reads the legal placement, since global placement stops at 20% overflow and
+# leaves a few repair buffers in the keep-out until detailed placement moves them.
+ci: model-selftest cases-check xcheck xcheck-selftest mutants place check-floorplan check-floorplan-selftest early-gp scan-shift
 
 early-gp:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early

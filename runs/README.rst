@@ -33,6 +33,17 @@ R1     make signoff, clean clone of    GDS, sign-off  -1.066     -31.2      -0.0
        e5b430d
 CT1-5  R1's placement, own clock        clock tree     --         --         --       --         --    insertion 2.42 to 3.76 ns,
        trunk                                                                                              skew 0.38 to 1.44 ns
+R2     commit be0dda8, designed clock   detail place   -3.115     -806       --       --         --    56,786 placed, 53.6%
+       tree, SLOTS = 12                                                                                   (stopped)
+R2b    R2 without timing-driven         detail place   -5.017     -2,881     --       --         --    56,392 placed (stopped)
+       global placement
+R2d    R2b with global placement to     detail place   -4.888     --         --       --         --    56,282 placed
+       20% overflow
+R2e    R2c with SLOTS = 16              detail place   -2.408     --         --       --         --    59,229 placed, 54.6%
+R2c    R2 with global placement to      detail place   -2.094     --         --       --         --    57,685 placed, 53.7%
+       20% overflow (commit 001cb41)    clock tree     -0.817     --         +0.075   --         --
+                                        global route   -1.381     -40.3      +0.100   0          --
+                                        GDS            R2C_WNS    R2C_TNS    R2C_HOLD 0          R2C_DRC  R2C_AREA
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
@@ -49,8 +60,9 @@ floorplan itself sits at 52.0%.
 
 Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``,
-``ct1_ct5_clock_trunk.rst``, ``l1_latency_hold.rst`` (a testbench study, not
-a flow run).
+``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, and the studies
+``l1_latency_hold.rst`` (testbench only) and ``s1_prefetch_front.rst``
+(placement of an RTL change that is not landed).
 
 P3 to P6 use a die of 2265.12 x 1617.84 um. P4 moved the SRAM wrappers' capture
 registers into the lane regions, which took the SRAM read paths off the
