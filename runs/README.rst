@@ -43,7 +43,6 @@ R2e    R2c with SLOTS = 16              detail place   -2.408     --         -- 
 R2c    R2 with global placement to      detail place   -2.094     --         --       --         --    57,685 placed, 53.7%
        20% overflow (commit 001cb41)    clock tree     -0.817     --         +0.075   --         --
                                         global route   -1.381     -40.3      +0.100   0          --
-                                        GDS            R2C_WNS    R2C_TNS    R2C_HOLD 0          R2C_DRC  R2C_AREA
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
@@ -60,7 +59,7 @@ floorplan itself sits at 52.0%.
 
 Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``,
-``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, and the studies
+``ct1_ct5_clock_trunk.rst``, and the studies
 ``l1_latency_hold.rst`` (testbench only) and ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed).
 

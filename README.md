@@ -4,7 +4,7 @@ Colyton-CPE is the cluster centroid and position estimator of a pixel tracker's
 module concentrator chip. Four 96-bit cluster streams come in, one per module.
 Each lane sums the 3x3 charge window, classifies its shape, divides out the
 charge-weighted x and y fractions to 1/32 pixel and adds a correction from its
-own 512x32 table. A reorder buffer of 16 event slots and four 512x32 hit banks
+own 512x32 table. A reorder buffer of 12 event slots and four 512x32 hit banks
 puts the hits back in event order, and a merger sends up to four hits a cycle
 on a 128-bit port. The block runs at 120 MHz on IHP SG13G2 with eight kit SRAMs
 and is configured over the chip's register ring at 20 MHz.
@@ -13,35 +13,41 @@ and is configured over the chip's register ring at 20 MHz.
 
 The block is **not signed off**. Run R1 took it from a clean checkout through
 the whole flow to GDS with no routing violations, and the sign-off command and
-the project's own checks then gave the misses listed below and in
-`signoff/pending`. The RTL is frozen at commit b085225 (see `runs/`).
+the project's own checks gave the misses listed in `signoff/pending`. Since
+then the clock tree is a designed structure (a trunk of two roots, four
+branches and nine region taps, the tool's tree below each tap, and a
+balancing step), `SLOTS` is 12, and run R2c takes that design through the
+flow. The latency bound of 14 cycles is shown not to be attainable on every
+stream at 4.0 words a cycle, and stays open with its figures. The RTL was
+frozen at commit b085225; the one change since (`SLOTS`) is recorded in
+`runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | bench `test=workload`, RTL of commit b085225 |
-| Rate with independent lane counts | reported | 3.873 | bench `test=independent`, same RTL |
-| Last end marker to first beat | at most 14 cycles | 13 (worst over 12 runs); not guaranteed for every stream | bench, same RTL |
-| Bench runs, RTL and final netlist | all pass | 12 of 12 on the RTL; the gate-level runs of R1 pass | R1 (`signoff` bench, gatesim) |
-| Coverage | 90% lines and branches | 99.7% of lines, 98.9% of branches | R1 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | R1 |
-| Cells as placed | about 30,000 | 58,314 after placement (P9), 62,390 routed with the clock tree and repairs (R1) | P9, R1 |
-| Starting utilization | 52% | 52.0% (floorplan), 54.5% placed | P9 |
-| Placed setup slack, slow corner, aged, ideal clocks | no worse than -0.42 ns | -0.147 ns (TNS -0.48 ns) | P9 |
-| Routed setup slack, slow corner, aged | 0 | -1.066 ns, 167 endpoints (TNS -31.2 ns); unaged -0.553 ns | R1, `signoff` and `make report-final` |
-| Routed hold slack, fast corner | 0 | -0.031 ns, 9 endpoints | R1 |
-| Clock insertion delay | at most 2.7 ns | 2.743 ns (slow), 1.383 ns (fast) | R1, `make check-clock` |
-| Clock skew | at most 0.6 ns | 0.797 ns (slow), 0.477 ns (fast) | R1, `make check-clock` |
-| Clock slew | at most 0.4 ns at every tree pin | 5 of 13,274 pins over, worst 0.534 ns | R1, `make check-clock` |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk wire | width met; 2,998 um of trunk wire on lower layers on 395 nets | R1, trunk report of `make check-clock` |
-| Nothing on TopMetal2, TM2.bR | none | 0 shapes | R1, `make check-topmetal2` |
-| Static IR drop | at most 2% per rail | 1.856 mV (0.15%) with the chip's feed points | R1, `signoff` ir |
-| Power on the workload | reported | 34.8 mW (20.1 mW of it in the clock tree) | R1, `signoff` power |
-| Routing and antennas | clean | 0 router violations, 0 antenna violations | R1 |
-| DRC and LVS | clean | DRC and LVS pass, with the SRAMs as black boxes; density was not checked | R1, `signoff` drc and lvs |
-| Scan chains | at most 600 flops, ring flops alone | 15 core chains of 479 to 481, ring chain of 105; shift simulation passes on the final netlist | R1, `make scan-shift-final` |
-| No unknown control output after reset | none | passes | R1, `make xcheck` |
+| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | bench `test=workload`, RTL with `SLOTS` = 12 |
+| Rate with independent lane counts | reported | 3.873 | bench `test=independent` |
+| Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: 30 events over 14 in the bench, worst 188 (after `hit_ready` was low), 37 (directed cases) | bench, every event measured |
+| Bench runs, RTL | all pass | 12 of 12, also at `SLOTS` = 16 and 32 (`make bench-slots`) | bench |
+| Coverage | 90% lines and branches | 99.7% of lines, 98.9% of branches | CI of commit 6d999fe |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI of commit 6d999fe |
+| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 57,685 after placement, FINALCELLS in the final layout | R2c |
+| Starting utilization | 52% | 52.1% (floorplan), 53.7% placed | R2c |
+| Routed setup slack, slow corner, aged | 0 | -1.381 ns at global route (flow estimate, TNS -40.3 ns), routed figure not yet measured; R1: -1.066 ns routed | R2c |
+| Routed hold slack, fast corner | 0 | +0.100 ns at global route (flow estimate); R1: -0.031 ns routed | R2c |
+| Clock insertion delay | at most 2.7 ns | 2.59 ns at the tree (Metal4 wire estimate, clock cells aged); routed figure not yet measured | R2c, `make check-clock` |
+| Clock skew | at most 0.6 ns | 0.38 ns at the tree (same estimate) | R2c, `make check-clock` |
+| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | not yet measured on R2c; R1: 5 pins over 0.4 ns, 7 register pins at 504 ps at typical | R2c |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk wire | not yet measured on R2c; R1: 2,998 um on lower layers on 395 nets | R2c, trunk report of `make check-clock` |
+| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | not yet measured on R2c; R1: 102 data pins over 1 ns, 20 clock nets at fanout 16, 13 scan inputs unbuffered (each fixed at its cause since) | R2c sign-off |
+| Nothing on TopMetal2, TM2.bR | none | R1: 0 shapes | R2c, `make check-topmetal2` |
+| Static IR drop | at most 2% per rail | R1: 1.856 mV (0.15%); every followpin rail reaches the grid (floorplan check, R2c) | R2c sign-off |
+| Power on the workload | reported | R1: 34.8 mW (20.1 mW in the clock tree) | R2c sign-off |
+| Routing and antennas | clean | global route without overflow (R2c); R1: 0 router and antenna violations | R2c |
+| DRC and LVS | clean | not run on R2c (R1: both pass with the SRAMs as black boxes, density not checked) | R1 |
+| Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 467 core flops and a ring chain of 105 (floorplan check, R2c) | R2c, `make scan-shift-final` |
+| No unknown control output after reset | none | passes (RTL) | R2c, `make xcheck` |
 
 Figures of the flow runs are described in `runs/`. The timing figures rest
 on the kit's SRAM Liberty views as given, whose fast view is characterized at
@@ -79,7 +85,7 @@ It runs the reference model's self-test, checks that the directed cases are
 what the model writes, runs the four-state reset check, runs
 `signoff run signoff/colyton_cpe.toml --only lock,design,bench,mutants,coverage`,
 takes the flow
-through global placement with its constraint, macro and supply checks, holds
+through detailed placement with its constraint, macro and supply checks, holds
 the placed design to the floorplan and scan targets (and shows that check
 failing on planted faults), runs `signoff run --early` on the placed database,
 and shifts a pattern through every scan chain.
@@ -95,6 +101,14 @@ Murphi models, outside CI, about nine minutes), `make xcheck-selftest` and
 Liberty per corner, SDC per mode, GDS and the long-life set-up into
 `build/handoff/base/`.
 
-The flow reruns a stage when one of its own scripts is newer than its
-database. That test goes by file dates, not content, so a fresh checkout over
-an old `build/` reruns more than it must.
+The flow reruns a stage when the content of its inputs changes: `flow/config.mk`,
+the files named by the stage's ORFS hook variables, the project files they
+source, and the long-life set-up. The sums are kept per variant in
+`build/flow/objects/.../stamps/`, so touching a file reruns nothing, and every
+later stage follows one that reruns.
+
+`make bench-slots` runs the bench at `SLOTS` = 12, 16 and 32, and
+`make unit-sizes` writes the specification's size tables from the RTL and a
+flow run. `make eco` is the ECO stage on a routed variant: its repair works
+(on R1 it took setup from -1.066 to -0.231 ns and cleared hold), but its
+detailed route does not converge yet, so `make signoff` does not use it.
