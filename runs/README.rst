@@ -41,8 +41,9 @@ R2d    R2b with global placement to     detail place   -4.888     --         -- 
        20% overflow
 R2e    R2c with SLOTS = 16              detail place   -2.408     --         --       --         --    59,229 placed, 54.6%
 R2c    R2 with global placement to      detail place   -2.094     --         --       --         --    57,685 placed, 53.7%
-       20% overflow (commit 001cb41)    clock tree     -0.817     --         +0.075   --         --
-                                        global route   -1.381     -40.3      +0.100   0          --
+       20% overflow (commit 001cb41)
+R2c    the same                         clock tree     -0.817     --         +0.075   --         --    622 padding buffers
+R2c    the same                         global route   -1.381     -40.3      +0.100   0          --    10 diodes
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
