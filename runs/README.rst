@@ -60,7 +60,7 @@ floorplan itself sits at 52.0%.
 
 Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``,
-``ct1_ct5_clock_trunk.rst``, and the studies
+``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, and the studies
 ``l1_latency_hold.rst`` (testbench only) and ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed).
 
