@@ -692,6 +692,13 @@ which adds about 7% to the insertion delay. On run R1 that
 estimate read 0.40 ns more insertion delay than the routed and extracted
 tree, so the routed figures are the ones that count.
 
+Routed and extracted in run R2c, with clock cells aged: 2.575 ns insertion
+and 0.529 ns skew at the slow corner, 1.139 ns and 0.226 ns at the fast
+corner, ``ring_clk`` skew 0.311 ns, no tree pin over 0.4 ns (worst 0.263 ns),
+and 622 padding buffers. Three register clock pins reach 181 ps at the
+typical corner against sign-off's 150 ps, and 4,466 um of trunk wire lies on
+Metal2 and Metal3, mostly on the short nets below the clock gates.
+
 Resets
 ------
 

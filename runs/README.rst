@@ -44,6 +44,7 @@ R2c    R2 with global placement to      detail place   -2.094     --         -- 
        20% overflow (commit 001cb41)
 R2c    the same                         clock tree     -0.817     --         +0.075   --         --    622 padding buffers
 R2c    the same                         global route   -1.381     -40.3      +0.100   0          --    10 diodes
+R2c    the same                         GDS, timing    -1.680     -213       +0.089   0          0     63,188 cells, 55%
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================

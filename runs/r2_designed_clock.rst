@@ -63,7 +63,33 @@ Metal4 wire, read 2.594 ns and 0.376 ns. On R1 the same estimate read
 What failed or went unchecked
 -----------------------------
 
-The routed tree's insertion, skew, slew and trunk report, sign-off's checks
-and the DRC and LVS decks are not in this record unless ``runs/README.rst``
-lists them for R2c. The cause of the gap between R1's and R2c's placed
-slack is not found.
+Routed and extracted (``make check-clock`` in func mode, and ``signoff run
+--only timing`` on the final database):
+
+====================================  ===============  ===============
+Figure                                R1               R2c
+====================================  ===============  ===============
+insertion, slow aged / fast           2.743 / 1.383    2.575 / 1.139
+skew, slow / fast                     0.797 / 0.477    0.529 / 0.226
+tree pins over 0.4 ns                 5                0 (worst 0.263)
+register pins over 150 ps at typical  7 (504 ps)       3 (181 ps)
+trunk wire below Metal4               2,998 um, 395    4,466 um, 660
+                                      nets             nets
+clock nets over fanout 8              20               0
+setup, slow aged                      -1.066 ns        -1.680 ns
+hold, fast                            -0.031 ns        +0.089 ns
+data pins over 1 ns slew              102              554
+cells in the final layout             62,390           63,188
+====================================  ===============  ===============
+
+The designed tree meets insertion, skew and slew, and the hold margin clears
+hold. Setup is worse, from the weaker placement, and its worst path is again
+the head pointer's select into the merger. The slew misses moved from the
+clock-gate enables (repaired after the tree now) to long merger nets after
+routing. The trunk report grew, mostly on the short nets below the clock
+gates and on the split and padding nets, which the detailed router takes on
+Metal2 and Metal3. Two antenna diodes on clock nets fail the clock check's
+sink item. Not run on R2c: the clock check in shift mode, sign-off's other
+groups (function, layout, project) and the DRC and LVS decks, and the
+hand-off views. The cause of the gap between R1's and R2c's placed slack is
+not found.

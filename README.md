@@ -9,7 +9,7 @@ puts the hits back in event order, and a merger sends up to four hits a cycle
 on a 128-bit port. The block runs at 120 MHz on IHP SG13G2 with eight kit SRAMs
 and is configured over the chip's register ring at 20 MHz.
 
-![Routed block (run R1): SRAM rows with the lane back ends and prefetch buffers in the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_routed.png)
+![Routed block (run R2c): SRAM rows with the lane back ends and prefetch buffers in the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_routed.png)
 
 The block is **not signed off**. Run R1 took it from a clean checkout through
 the whole flow to GDS with no routing violations, and the sign-off command and
@@ -32,19 +32,19 @@ frozen at commit b085225; the one change since (`SLOTS`) is recorded in
 | Bench runs, RTL | all pass | 12 of 12, also at `SLOTS` = 16 and 32 (`make bench-slots`) | bench |
 | Coverage | 90% lines and branches | 99.7% of lines, 98.9% of branches | CI of commit 6d999fe |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI of commit 6d999fe |
-| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 57,685 after placement, FINALCELLS in the final layout | R2c |
+| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 57,685 after placement, 63,188 in the final layout with the clock tree, padding, repairs and diodes | R2c |
 | Starting utilization | 52% | 52.1% (floorplan), 53.7% placed | R2c |
-| Routed setup slack, slow corner, aged | 0 | -1.381 ns at global route (flow estimate, TNS -40.3 ns), routed figure not yet measured; R1: -1.066 ns routed | R2c |
-| Routed hold slack, fast corner | 0 | +0.100 ns at global route (flow estimate); R1: -0.031 ns routed | R2c |
-| Clock insertion delay | at most 2.7 ns | 2.59 ns at the tree (Metal4 wire estimate, clock cells aged); routed figure not yet measured | R2c, `make check-clock` |
-| Clock skew | at most 0.6 ns | 0.38 ns at the tree (same estimate) | R2c, `make check-clock` |
-| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | not yet measured on R2c; R1: 5 pins over 0.4 ns, 7 register pins at 504 ps at typical | R2c |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk wire | not yet measured on R2c; R1: 2,998 um on lower layers on 395 nets | R2c, trunk report of `make check-clock` |
-| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | not yet measured on R2c; R1: 102 data pins over 1 ns, 20 clock nets at fanout 16, 13 scan inputs unbuffered (each fixed at its cause since) | R2c sign-off |
+| Routed setup slack, slow corner, aged | 0 | -1.680 ns, 554 endpoints, 213 ns in all (prefetch head pointer to merger output); R1: -1.066 ns | R2c, `signoff` timing |
+| Routed hold slack, fast corner | 0 | +0.089 ns, every corner and mode passes; R1: -0.031 ns | R2c, `signoff` timing |
+| Clock insertion delay | at most 2.7 ns | 2.575 ns (slow, aged), 1.139 ns (fast); R1: 2.743 ns | R2c, `make check-clock` (func) |
+| Clock skew | at most 0.6 ns | 0.529 ns (slow), 0.226 ns (fast); R1: 0.797 ns | R2c, `make check-clock` (func) |
+| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,365 tree pins over 0.4 ns (worst 0.263 ns); 3 register pins at 181 ps at typical | R2c, `make check-clock` (func) and `signoff` clocks |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk wire | 4,466 um of trunk wire on lower layers on 660 nets, 311 um of one net narrow; R1: 2,998 um on 395 nets | R2c, trunk report of `make check-clock` |
+| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | 554 pins over 1 ns slew at slow (merger nets), capacitance and fanout pass; 7 scan outputs without a buffer | R2c, `signoff` electrical |
 | Nothing on TopMetal2, TM2.bR | none | R1: 0 shapes | R2c, `make check-topmetal2` |
 | Static IR drop | at most 2% per rail | R1: 1.856 mV (0.15%); every followpin rail reaches the grid (floorplan check, R2c) | R2c sign-off |
 | Power on the workload | reported | R1: 34.8 mW (20.1 mW in the clock tree) | R2c sign-off |
-| Routing and antennas | clean | global route without overflow (R2c); R1: 0 router and antenna violations | R2c |
+| Routing and antennas | clean | no global-route overflow, 0 detailed-route violations, 44 diodes and two more repair rounds to 0 | R2c |
 | DRC and LVS | clean | not run on R2c (R1: both pass with the SRAMs as black boxes, density not checked) | R1 |
 | Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 467 core flops and a ring chain of 105 (floorplan check, R2c) | R2c, `make scan-shift-final` |
 | No unknown control output after reset | none | passes (RTL) | R2c, `make xcheck` |
