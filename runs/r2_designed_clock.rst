@@ -89,7 +89,8 @@ clock-gate enables (repaired after the tree now) to long merger nets after
 routing. The trunk report grew, mostly on the short nets below the clock
 gates and on the split and padding nets, which the detailed router takes on
 Metal2 and Metal3. Two antenna diodes on clock nets fail the clock check's
-sink item. Not run on R2c: the clock check in shift mode, sign-off's other
+sink item. In shift mode the clock check gives the same slew (0 of 13,365
+tree pins over 0.4 ns) and the same sink item. Not run on R2c: sign-off's other
 groups (function, layout, project) and the DRC and LVS decks, and the
 hand-off views. The cause of the gap between R1's and R2c's placed slack is
 not found.

@@ -38,7 +38,7 @@ frozen at commit b085225; the one change since (`SLOTS`) is recorded in
 | Routed hold slack, fast corner | 0 | +0.089 ns, every corner and mode passes; R1: -0.031 ns | R2c, `signoff` timing |
 | Clock insertion delay | at most 2.7 ns | 2.575 ns (slow, aged), 1.139 ns (fast); R1: 2.743 ns | R2c, `make check-clock` (func) |
 | Clock skew | at most 0.6 ns | 0.529 ns (slow), 0.226 ns (fast); R1: 0.797 ns | R2c, `make check-clock` (func) |
-| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,365 tree pins over 0.4 ns (worst 0.263 ns); 3 register pins at 181 ps at typical | R2c, `make check-clock` (func) and `signoff` clocks |
+| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,365 tree pins over 0.4 ns (worst 0.263 ns); 3 register pins at 181 ps at typical | R2c, `make check-clock` (func and shift) and `signoff` clocks |
 | Clock trunks on Metal4 and Metal5 at double width | all trunk wire | 4,466 um of trunk wire on lower layers on 660 nets, 311 um of one net narrow; R1: 2,998 um on 395 nets | R2c, trunk report of `make check-clock` |
 | Data slew, capacitance, fanout | 1 ns, kit limits, 8 | 554 pins over 1 ns slew at slow (merger nets), capacitance and fanout pass; 7 scan outputs without a buffer | R2c, `signoff` electrical |
 | Nothing on TopMetal2, TM2.bR | none | R1: 0 shapes | R2c, `make check-topmetal2` |
