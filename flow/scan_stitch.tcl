@@ -6,7 +6,7 @@
 # own second stage, so its output feeds nothing else and no chain ends on it.
 
 # ORFS sources hooks inside a procedure, and these are shared with the procedures below.
-global block flops follower second_stages receivers
+global block flops follower second_stages receivers core buffer_master
 
 set block [ord::get_db_block]
 set core_chains 15
@@ -249,30 +249,53 @@ foreach chain $ordered_chains {
     incr index
 }
 
-# Scan input buffers
-# The flow buffers its ports before global placement, when the scan inputs drive nothing yet, so
-# each one gets its buffer here, at its pin. They are made in the database, since the resizer's
-# insert_buffer stops on the parasitics of the placement in progress (EST-0104).
+# Scan port buffers
+# The flow buffers its ports before global placement, when the scan inputs drive nothing yet and
+# the scan outputs are tied low, so each scan port gets its buffer here, at its pin. They are made
+# in the database, since the resizer's insert_buffer stops on the parasitics of the placement in
+# progress (EST-0104).
 set core [$block getCoreArea]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-set buffered 0
-foreach port [$block getBTerms] {
-    if {![string match {scan_in\[*} [$port getName]]} continue
+
+proc buffer_port {port name} {
+    global block core buffer_master
     set net [$port getNet]
-    if {$net eq "NULL"} continue
     set box [$port getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-    set buffer [odb::dbInst_create $block $buffer_master scan_input_buffer_$buffered]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set buffered_net [odb::dbNet_create $block scan_input_net_$buffered]
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $buffered_net
+    set port_net [odb::dbNet_create $block ${name}_net]
+    if {[$port getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $port_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $port_net
+    } else {
+        $port disconnect
+        $port connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $port_net
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffered_net
-    incr buffered
 }
-puts "scan: $buffered scan inputs buffered at their pins"
+
+# A port counts as buffered when a buffer is the only cell on its net.
+proc port_buffered {port} {
+    set net [$port getNet]
+    if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} { return 0 }
+    set cell [[lindex [$net getITerms] 0] getInst]
+    return [string match sg13g2_buf_* [[$cell getMaster] getName]]
+}
+
+set buffered {input 0 output 0}
+foreach port [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} [$port getName] -> kind index]} continue
+    if {[$port getNet] eq "NULL" || [port_buffered $port]} continue
+    set direction [expr {$kind eq "in" ? "input" : "output"}]
+    buffer_port $port scan_${direction}_$index
+    dict incr buffered $direction
+}
+puts "scan: [dict get $buffered input] scan inputs and [dict get $buffered output] scan outputs buffered at their pins"
