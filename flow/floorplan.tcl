@@ -53,7 +53,9 @@ set keepout_size [expr {round($die_width / 5.0 / $site_width) * $site_width}]
 set keepout_x0 [expr {$die_width - $keepout_size}]
 set keepout_y0 [expr {$die_height - $keepout_size}]
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
-odb::dbBlockage_create $block [dbu $keepout_x0] [dbu $keepout_y0] [dbu $die_width] [dbu $die_height]
+# Cells stop one site short of its west edge, because their NWell and pSD reach 0.24 um past the
+# cell outline (run R2c had those shapes inside the keep-out).
+odb::dbBlockage_create $block [dbu [expr {$keepout_x0 - $site_width}]] [dbu $keepout_y0] [dbu $die_width] [dbu $die_height]
 foreach layer $keepout_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer] \
         [dbu $keepout_x0] [dbu $keepout_y0] [dbu $die_width] [dbu $die_height]
