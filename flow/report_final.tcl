@@ -11,13 +11,8 @@ if {[info exists ::env(FINAL_ODB)]} { set odb $::env(FINAL_ODB) }
 read_db $odb
 
 # Parasitics
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
+source scripts/handoff_routed.tcl
+set routed [expr {[routed_net_count] > 0}]
 if {$routed} {
     read_spef $::env(FINAL_SPEF)
     set parasitics "extracted, [file tail $::env(FINAL_SPEF)]"

@@ -2,12 +2,13 @@
 
 .PHONY: check-clock check-clock-selftest check-topmetal2 check-topmetal2-selftest
 
-CHECK_VARIANT ?= $(or $(FLOW_VARIANT),base)
-CHECK_RESULTS = build/flow/results/ihp-sg13g2/colyton_cpe/$(CHECK_VARIANT)
+# Routed variant that these checks and the hand-off read
+VARIANT ?= $(or $(FLOW_VARIANT),base)
+CHECK_RESULTS = build/flow/results/ihp-sg13g2/colyton_cpe/$(VARIANT)
 CHECK_DATABASE ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
-CLOCK_OUT = build/clockcheck/$(CHECK_VARIANT)
-CLOCK_TCL = FLOW_VARS=build/flow/objects/ihp-sg13g2/colyton_cpe/$(CHECK_VARIANT)/flow_vars.tcl \
+CLOCK_OUT = build/clockcheck/$(VARIANT)
+CLOCK_TCL = FLOW_VARS=build/flow/objects/ihp-sg13g2/colyton_cpe/$(VARIANT)/flow_vars.tcl \
             CHECK_ODB=$(CHECK_DATABASE) CHECK_OUT=$(CLOCK_OUT) openroad -no_init -no_splash -threads 4 -exit
 
 # Insertion delay, skew and the trunk report in func mode, and clock slew in both modes
