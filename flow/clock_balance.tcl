@@ -29,45 +29,159 @@ if {[llength $roots]} {
 }
 puts "clock balance: [llength $roots] tree roots behind taps removed"
 
+# Groups of {iterm x y} in order of x, of at most size members and at most limit across
+# (half the perimeter of their bounding box)
+proc position_groups {placed size limit} {
+    set count [expr {([llength $placed] + $size - 1) / $size}]
+    set even [expr {([llength $placed] + $count - 1) / $count}]
+    set groups {}
+    for {set chunk 0} {$chunk < $count} {incr chunk} {
+        set group {}
+        foreach member [lrange $placed [expr {$chunk * $even}] [expr {($chunk + 1) * $even - 1}]] {
+            lassign $member iterm x y
+            if {[llength $group]} {
+                set xs [concat [lmap old $group {lindex $old 1}] $x]
+                set ys [concat [lmap old $group {lindex $old 2}] $y]
+                set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+                if {$across > $limit} {
+                    lappend groups $group
+                    set group {}
+                }
+            }
+            lappend group $member
+        }
+        lappend groups $group
+    }
+    return $groups
+}
+
+proc placed_loads {net} {
+    set placed {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend placed [list $iterm $x $y]
+    }
+    return [lsort -integer -index 1 $placed]
+}
+
+proc centre {members} {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+    }
+    return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+# A buffer in front of each group of loads
+proc buffer_groups {groups prefix index} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set group_index 0
+    foreach members $groups {
+        set pins {}
+        foreach member $members {
+            set iterm [lindex $member 0]
+            lappend pins [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        }
+        lassign [centre $members] x y
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${prefix}_${index}_$group_index -net_name ${prefix}_net_${index}_$group_index
+        [[lindex $members 0 0] getNet] setSigType CLOCK
+        incr group_index
+    }
+}
+
 # Fanout of 8 on clock nets
 # The tree builder's root buffer on a gated clock of 96 registers drives 16 buffers. Its loads are
 # split by position into groups of at most eight, each behind a buffer of its own.
 set split_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {[llength $loads] <= 8} continue
-    set placed {}
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend placed [list $iterm $x $y]
-    }
-    set placed [lsort -integer -index 1 $placed]
-    set groups [expr {([llength $placed] + 7) / 8}]
-    set size [expr {([llength $placed] + $groups - 1) / $groups}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set pins {}
-        set sum_x 0
-        set sum_y 0
-        foreach member $members {
-            lassign $member iterm x y
-            lappend pins [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set count [llength $members]
-        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
-            -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
-            -buffer_name clock_split_${split_nets}_$group -net_name clock_split_net_${split_nets}_$group
-        [[lindex $members 0 0] getNet] setSigType CLOCK
-    }
+    set placed [placed_loads $net]
+    if {[llength $placed] <= 8} continue
+    buffer_groups [position_groups $placed 8 inf] clock_split $split_nets
     incr split_nets
 }
 puts "clock balance: $split_nets clock nets split to a fanout of 8"
+
+# Spread of leaf nets
+# The tree builder's H-tree stops at eight sinks a branch however far apart they are. In run R2c the
+# leaves of u_config/read_clk, about 1 mm across on default-width Metal3, reached 181 ps of slew at
+# the typical corner, where sign-off allows 150 ps, while no leaf up to 640 um across went over
+# 60 ps. A net that reaches a register or clock gate over more than spread_limit is split by position
+# into groups no wider than that. A buffer below the taps moves to one group and a copy of it drives
+# each other group, so no sink gains a stage and the long wire moves to the trunk net above. Any
+# other driver gets a buffer in front of each group.
+set spread_limit [expr {400 * $dbu}]
+
+proc reaches_sink {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^sg13g2_(buf|inv|dly)} [$master getName]]} { return 1 }
+    }
+    return 0
+}
+
+set copied 0
+set buffered 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![reaches_sink $net]} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= $spread_limit} continue
+    set groups [position_groups [placed_loads $net] 8 $spread_limit]
+    set driver [$net getFirstOutput]
+    set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    set above "NULL"
+    if {$inst ne "NULL" && [regexp {^sg13g2_buf} [[$inst getMaster] getName]] \
+            && ![regexp {^clock_(root|branch|tap)_} [$inst getName]]} {
+        set above [[$inst findITerm A] getNet]
+    }
+    if {$above eq "NULL" || [llength [placed_loads $above]] + [llength $groups] - 1 > 8} {
+        buffer_groups $groups clock_spread $buffered
+        incr buffered
+        continue
+    }
+
+    # The driver takes the group nearest to it.
+    lassign [$inst getLocation] driver_x driver_y
+    set nearest 0
+    set best inf
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [centre [lindex $groups $index]] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $index
+        }
+    }
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set members [lindex $groups $index]
+        lassign [centre $members] x y
+        if {$index == $nearest} {
+            $inst setLocation $x $y
+            continue
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] clock_copy_${copied}_$index]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $above
+        set copy_net [odb::dbNet_create $block clock_copy_net_${copied}_$index]
+        $copy_net setSigType CLOCK
+        [$copy findITerm X] connect $copy_net
+        foreach member $members {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+    }
+    incr copied
+}
+puts "clock balance: $copied spread nets split by copies of their driver, $buffered by buffers"
 
 # Latency of every sink of a clock at the slow corner
 # Measured from the clock edge that the path's tag names, so the SRAMs and their capture
@@ -177,6 +291,10 @@ foreach clock_name {core_clk ring_clk} {
             }
         }
 
+        # The first buffer of a chain takes the branch's own wire, which on a trunk net can be a long
+        # run of double-width Metal4. The kit's cumulative antenna ratio of 200 lets a sg13g2_buf_4
+        # input (0.31 um2 of gate) carry only about 150 um of it, and in run R2c two of them got
+        # antenna diodes after detailed routing. A sg13g2_buf_8 input (0.73 um2) carries about 360 um.
         foreach pad $pads {
             lassign $pad load stages
             set inst [$load getInst]
@@ -184,7 +302,7 @@ foreach clock_name {core_clk ring_clk} {
             set pin [get_pins [string map {\\ ""} "[$inst getName]/[[$load getMTerm] getName]"]]
             for {set stage 0} {$stage < $stages} {incr stage} {
                 incr padding
-                insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+                insert_buffer -buffer_cell [expr {$stage == 0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] -load_pins $pin \
                     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                     -buffer_name clock_pad_$padding -net_name clock_pad_net_$padding
                 [$load getNet] setSigType CLOCK

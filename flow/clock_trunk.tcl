@@ -61,10 +61,15 @@ proc region_of {x y bounds} {
     return channel_b_$side
 }
 
+# Port net
+# It comes from the netlist as a signal net. Marked as a clock, it takes the trunk rule after the
+# tree and the global router's clock layers like the rest of the trunk.
+set clock_net [$block findNet core_clk]
+$clock_net setSigType CLOCK
+
 # Sinks of each tap
 # The SRAM clock inverters take taps of their own, one per channel, so the falling-edge SRAM
 # clocks can be balanced apart from the registers around them.
-set clock_net [$block findNet core_clk]
 set sinks [dict create]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]

@@ -45,6 +45,9 @@ R2c    R2 with global placement to      detail place   -2.094     --         -- 
 R2c    the same                         clock tree     -0.817     --         +0.075   --         --    622 padding buffers
 R2c    the same                         global route   -1.381     -40.3      +0.100   0          --    10 diodes
 R2c    the same                         GDS, timing    -1.680     -213       +0.089   0          0     63,188 cells, 55%
+CT6    R2c's placement, leaves split   global route   -1.236     -24.8      +0.096   0          --    452 padding buffers, widest
+       by position, buf_8 first pad,                                                                         leaf 397 um
+       core_clk as a clock
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
@@ -61,7 +64,7 @@ floorplan itself sits at 52.0%.
 
 Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``,
-``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, and the studies
+``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, ``ct6_clock_leaves.rst``, and the studies
 ``l1_latency_hold.rst`` (testbench only) and ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed).
 
