@@ -666,12 +666,26 @@ registers next to it, and a gate with its own tree is about 0.7 ns later than
 the registers on the same tap. A balancing step after the tree measures each
 sink's latency at the slow corner and walks down from the taps. A branch whose
 latest sink is more than 0.1 ns ahead of the block's latest sink gets a chain
-of ``sg13g2_buf_4`` in front of it, one for about 0.13 ns, and is not entered
-further. Two passes take up the error of the first delay estimate.
-``ring_clk`` is balanced the same way from its port. The same step splits any
-clock net with more than eight loads into groups of eight, each behind a
-buffer, since the tool's root buffer on a gated clock of 96 registers drives
-16.
+of buffers in front of it, one for about 0.13 ns, and is not entered
+further. The first buffer of a chain is a ``sg13g2_buf_8`` and the rest are
+``sg13g2_buf_4``, because the first one takes the branch's own wire, and a
+``sg13g2_buf_4`` input carries only about 150 um of double-width Metal4 under
+the kit's antenna ratio. Two passes take up the error of the first delay
+estimate. ``ring_clk`` is balanced the same way from its port.
+
+The same step splits clock nets in two ways before it measures. A net with
+more than eight loads is split into groups of eight, each behind a buffer,
+since the tool's root buffer on a gated clock of 96 registers drives 16. A
+net that reaches registers or clock gates over more than 400 um (half the
+perimeter of its pins' box) is split by position into groups no wider than
+that. Its buffer moves to one group and a copy of it, fed from the net above,
+drives each other group, so no register gains a stage and the long wire moves
+up to the trunk. The tool's H-tree stops at eight sinks a branch however far
+apart they are, and the 32 registers behind one ``u_config`` gate lie along
+1.5 mm of the south edge: in run R2c one such leaf was 960 um across and gave
+the three register clock pins over 150 ps at the typical corner. The
+``core_clk`` port net is marked as a clock before the trunk is built, so it
+takes the trunk's rule and layers.
 
 The tree's figures at placement (run CT5, the placed database of run R1,
 slow corner aged, wire estimated as Metal4):
@@ -697,7 +711,14 @@ and 0.529 ns skew at the slow corner, 1.139 ns and 0.226 ns at the fast
 corner, ``ring_clk`` skew 0.311 ns, no tree pin over 0.4 ns (worst 0.263 ns),
 and 622 padding buffers. Three register clock pins reach 181 ps at the
 typical corner against sign-off's 150 ps, and 4,466 um of trunk wire lies on
-Metal2 and Metal3, mostly on the short nets below the clock gates.
+Metal2 and Metal3, mostly on the short nets below the clock gates. With the
+splitting by position and the ``sg13g2_buf_8`` padding (run CT6, R2c's
+placement to global route) the worst register clock pin reads 93.8 ps at the
+slow corner against 164.5 ps for R2c at the same stage, and skew 0.354 ns
+against 0.557 ns. The global router keeps every trunk net on Metal4 and
+Metal5 away from its pins' routing cells, so the wire on Metal2 and Metal3
+comes from the detailed router, which joins nearby pins on the lower layers
+and steps down where a Metal5 power strap blocks its way.
 
 Resets
 ------
