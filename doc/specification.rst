@@ -471,6 +471,22 @@ of an event's 32 hits: when such an event becomes the head, its busy lane
 has up to 16 hits waiting, and the other four arrive from the bank while the
 first beats leave.
 
+The 16 words are a store of 12 entries, written in arrival order (entry n in
+row n / 4 and column n mod 4), and a front of one register per column that
+holds the column's oldest word. When the merger takes a front word, its
+register loads the next word of the column, one row further on in the store,
+or the word arriving from the bank. A word four or more places behind the
+oldest is never overwritten, because the buffer never holds more than 16
+words, so that next word is always in the store. The loaded word does not
+depend on the merger's take, which arrives late in the cycle, so the take
+only enables the four loads. The merger sees the front in age order through
+one AND-OR selected by a registered one-hot copy of the oldest word's column.
+In run R2c, whose reader selected the four oldest of 16 stored words by its
+head pointer, that select and the merger's packing behind it gave the worst
+routed paths (``u_prefetch0/head[0]`` to ``u_merger/hit_data[105]``,
+-1.680 ns at the slow corner, aged); study S2 places this form with no
+reader-to-merger path failing.
+
 The merger keeps a registered copy of the head slot and the next one, so an
 event switch costs no cycle. An entry of lane L's buffer belongs to the head
 event while fewer than the head's lane-L counter have been taken, because a
@@ -897,7 +913,11 @@ each constant pin. Flops and clock gates are counted as cells.
 Units
 ~~~~~
 
-The units at ``SLOTS`` = 16, each synthesized on its own:
+The units at ``SLOTS`` = 16, each synthesized on its own, with the prefetch
+reader as it was before its registered front (study S2). The reader with the
+front synthesizes to 2,313 cells on its own, and the block to 41,967 cells
+(672,477 um2) against 42,728 (672,825 um2) before it. The tables below have
+not been made again since.
 
 ==================  ===================  ======  ======  ==========  =====  ===========  ==========
 Unit                Module               Copies  Cells   Area (um2)  Flops  Cells, all   Area, all

@@ -3,9 +3,12 @@
 // We read the bank's port B one word a cycle in write order, only at entries
 // below the lane's committed pointer and only while the 16-word buffer has
 // room for the word, counting reads still in flight. The merger sees the
-// oldest four words and removes up to four a cycle. A word arriving from the
-// bank is shown in the same cycle when fewer than four are stored, so an
-// event's last hit costs no extra cycle on its way to the merger.
+// oldest four words and removes up to four a cycle. They come from a
+// registered front of one word per column, refilled from a 12-word store
+// behind it, so no select by the head pointer reaches the merger. A word
+// arriving from the bank is shown in the same cycle when fewer than four are
+// stored, so an event's last hit costs no extra cycle on its way to the
+// merger.
 module cpe_prefetch (
   input  logic             clk,
   input  logic             rst_n,
@@ -21,7 +24,7 @@ module cpe_prefetch (
   input  logic [2:0]       take
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 12;
 
   logic [9:0]  read_pointer;
   logic        read_pending;
@@ -30,9 +33,14 @@ module cpe_prefetch (
   logic [4:0]  reserved;
   logic [4:0]  available;
   logic [3:0]  at_least;
+  logic [3:0]  held;
   logic [3:0]  head;
   logic [3:0]  tail;
   logic [31:0] store [DEPTH];
+
+  function automatic logic [3:0] wrap(input logic [4:0] entry);
+    return (entry >= 5'(DEPTH)) ? 4'(entry - 5'(DEPTH)) : entry[3:0];
+  endfunction
 
   // Read issue
   assign issue = (read_pointer != commit_pointer) && !reserved[4];
@@ -63,12 +71,14 @@ module cpe_prefetch (
   // reserved counts every word read or being read and not yet taken, so it
   // bounds the stored words at the edge where the oldest read lands. The
   // merger's take arrives late, so each count is prepared for every take
-  // value and the take only selects.
+  // value and the take only selects. held is the thermometer of the stored
+  // words alone, without the word arriving in this cycle.
   logic [4:0] take_is;
   logic [4:0] reserved_next;
   logic [4:0] available_next;
   logic [3:0] head_next;
   logic [3:0] at_least_next;
+  logic [3:0] held_next;
   logic [4:0] available_step [5];
 
   always_comb begin
@@ -77,14 +87,17 @@ module cpe_prefetch (
     available_next = '0;
     head_next      = '0;
     at_least_next  = '0;
+    held_next      = '0;
     for (int step = 0; step < 5; step++) begin
       available_step[step] = available + 5'(read_pending) - 5'(step);
       if (take_is[step]) begin
         reserved_next  = reserved_next | (reserved + 5'(issue) - 5'(step));
         available_next = available_next | available_step[step];
-        head_next      = head_next | (head + 4'(step));
+        head_next      = head_next | wrap(5'(head) + 5'(step));
         for (int k = 0; k < 4; k++)
           at_least_next[k] = at_least_next[k] | (available_step[step] > 5'(k));
+        for (int k = 0; k < 4; k++)
+          held_next[k] = held_next[k] | (available > 5'(k + step));
       end
     end
   end
@@ -94,14 +107,16 @@ module cpe_prefetch (
       reserved  <= '0;
       available <= '0;
       at_least  <= '0;
+      held      <= '0;
       head      <= '0;
       tail      <= '0;
     end else begin
       reserved  <= reserved_next;
       available <= available_next;
       at_least  <= at_least_next;
+      held      <= held_next;
       head      <= head_next;
-      tail      <= tail + 4'(read_arriving);
+      tail      <= wrap(5'(tail) + 5'(read_arriving));
     end
   end
 
@@ -132,30 +147,91 @@ module cpe_prefetch (
     assign store[entry] = entry_word;
   end
 
-  // Oldest four words
-  // Entry n sits in column n mod 4, so the window takes one row from each
-  // column and rotates the columns by head mod 4. This replaces four 16:1
-  // selects by four 4:1 row selects and one 4:1 rotation.
+  // Next word of each column
+  // Entry n sits in row n / 4 and column n mod 4, so the word after a front
+  // word in its column is one row further on. The store also keeps the
+  // front's words until later arrivals overwrite them. A word four or more
+  // places behind the head is never overwritten, because the buffer holds at
+  // most 16 words.
   logic [3:0][31:0] column_word;
-  logic [3:0][31:0] window;
-  logic [3:0]       show_arriving;
 
   for (genvar column = 0; column < 4; column++) begin : g_column
+    logic [2:0] row_step;
     logic [1:0] row;
 
-    assign row = head[3:2] + 2'(column < int'(head[1:0]));
-    assign column_word[column] = store[{row, 2'(column)}];
+    assign row_step = 3'(head[3:2]) + 3'd1 + 3'(column < int'(head[1:0]));
+    assign row      = (row_step >= 3'd3) ? 2'(row_step - 3'd3) : row_step[1:0];
+
+    always_comb begin
+      case (row)
+        2'd0:    column_word[column] = store[column];
+        2'd1:    column_word[column] = store[column + 4];
+        default: column_word[column] = store[column + 8];
+      endcase
+    end
   end
 
-  for (genvar position = 0; position < 4; position++) begin : g_position
-    logic [1:0] column;
+  // Registered front
+  // Front register c holds the oldest word of column c, which stands at
+  // position (c - head) mod 4. When the merger takes it, the register loads
+  // the next word of its column, from the store or the arriving word. That
+  // word does not depend on the take, so the late take only enables the load.
+  logic [3:0][31:0] front;
+  logic [4:0]       stored_words;
 
-    assign column = head[1:0] + 2'(position);
-    assign window[position] = column_word[column];
+  assign stored_words = available - 5'(read_arriving);
 
-    // The arriving word is the first one not yet stored
-    assign show_arriving[position] = available <= 5'(position) + 5'(read_arriving);
-    assign words[position] = show_arriving[position] ? read_data : window[position];
+  for (genvar column = 0; column < 4; column++) begin : g_front
+    logic [1:0]  position;
+    logic        from_arriving;
+    logic        column_load;
+    logic        column_clk;
+    logic [31:0] column_next;
+
+    assign position      = 2'(column) - head[1:0];
+    assign from_arriving = (stored_words == 5'(position)) || (stored_words == 5'(position) + 5'd4);
+    assign column_next   = from_arriving ? read_data : column_word[column];
+    assign column_load   = (take > 3'(position)) || (read_arriving && (stored_words == 5'(position)));
+
+    cpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (column_load),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      front[column] <= column_next;
+    end
+  end
+
+  // Words in age order
+  // head_column is a one-hot copy of head mod 4 in its own register, so the
+  // merger's words pass one AND-OR behind a register instead of behind the
+  // head's decode.
+  logic [3:0] head_column;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_column <= 4'b0001;
+    else
+      head_column <= 4'b0001 << head_next[1:0];
+  end
+
+  // The arriving word is the first one not yet stored
+  for (genvar position = 0; position < 4; position++) begin : g_words
+    logic [3:0]  rotation;
+    logic [31:0] oldest;
+
+    assign rotation = 4'({head_column, head_column} >> (4 - position));
+
+    always_comb begin
+      oldest = '0;
+      for (int column = 0; column < 4; column++)
+        oldest = oldest | ({32{rotation[column]}} & front[column]);
+    end
+
+    assign words[position] = held[position] ? oldest : read_data;
   end
 
 `ifndef SYNTHESIS
@@ -179,9 +255,46 @@ module cpe_prefetch (
     at_least == {available > 5'd3, available > 5'd2, available > 5'd1, available > 5'd0})
     else $error("thermometer %b with %0d words available", at_least, available);
 
+  held_matches: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    held == {stored_words > 5'd3, stored_words > 5'd2, stored_words > 5'd1, stored_words > 5'd0})
+    else $error("stored thermometer %b with %0d words stored", held, stored_words);
+
+  // Reference queue of the stored words, oldest first
+  logic [31:0] expected [16];
+
+  always_ff @(posedge clk) begin
+    for (int place = 0; place < 16; place++) begin
+      if (place + int'(take) < int'(stored_words))
+        expected[place] <= expected[place + int'(take)];
+      else
+        expected[place] <= read_data;
+    end
+  end
+
+  for (genvar position = 0; position < 4; position++) begin : g_word_check
+    word_matches_queue: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      (5'(position) < stored_words) |-> (words[position] == expected[position]))
+      else $error("word %0d is %h, expected %h", position, words[position], expected[position]);
+  end
+
+  for (genvar position = 4; position < 16; position++) begin : g_store_check
+    store_matches_queue: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      (5'(position) < stored_words) |-> (store[(int'(head) + position) % DEPTH] == expected[position]))
+      else $error("stored word %0d is %h, expected %h", position,
+                  store[(int'(head) + position) % DEPTH], expected[position]);
+  end
+
+  head_column_matches: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    head_column == 4'(4'b0001 << head[1:0]))
+    else $error("head column %b with head %0d", head_column, head);
+
   buffer_bounded: assert property (
     @(posedge clk) disable iff (!rst_n)
-    (reserved <= 5'd16) && (available <= reserved))
+    (reserved <= 5'd16) && (available <= reserved) && (head < 4'(DEPTH)) && (tail < 4'(DEPTH)))
     else $error("buffer count out of range");
 `endif
 

@@ -48,6 +48,8 @@ R2c    the same                         GDS, timing    -1.680     -213       +0.
 CT6    R2c's placement, leaves split   global route   -1.236     -24.8      +0.096   0          --    452 padding buffers, widest
        by position, buf_8 first pad,                                                                         leaf 397 um
        core_clk as a clock
+S2     registered prefetch front       detail place   -2.531     -774       --       --         --    56,568 placed, 53.7%
+       (flow of commit 54242d0)
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
@@ -65,8 +67,9 @@ floorplan itself sits at 52.0%.
 Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``,
 ``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, ``ct6_clock_leaves.rst``, and the studies
-``l1_latency_hold.rst`` (testbench only) and ``s1_prefetch_front.rst``
-(placement of an RTL change that is not landed).
+``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
+(placement of an RTL change that is not landed) and ``s2_prefetch_front.rst``
+(the registered front that is in the RTL).
 
 P3 to P6 use a die of 2265.12 x 1617.84 um. P4 moved the SRAM wrappers' capture
 registers into the lane regions, which took the SRAM read paths off the
@@ -102,3 +105,10 @@ RTL changes after the freeze:
   bench passes at 12, 16 and 32 (``make bench-slots``) with 4.0 words a cycle
   and 13 cycles on the workload. The specification's Sizes section puts 12
   slots nearest the planned size (about 1,400 cells fewer than 16).
+- The prefetch reader's registered front (study S2). Reason: the worst routed
+  paths of R2c run from the reader's head pointer through its 16:1 select and
+  the merger's packing (``u_prefetch0/head[0]`` to ``u_merger/hit_data[105]``,
+  -1.680 ns, and 192 of the 554 failing endpoints are reader-to-merger paths). With the
+  front no reader-to-merger path fails at placement, the bench logs are
+  unchanged, and the block has 761 cells fewer after synthesis. It was not
+  routed before it landed.
