@@ -1,7 +1,8 @@
-# ECO on a routed database: drive, setup and hold repair, then incremental routing and fill
+# ECO on a routed database: drive, setup, hold and port repair, then incremental routing and fill
 
 source $::env(FLOW_VARS)
 set source_odb $::env(ECO_ODB)
+set source_spef $::env(ECO_SPEF)
 set report_path $::env(REPORTS_DIR)/eco.txt
 set spef_dir $::env(ECO_WORK)
 set corners {slow fast}
@@ -42,12 +43,12 @@ source $::env(PROJECT_DIR)/flow/global_route_pre.tcl
 # Parasitics
 # The platform's rules are nominal only. As in the hand-off extraction, every capacitance is
 # scaled through the unit line, up 12% for the slow corner and down 12% for the fast one.
+# Extraction rewrites the wires of every net in its own order, and the detailed router reads
+# wires in that order back with false segments that short whole rows of tracks. The block is
+# therefore timed on the flow's own SPEF until it is routed and written, and extracted only then.
 define_process_corner -ext_model_index 0 X
-proc extract {name} {
-    global spef_dir corners
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set nominal $spef_dir/${name}_nominal.spef
-    write_spef $nominal
+proc read_scaled {nominal name} {
+    global spef_dir
     set channel [open $nominal r]
     set text [read $channel]
     close $channel
@@ -59,6 +60,14 @@ proc extract {name} {
         close $channel
         read_spef -corner $corner $spef
     }
+}
+
+proc extract {name} {
+    global spef_dir
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set nominal $spef_dir/${name}_nominal.spef
+    write_spef $nominal
+    read_scaled $nominal $name
     file delete $nominal
 }
 
@@ -125,6 +134,22 @@ proc fanout_violators {} {
     return $found
 }
 
+# An output port counts as buffered when a buffer drives it, as sign-off counts it.
+proc unbuffered_ports {} {
+    global block
+    set found {}
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [constant_net $net]} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+        }
+        if {![string match sg13g2_buf_* $driver]} { lappend found [$port getName] }
+    }
+    return $found
+}
+
 proc path_violators {corner side} {
     tee -quiet -variable text [list report_checks -corner $corner -path_delay $side -format end -slack_max 0 \
         -group_path_count 100000 -endpoint_path_count 1 -digits 3]
@@ -146,6 +171,7 @@ proc measure {} {
     dict set figures slew [limit_violators -max_slew]
     dict set figures cap [limit_violators -max_capacitance]
     dict set figures fanout [fanout_violators]
+    dict set figures ports [unbuffered_ports]
     return $figures
 }
 
@@ -175,9 +201,9 @@ proc snapshot {} {
     return [list $cells $nets]
 }
 
-note "extracting [file tail $source_odb]"
+note "reading [file tail $source_spef]"
 remove_fillers
-extract before
+read_scaled $source_spef before
 set before [measure]
 lassign [snapshot] cells_before nets_before
 note "before: setup [format %.3f [dict get $before setup_wns]] ns, hold [format %.3f [dict get $before hold_wns]] ns"
@@ -203,9 +229,39 @@ note "[llength $released] clock nets held, registers barred from resizing: $regi
 # reach only some of a net's pins (RSZ-0074).
 est::set_parasitics_src placement
 global_route -start_incremental
+
+# Port buffers
+# A port that a register drives directly gets a buffer at its pin, made in the database like the
+# flow's scan port buffers. It is held through the repairs below, and detailed placement puts it
+# on a free site.
+set port_master [[ord::get_db] findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
+set port_buffers [unbuffered_ports]
+foreach name $port_buffers {
+    set port [$block findBTerm $name]
+    set net [$port getNet]
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    set buffer [odb::dbInst_create $block $port_master [regsub -all {\W+} $name _]buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $port disconnect
+    set port_net [odb::dbNet_create $block $name]
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    $buffer setDoNotTouch 1
+    lappend released $buffer
+}
+note "[llength $port_buffers] output ports buffered: $port_buffers"
+
+# Drive, setup and hold
+# The repair removes no buffers. Removing one merges the global routes of two nets, and routes
+# read back from guides often miss the pin where they join (GRT-0703).
 repair_design -verbose
 note "drive repaired"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 note "setup repaired"
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 note "hold repaired"
@@ -255,31 +311,9 @@ foreach name [dict keys $rerouted] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 
-# Wires that the router cannot read back
-# The detailed router stops with DRT-1010 on wires of its own that end in an extended point (at
-# SRAM and port pins), so those nets are routed again as well. They keep their guides.
-set decoder [odb::dbWireDecoder]
-proc extended_wire {net} {
-    global decoder
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return 0 }
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op == $odb::dbWireDecoder_POINT_EXT} { return 1 }
-    }
-    return 0
-}
-set extended 0
-set extended_clock 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || ![extended_wire $net]} continue
-    incr extended
-    if {[clock_net $net]} { incr extended_clock }
-    odb::dbWire_destroy [$net getWire]
-}
 global_route -end_incremental
 note "[dict size $rerouted] nets to route again, [llength $changed_cells] cells added or changed,\
-    [llength $removed_cells] removed, and $extended nets ($extended_clock clock) for extended wire ends"
+    [llength $removed_cells] removed"
 set estimated [measure]
 note "estimated: setup [format %.3f [dict get $estimated setup_wns]] ns at [llength [dict get $estimated setup_paths]] endpoints,\
     hold [format %.3f [dict get $estimated hold_wns]] ns, [llength [dict get $estimated slew data]] data pins over the slew limit[listing [dict get $estimated slew data]]"
@@ -310,10 +344,15 @@ filler_placement $fill_cells
 global_connect
 set placement_errors [catch { check_placement } placement_message]
 
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 # After
 extract after
 set after [measure]
 note "after: setup [format %.3f [dict get $after setup_wns]] ns, hold [format %.3f [dict get $after hold_wns]] ns"
+set setup_report $::env(REPORTS_DIR)/eco_setup.rpt
+tee -quiet -file $setup_report [list report_checks -corner slow -path_delay max -group_path_count 5 \
+    -endpoint_path_count 1 -fields {slew cap fanout} -digits 3]
 
 set drc_count 0
 if {[file exists $drc_report]} {
@@ -322,8 +361,6 @@ if {[file exists $drc_report]} {
     close $channel
 }
 set unrouted [expr {![design_is_routed]}]
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Report
 set added [dict create]
@@ -349,6 +386,8 @@ foreach kind {slew cap fanout} {
     set pins [dict get $after $kind data]
     check [expr {[llength $pins] == 0}] "$kind" "[llength $pins] data pins or nets over the limit[listing $pins]"
 }
+set ports [dict get $after ports]
+check [expr {[llength $ports] == 0}] "port buffers" "[llength $ports] output ports without a buffer[listing $ports]"
 check [expr {[llength $touched_clock] == 0}] "clock nets" "[llength $touched_clock] clock nets rerouted[listing $touched_clock]"
 check [expr {$drc_count == 0}] "routing" "$drc_count violations of the detailed router, see [file tail $drc_report]"
 check [expr {$antenna_nets == 0}] "antennas" "$antenna_nets nets over the antenna ratio"
@@ -357,7 +396,8 @@ check [expr {!$placement_errors}] "placement" $placement_message
 
 set channel [open $report_path w]
 puts $channel "ECO of [file tail [file dirname $source_odb]]/[file tail $source_odb]: func mode, setup at slow and hold at fast,"
-puts $channel "extracted with capacitance scaled by 1.12 and 0.88, hold margin $hold_margin ns, setup margin $setup_margin ns"
+puts $channel "capacitance scaled by 1.12 and 0.88, hold margin $hold_margin ns, setup margin $setup_margin ns"
+puts $channel "parasitics before from [file tail $source_spef], after from extraction of the routed block"
 puts $channel ""
 puts $channel [format "%-32s %12s %12s" "" before after]
 foreach {label key} {"setup WNS, slow (ns)" setup_wns "setup TNS, slow (ns)" setup_tns "hold WNS, fast (ns)" hold_wns \
@@ -373,12 +413,13 @@ foreach kind {slew cap fanout} {
             [llength [dict get $before $kind $net_kind]] [llength [dict get $after $kind $net_kind]]]
     }
 }
+puts $channel [format "%-32s %12d %12d" "output ports without a buffer" [llength [dict get $before ports]] [llength $ports]]
 puts $channel ""
 puts $channel "cells added [tcl::mathop::+ 0 {*}[dict values $added]], resized $resized, removed [llength $removed_cells]"
 dict for {master count} [lsort -stride 2 -index 0 $added] { puts $channel "    $master $count" }
 puts $channel "nets routed again [dict size $rerouted], clock nets among them [llength $touched_clock]"
-puts $channel "nets routed again for extended wire ends $extended, clock nets among them $extended_clock"
 puts $channel "detailed router violations $drc_count, antenna repair rounds $antenna_rounds, antenna nets $antenna_nets"
+puts $channel "worst setup paths after the ECO in [file tail $setup_report]"
 puts $channel [format "run time %.1f min on %d threads" [expr {([clock seconds] - $started) / 60.0}] [ord::thread_count]]
 puts $channel ""
 if {[llength $failures]} {

@@ -12,8 +12,9 @@ ECO_LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/colyton_cpe/$(ECO_VARIANT)
 ECO_OBJECTS = $(FLOW_DIR)/objects/ihp-sg13g2/colyton_cpe/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(CURDIR)/$(FLOW_DIR) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
-ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/1_2_yosys.v flow/eco.tcl \
-             flow/global_route_pre.tcl constraints/func.sdc $(FLOW_DIR)/longlife/longlife.sdc mk/eco.mk
+ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.spef $(ECO_SOURCE)/6_final.sdc \
+             $(ECO_SOURCE)/1_2_yosys.v flow/eco.tcl flow/global_route_pre.tcl constraints/func.sdc \
+             $(FLOW_DIR)/longlife/longlife.sdc mk/eco.mk
 
 # Like the flow's steps, the ECO reruns on the content of its inputs. Its sum also holds the
 # source variant's name, and a missing result clears its stamp.
@@ -31,7 +32,8 @@ $(ECO_OBJECTS)/eco.done: $(ECO_OBJECTS)/eco.sum
 	    $(ECO_OBJECTS)/flow_vars.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_OBJECTS)/eco
 	settings=$$($(ECO_ORFS) print-FILL_CELLS print-DONT_USE_CELLS); \
-	{ FLOW_VARS=$(ECO_OBJECTS)/flow_vars.tcl ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_WORK=$(ECO_OBJECTS)/eco \
+	{ FLOW_VARS=$(ECO_OBJECTS)/flow_vars.tcl ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF=$(ECO_SOURCE)/6_final.spef \
+	    ECO_WORK=$(ECO_OBJECTS)/eco \
 	    ECO_FILL_CELLS="$$(echo "$$settings" | sed -n 's/^FILL_CELLS: //p')" \
 	    ECO_DONT_USE="$$(echo "$$settings" | sed -n 's/^DONT_USE_CELLS: //p')" \
 	    openroad -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl; echo $$? > $(ECO_LOGS)/eco.status; } \
