@@ -320,7 +320,7 @@ signoff: final
 	    echo "make signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	echo "make signoff: handoff"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
