@@ -857,8 +857,17 @@ s2_kind[1:0]        out   01 cluster, 10 marker, 11 implied marker token
 s2_tag[15:0]        out   its tag
 s2_advance          in    the word leaves S2 at the next edge
 s2_keep             in    with s2_advance, the word goes on to S3 (else it is dropped)
+s2_empty            out   S2 holds nothing
+s1_valid            out   a word waits in S1
+s1_tag[15:0]        out   its tag, compared a cycle ahead with the slot tags
 latency_hold        in    lower ``cluN_ready`` (latency hold)
 ==================  ====  =====================================================================
+
+The slot table registers the compare of each lane's S2 tag with every slot
+tag and with the other lanes' tags. It takes the compares for the next word
+from ``s1_tag`` when S2 will load, keeps them while S2 holds its word, and
+moves them with the slot queue, so the one-cycle match reads registers
+(study S3).
 
 ``s2_advance`` and ``s2_keep`` are combinational answers in the same cycle.
 The slot table counts its own drops (stale at S2, truncation) for the core

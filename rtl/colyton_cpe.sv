@@ -58,6 +58,9 @@ module colyton_cpe #(
   logic [3:0]             s2_valid;
   logic [3:0][1:0]        s2_kind;
   logic [3:0][15:0]       s2_tag;
+  logic [3:0]             s2_empty;
+  logic [3:0]             s1_valid;
+  logic [3:0][15:0]       s1_tag;
   logic [3:0]             s2_advance;
   logic [3:0]             s2_keep;
   logic [3:0]             latency_hold;
@@ -193,6 +196,9 @@ module colyton_cpe #(
     .s2_valid          (s2_valid[0]),
     .s2_kind           (s2_kind[0]),
     .s2_tag            (s2_tag[0]),
+    .s2_empty          (s2_empty[0]),
+    .s1_valid          (s1_valid[0]),
+    .s1_tag            (s1_tag[0]),
     .s2_advance        (s2_advance[0]),
     .s2_keep           (s2_keep[0]),
     .latency_hold      (latency_hold[0]),
@@ -271,6 +277,9 @@ module colyton_cpe #(
     .s2_valid          (s2_valid[1]),
     .s2_kind           (s2_kind[1]),
     .s2_tag            (s2_tag[1]),
+    .s2_empty          (s2_empty[1]),
+    .s1_valid          (s1_valid[1]),
+    .s1_tag            (s1_tag[1]),
     .s2_advance        (s2_advance[1]),
     .s2_keep           (s2_keep[1]),
     .latency_hold      (latency_hold[1]),
@@ -349,6 +358,9 @@ module colyton_cpe #(
     .s2_valid          (s2_valid[2]),
     .s2_kind           (s2_kind[2]),
     .s2_tag            (s2_tag[2]),
+    .s2_empty          (s2_empty[2]),
+    .s1_valid          (s1_valid[2]),
+    .s1_tag            (s1_tag[2]),
     .s2_advance        (s2_advance[2]),
     .s2_keep           (s2_keep[2]),
     .latency_hold      (latency_hold[2]),
@@ -427,6 +439,9 @@ module colyton_cpe #(
     .s2_valid          (s2_valid[3]),
     .s2_kind           (s2_kind[3]),
     .s2_tag            (s2_tag[3]),
+    .s2_empty          (s2_empty[3]),
+    .s1_valid          (s1_valid[3]),
+    .s1_tag            (s1_tag[3]),
     .s2_advance        (s2_advance[3]),
     .s2_keep           (s2_keep[3]),
     .latency_hold      (latency_hold[3]),
@@ -499,6 +514,9 @@ module colyton_cpe #(
     .s2_valid        (s2_valid),
     .s2_kind         (s2_kind),
     .s2_tag          (s2_tag),
+    .s2_empty        (s2_empty),
+    .s1_valid        (s1_valid),
+    .s1_tag          (s1_tag),
     .s2_advance      (s2_advance),
     .s2_keep         (s2_keep),
     .latency_hold    (latency_hold),

@@ -15,6 +15,9 @@ module cpe_lane_front (
   output logic        s2_valid,
   output logic [1:0]  s2_kind,
   output logic [15:0] s2_tag,
+  output logic        s2_empty,
+  output logic        s1_valid,
+  output logic [15:0] s1_tag,
   input  logic        s2_advance,
   input  logic        s2_keep,
   input  logic        latency_hold,
@@ -56,13 +59,11 @@ module cpe_lane_front (
   logic        s0_valid;
   logic [95:0] s0_word;
 
-  logic        s1_valid;
   logic        s1_token_sent;
   logic        s1_load;
   logic        s1_clock;
   logic [95:0] s1_word;
   logic [1:0]  s1_kind;
-  logic [15:0] s1_tag;
   logic [8:0]  s1_row;
   logic [8:0]  s1_col;
   logic [5:0]  charge [9];
@@ -202,25 +203,6 @@ module cpe_lane_front (
   end
 
   assign s0_word = skid_read_pointer ? skid_entry1 : skid_entry0;
-
-  // Markers taken and not yet through S2, for the latency hold
-  logic [1:0] skid_markers;
-  logic       skid_marker0;
-  logic       skid_marker1;
-
-  assign skid_marker0 = skid_entry0[95:94] == KIND_MARKER;
-  assign skid_marker1 = skid_entry1[95:94] == KIND_MARKER;
-
-  always_comb begin
-    case (skid_count)
-      2'd1:    skid_markers = {1'b0, skid_read_pointer ? skid_marker1 : skid_marker0};
-      2'd2:    skid_markers = 2'(skid_marker0) + 2'(skid_marker1);
-      default: skid_markers = 2'd0;
-    endcase
-  end
-
-  assign markers_pending = 3'(skid_markers) + 3'(s1_valid & (s1_kind == KIND_MARKER))
-                           + 3'(s2_full & (s2_kind == KIND_MARKER));
 
   // S1 word register
   assign s1_load = s0_valid & (~s1_valid | s1_leave);
@@ -371,6 +353,7 @@ module cpe_lane_front (
 
   // S2 register
   assign s2_free = ~s2_full | s2_leave;
+  assign s2_empty = ~s2_full;
   assign s2_load = s1_send_token | s1_send_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -402,6 +385,25 @@ module cpe_lane_front (
     s2_address <= {shape_class, s1_row[8:7], s1_col[8:7]};
     s2_row <= s1_row;
     s2_col <= s1_col;
+  end
+
+  // Markers taken and not yet through S2, for the latency hold
+  // Kept as a count rather than decoded from the stage registers, because the slot table's hold
+  // compares it with the other lanes' counts in the same cycle.
+  logic marker_in;
+  logic s1_marker_drop;
+  logic s2_marker_leave;
+
+  assign marker_in = skid_push & (clu_data[95:94] == KIND_MARKER);
+  assign s1_marker_drop = s1_valid & s1_drop & (s1_kind == KIND_MARKER);
+  assign s2_marker_leave = s2_leave & (s2_kind == KIND_MARKER);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      markers_pending <= 3'd0;
+    end else begin
+      markers_pending <= markers_pending + 3'(marker_in) - 3'(s1_marker_drop) - 3'(s2_marker_leave);
+    end
   end
 
   // Slot table request
@@ -453,5 +455,35 @@ module cpe_lane_front (
     .quotient      (s2_y_quotient),
     .remainder_out (s2_y_remainder)
   );
+
+`ifndef SYNTHESIS
+  // Marker count against the stage registers
+  logic [1:0] skid_markers;
+  logic       skid_marker0;
+  logic       skid_marker1;
+  logic [2:0] markers_staged;
+
+  assign skid_marker0 = skid_entry0[95:94] == KIND_MARKER;
+  assign skid_marker1 = skid_entry1[95:94] == KIND_MARKER;
+
+  always_comb begin
+    case (skid_count)
+      2'd1:    skid_markers = {1'b0, skid_read_pointer ? skid_marker1 : skid_marker0};
+      2'd2:    skid_markers = 2'(skid_marker0) + 2'(skid_marker1);
+      default: skid_markers = 2'd0;
+    endcase
+  end
+
+  assign markers_staged = 3'(skid_markers) + 3'(s1_valid & (s1_kind == KIND_MARKER))
+                          + 3'(s2_full & (s2_kind == KIND_MARKER));
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (markers_pending == markers_staged)
+        else $error("markers pending %0d, stage registers hold %0d", markers_pending,
+                    markers_staged);
+    end
+  end
+`endif
 
 endmodule

@@ -3,7 +3,8 @@
 // its closed and done flags. Its S2 word is matched against every open tag: a match at the cursor
 // counts or closes, a match or a new tag beyond it moves the cursor on one slot a cycle, and at the
 // tail a tag later than the newest opens a slot. The slots move down one place in the cycle after
-// the merger pops the head, and head and next are taken past a pending move.
+// the merger pops the head, and head and next are taken past a pending move. The tag compares are
+// made a cycle ahead and registered, so the answers start from registers of the table.
 module cpe_slot_table #(
   parameter int SLOTS         = 16,
   parameter int LATENCY_BEATS = 19
@@ -14,6 +15,9 @@ module cpe_slot_table #(
   input  logic [3:0]       s2_valid,
   input  logic [3:0][1:0]  s2_kind,
   input  logic [3:0][15:0] s2_tag,
+  input  logic [3:0]       s2_empty,
+  input  logic [3:0]       s1_valid,
+  input  logic [3:0][15:0] s1_tag,
   output logic [3:0]       s2_advance,
   output logic [3:0]       s2_keep,
   output logic [3:0]       latency_hold,
@@ -101,7 +105,6 @@ module cpe_slot_table #(
 
   for (genvar l = 0; l < 4; l++) begin : g_position
     assign at_cursor[l] = one_hot(cursor[l]);
-    assign at_tail[l]   = cursor[l] == open_count;
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       assign closed[l][s] = position_t'(s) < cursor[l];
@@ -113,6 +116,8 @@ module cpe_slot_table #(
   // brings a tag that matches none brings a new one, and only the magnitude compare with the newest
   // tag is needed otherwise. That case is rare, so the compare is registered and such a word waits
   // one cycle, which keeps the compare out of the answer path.
+  logic [3:0][SLOTS-1:0] tag_equal;
+  logic [3:0][3:0]       lane_equal;
   logic [3:0]            is_cluster;
   logic [3:0]            is_marker;
   logic [3:0]            is_token;
@@ -135,9 +140,7 @@ module cpe_slot_table #(
     assign is_cluster[l] = s2_valid[l] && !s2_kind[l][1];
     assign is_word[l]    = is_cluster[l] || is_marker[l];
 
-    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      assign tag_match[l][s] = open[s] && slot_tag[s] == s2_tag[l];
-    end
+    assign tag_match[l] = open & tag_equal[l];
 
     assign match_any[l]    = |tag_match[l];
     assign match[l]        = |(tag_match[l] & at_cursor[l]);
@@ -179,7 +182,7 @@ module cpe_slot_table #(
       contested[l] = 1'b0;
       for (int k = 0; k < 4; k++)
         if (k != l)
-          contested[l] = contested[l] || (waiting[k] && s2_tag[k] != s2_tag[l]);
+          contested[l] = contested[l] || (waiting[k] && !lane_equal[k][l]);
     end
   end
 
@@ -315,6 +318,90 @@ module cpe_slot_table #(
     end
   end
 
+  // Tag compares a cycle ahead
+  // A lane's S2 tag next cycle is its S1 tag when S2 loads and otherwise the present one, whose
+  // compares are already held. The load is taken as S1 valid with S2 empty or leaving, without the
+  // lane's tag rules, which are too slow to cross to the table. Where S1 then drops its word, S2 is
+  // empty and its compares are never read before the next load. A slot that opens takes each
+  // lane's compare with the opening tag, and a move takes the compares of the slot above, as the
+  // tags do.
+  logic [3:0]            loads;
+  logic [3:0][SLOTS-1:0] s1_equal;
+  logic [3:0][3:0]       s1_lane_equal;
+  logic [3:0]            opened_equal;
+
+  for (genvar l = 0; l < 4; l++) begin : g_ahead
+    assign loads[l] = s1_valid[l] && (s2_empty[l] || s2_advance[l]);
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign s1_equal[l][s] = s1_tag[l] == slot_tag[s];
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_lane
+      assign s1_lane_equal[l][k] = s1_tag[l] == s2_tag[k];
+    end
+
+    assign opened_equal[l] = |(opener & (loads[l] ? s1_lane_equal[l] : lane_equal[l]));
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_equal
+      logic equal_here;
+      logic equal_above;
+
+      assign equal_here = open_at[s] ? opened_equal[l]
+                                     : (loads[l] ? s1_equal[l][s] : tag_equal[l][s]);
+
+      if (s < SLOTS - 1) begin : g_below_top
+        assign equal_above = open_at[s+1] ? opened_equal[l]
+                                          : (loads[l] ? s1_equal[l][s+1] : tag_equal[l][s+1]);
+      end else begin : g_top
+        assign equal_above = opened_equal[l];
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          tag_equal[l][s] <= 1'b0;
+        else
+          tag_equal[l][s] <= shift ? equal_above : equal_here;
+      end
+    end
+  end
+
+  // The six pairs of lanes, numbered 0 to 5 in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
+  function automatic int pair_number(input int low, input int high);
+    return low * (7 - low) / 2 + high - low - 1;
+  endfunction
+
+  logic [5:0] pair_equal;
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane_equal
+    for (genvar k = l + 1; k < 4; k++) begin : g_pair
+      localparam int PAIR = pair_number(l, k);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          pair_equal[PAIR] <= 1'b0;
+        else
+          case ({loads[l], loads[k]})
+            2'b11:   pair_equal[PAIR] <= s1_tag[l] == s1_tag[k];
+            2'b10:   pair_equal[PAIR] <= s1_lane_equal[l][k];
+            2'b01:   pair_equal[PAIR] <= s1_lane_equal[k][l];
+            default: pair_equal[PAIR] <= pair_equal[PAIR];
+          endcase
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++)
+      for (int k = 0; k < 4; k++)
+        if (l == k)
+          lane_equal[l][k] = 1'b1;
+        else if (l < k)
+          lane_equal[l][k] = pair_equal[pair_number(l, k)];
+        else
+          lane_equal[l][k] = pair_equal[pair_number(k, l)];
+  end
+
   // Queue and lane registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -342,14 +429,22 @@ module cpe_slot_table #(
     if (open_now)
       newest_tag <= opened_tag;
 
+  // A lane at the tail stays there when it steps as a slot opens, and reaches it when it steps
+  // from one short. The compare is kept in a register, since the opening decision starts from it.
   for (genvar l = 0; l < 4; l++) begin : g_lane_state
+    logic one_short;
+
+    assign one_short = cursor[l] + position_t'(1) == open_count;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         cursor[l]     <= '0;
         lane_count[l] <= '0;
+        at_tail[l]    <= 1'b1;
       end else begin
         cursor[l]     <= cursor[l] + position_t'(step[l]) - position_t'(shift);
         lane_count[l] <= step[l] ? 8'd0 : (count_write[l] ? count_value[l] : lane_count[l]);
+        at_tail[l]    <= step[l] ? (open_now ? at_tail[l] : one_short) : (at_tail[l] && !open_now);
       end
     end
   end
@@ -495,6 +590,22 @@ module cpe_slot_table #(
     end
   end
 
+  // Registered compares against the tags they stand for
+  for (genvar l = 0; l < 4; l++) begin : g_equal_check
+    always @(posedge clk) begin
+      if (checking && s2_valid[l]) begin
+        for (int s = 0; s < SLOTS; s++)
+          if (position_t'(s) < open_count)
+            assert (tag_equal[l][s] == (slot_tag[s] == s2_tag[l]))
+              else $error("lane %0d compare with slot %0d is stale", l, s);
+        for (int k = 0; k < 4; k++)
+          if (s2_valid[k])
+            assert (lane_equal[l][k] == (s2_tag[k] == s2_tag[l]))
+              else $error("lanes %0d and %0d tag compare is stale", l, k);
+      end
+    end
+  end
+
   // Each counter moves only with its own lane's kept cluster, and free slots stay clear
   logic [3:0]                 kept_cluster;
   logic [3:0][SLOTS-1:0]      counted;
@@ -547,6 +658,8 @@ module cpe_slot_table #(
           else $error("lane %0d kind 00 in S2", l);
         assert (!fresh[l] || later_now[l])
           else $error("lane %0d new tag at the tail is not later than the newest", l);
+        assert (at_tail[l] == (cursor[l] == open_count))
+          else $error("lane %0d tail flag differs from its cursor", l);
         assert (lane_count[l] == (at_tail[l] ? 8'd0 : slot_count[cursor[l]][l]))
           else $error("lane %0d running count differs from its slot", l);
       end

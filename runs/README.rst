@@ -45,11 +45,21 @@ R2c    R2 with global placement to      detail place   -2.094     --         -- 
 R2c    the same                         clock tree     -0.817     --         +0.075   --         --    622 padding buffers
 R2c    the same                         global route   -1.381     -40.3      +0.100   0          --    10 diodes
 R2c    the same                         GDS, timing    -1.680     -213       +0.089   0          0     63,188 cells, 55%
+R3     make signoff, clean clone of    GDS, sign-off  -1.680     -213       +0.089   0          0     as R2c, identical
+       54242d0                                                                                               (DRC and LVS pass)
 CT6    R2c's placement, leaves split   global route   -1.236     -24.8      +0.096   0          --    452 padding buffers, widest
        by position, buf_8 first pad,                                                                         leaf 397 um
        core_clk as a clock
 S2     registered prefetch front       detail place   -2.531     -774       --       --         --    56,568 placed, 53.7%
        (flow of commit 54242d0)
+R4     commit d521f07 (S2, CT6,        detail place   -2.402     -742       --       0          --    56,563 placed, 53.7%
+       scan outputs, keep-out margin)
+R4     the same                        clock tree     -0.356     --         +0.057   --         --    513 padding buffers, 13
+                                                                                                         hold buffers
+R4     the same                        global route   -0.93      -30.3      --       0          --    181 diodes
+S3     registered slot-table compares  detail place   -1.775     -236       --       --         --    57,128 placed (three
+       (on commit d521f07)                                                                                   placements: -1.352 to
+                                                                                                             -1.775 ns)
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
@@ -66,10 +76,12 @@ floorplan itself sits at 52.0%.
 
 Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``,
-``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, ``ct6_clock_leaves.rst``, and the studies
+``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, ``ct6_clock_leaves.rst``,
+``r3_clean_signoff.rst``, ``e1_eco_routed.rst``, and the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
-(placement of an RTL change that is not landed) and ``s2_prefetch_front.rst``
-(the registered front that is in the RTL).
+(placement of an RTL change that is not landed), ``s2_prefetch_front.rst``
+(the registered front that is in the RTL) and ``s3_slot_paths.rst`` (the
+registered slot-table compares, in the RTL).
 
 P3 to P6 use a die of 2265.12 x 1617.84 um. P4 moved the SRAM wrappers' capture
 registers into the lane regions, which took the SRAM read paths off the
@@ -88,7 +100,8 @@ Sign-off figures
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures that later runs are compared against. It was written by the rerun R1b
-of ``signoff run`` on R1's database, without the DRC and LVS decks.
+of ``signoff run`` on R1's database, without the DRC and LVS decks. R3 did not
+record its figures, and ``make signoff`` passes ``--record`` since.
 
 RTL freeze
 ----------
@@ -112,3 +125,11 @@ RTL changes after the freeze:
   front no reader-to-merger path fails at placement, the bench logs are
   unchanged, and the block has 761 cells fewer after synthesis. It was not
   routed before it landed.
+- Registered tag compares in the slot table, a registered cursor-at-tail flag
+  and a marker counter in each lane (study S3). Reason: after S2 the placed
+  slack of the flow of commit d521f07 was set by the slot table's opening
+  logic (``u_slots/open_count`` to ``u_slots/g_slot[2].tag_above[10]``,
+  -2.402 ns, depth 25) and the lanes' tags into it (about 8 ns of logic
+  behind 1.5 ns of wire). Bench logs are unchanged, and three placements gave
+  -1.352 to -1.775 ns with no lane-to-table path worse than -0.003 ns. It was
+  not routed before it landed.
