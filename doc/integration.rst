@@ -9,8 +9,9 @@ A square at the northeast corner is left empty for the chip's aging monitor.
 What the ports do is given in the interface document, and the design in the
 specification.
 
-The figures come from run R2c, the latest run routed to GDS, which is not
-signed off (see Status). The release run will replace them, so they are kept
+The figures come from run R2c and from run R3, ``make signoff`` from a
+clean checkout, which rebuilt R2c's layout exactly and ran every sign-off
+check on it. Neither is signed off (see Status). The release run will replace them, so they are kept
 in tables with the run named. A figure marked *fast* rests on the kit's SRAM
 fast view, which is characterized at -55 C (see Status).
 
@@ -33,15 +34,15 @@ from Metal1 to TopMetal1, and the block's TopMetal1 straps stop below it. A
 query of R2c's GDS over the keep-out finds no metal, via or cell of the
 block. The only shapes there are the NWell and pSD of the cells in the rows
 along its west edge, which reach 0.24 um into it between y = 1164.7 um and
-y = 1368.2 um. The aging monitor and its wiring may use the rest of the
-square on any layer, and must keep the kit's well spacing from that edge.
+y = 1368.2 um. The floorplan now keeps cells one site (0.48 um) short of
+that edge, so a layout built since leaves the square empty; R2c and R3
+predate it. The aging monitor and its wiring may use the square on any layer.
 The monitor is reached from outside the block, across the north or east
 edge.
 
-Note that the abstract written for hand-off (``write_abstract_lef
--bloat_occupied_layers``) blocks Metal1 to TopMetal1 over the whole outline,
-keep-out included. The chip's placer therefore sees the keep-out as blocked
-until the keep-out is cut out of the abstract's obstructions.
+The hand-off abstract blocks Metal1 to TopMetal1 over the outline less the
+keep-out, so the chip's tools see the square as free. ``make handoff`` checks
+the abstract for this, for its pins against the layout and for TopMetal2.
 
 Pins
 ----
@@ -263,14 +264,15 @@ the chip's feed points.
 Static IR drop must stay within 2% of the supply on each rail for the chip as
 a whole (the specification, section Floorplan). The drop of the chip's grid
 down to the crossings and the drop of the block's grid below them add, so the
-two share that limit. The project sets no split. The drop of the block alone,
-fed at all crossings with the workload power at the typical corner, was
-measured at 1.856 mV (0.15% of 1.2 V) in run R1, so the chip's grid keeps 1.85% of the
-supply (22.1 mV) from its pads to the crossings. This is an estimate, because
-the SRAMs enter the analysis as abstracts without their internal grid, and
-it has not been measured on R2c.
+two share that limit. We take 0.5% of the supply (6 mV) for the block, which
+leaves 1.5% (18 mV) to the chip's grid from its pads to the crossings. The
+drop of the block alone, fed at all crossings with the workload power at the
+typical corner, was 1.38 mV (0.12%) on VDD and 1.19 mV (0.10%) on VSS in run
+R3, a quarter of its share. This is an estimate, because the SRAMs enter the
+analysis as abstracts without their internal grid. The sign-off command
+holds the block to the whole 2%, so the 0.5% share rests on this figure.
 
-Nothing of the block is on TopMetal2. In R2c the TopMetal2 check finds no
+Nothing of the block is on TopMetal2. In R3 the TopMetal2 check finds no
 shape and no pair under the kit's rule TM2.bR, which the chip's straps must
 keep among themselves. Two TopMetal2 lines must be at least 5 um apart where
 one of them is wider than 5 um and they run side by side for more than
@@ -279,10 +281,9 @@ one of them is wider than 5 um and they run side by side for more than
 ================================  ===============================  ====
 Figure                            Value                            Run
 ================================  ===============================  ====
-power on the workload, typical    34.8 mW (20.1 mW in the clock    R1
-                                  tree), estimate
-static IR drop                    1.856 mV, estimate               R1
-TopMetal2 shapes                  0                                R2c
+power on the workload, typical    32.5 mW, estimate                R3
+static IR drop, VDD / VSS         1.38 mV / 1.19 mV, estimate      R3
+TopMetal2 shapes                  0                                R3
 ================================  ===============================  ====
 
 SRAM pins
@@ -308,11 +309,11 @@ be exercised through the streams and the hit port.
 Status
 ------
 
-The block is not signed off. R2c has been taken through the flow to GDS, and
-these checks have been run on it:
+The block is not signed off. R3 ran ``make signoff`` from a clean checkout
+on the layout of R2c, and these are its results:
 
 =================================================  ========================================================
-Check                                              R2c result
+Check                                              R3 result
 =================================================  ========================================================
 detailed route                                     0 violations, antenna violations repaired to none
 sign-off timing (slack, clocks, electrical,        setup -1.680 ns at slow, aged (554 endpoints). Hold
@@ -323,17 +324,20 @@ corners, parasitics, exceptions, constraints)      +0.089 ns, *fast*. 554 data p
 clock check, both modes                            insertion, skew and slew within their limits. Two
                                                    antenna diodes on clock nets, and trunk wire on
                                                    Metal2 and Metal3 (specification, section Clock tree)
+power and static IR drop                           32.5 mW on the workload at typical, estimate; 0.12%
+                                                   on VDD and 0.10% on VSS
+DRC and LVS                                        DRC passes; LVS passes with the SRAMs as black boxes
+function (bench, coverage, mutants, equivalence,   pass; 56 of 23,337 equivalence points rest on random
+gate simulation, crossings)                        cycles rather than a proof
+scan shift simulation on the final netlist         passes on all 16 chains
 TopMetal2 check                                    no shape, TM2.bR met
 keep-out query of the GDS                          no metal, via or cell (wells as noted above)
 =================================================  ========================================================
 
-The flow now buffers each scan output at its pin, which R2c predates. Not
-run on R2c are the scan shift simulation on the final netlist, the power and
-static IR analysis, the DRC and LVS decks, the other groups of the sign-off
-command (function, layout and project) and the hand-off views. On run R1,
-the scan shift simulation passed on all 16 chains, and DRC and LVS passed
-with the SRAMs as black boxes and density not checked, so they do not cover
-the SRAMs.
+The flow now buffers each scan output at its pin, keeps cells off the
+keep-out's edge and splits the wide clock leaves, and the RTL has a
+registered front in each prefetch reader. No routed run holds these yet.
+The LVS compares the SRAMs as black boxes, so it does not cover them.
 
 The kit gives the SRAM fast view at 1.32 V and -55 C only, while the
 standard cells' fast corner is at 1.32 V and -40 C. The flow, the clock check

@@ -99,9 +99,10 @@ Sign-off figures
 ----------------
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
-figures that later runs are compared against. It was written by the rerun R1b
-of ``signoff run`` on R1's database, without the DRC and LVS decks. R3 did not
-record its figures, and ``make signoff`` passes ``--record`` since.
+figures that later runs are compared against. It was written by a rerun of
+``signoff run --record`` on R3's database without the DRC and LVS decks,
+after R3's own run failed the record check against R1's figures, and
+``make signoff`` passes ``--record`` since.
 
 RTL freeze
 ----------
