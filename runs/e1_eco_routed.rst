@@ -132,3 +132,11 @@ cells under the kept wires of neighbouring nets, whose Metal1 and Metal2
 shapes then overlap the new cells' pins and obstructions. Routing those
 neighbours again as well (every net with a Metal1 or Metal2 shape over a
 changed cell) would give the router a clean start there.
+
+E1 ended at 14:51, halfway through the 4th iteration, when the session that
+ran it closed, and not by a fault of the tools. The same commit (d521f07) was
+started again on R2c as E1b at 15:20, on four threads beside R3's sign-off
+and R4's flow. It repeated E1 exactly (the same repair figures and 18,446,
+6,767 and 5,897 violations after the first three iterations) and was still
+in the 3rd iteration when this record was last written, so the routed
+figures are still missing.
