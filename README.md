@@ -37,8 +37,8 @@ release yet. The RTL was frozen at commit b085225, and the three changes since
 | Rate with independent lane counts | reported | 3.873 | bench `test=independent` |
 | Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: 30 events over 14 in the bench, worst 188 (after `hit_ready` was low), 37 (directed cases) | bench, every event measured |
 | Bench runs, RTL | all pass | 12 of 12, also at `SLOTS` = 16 and 32 (`make bench-slots`) | bench |
-| Coverage | 90% lines and branches | 99.7% of lines, 98.9% of branches | R3, and CI of commit f9aefb5 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the two survivors have no test that kills them yet (`runs/r3_clean_signoff.rst`) | R3, and CI of commit f9aefb5 |
+| Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches (R3: 99.7%, 98.9%) | CI of commit 6362b6f |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (R3: 28 of 30, 20 of 20); the survivors have no test that kills them yet (`runs/r3_clean_signoff.rst`, `runs/s3_slot_paths.rst`) | CI of commit 6362b6f |
 | Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 57,685 after placement, 63,188 in the final layout with the clock tree, padding, repairs and diodes | R3 |
 | Starting utilization | 52% | 52.1% (floorplan), 53.7% placed | R3 |
 | Routed setup slack, slow corner, aged | 0 | -1.680 ns, 554 endpoints, 213 ns in all (prefetch head pointer to merger output); unaged -0.983 ns | R3, `signoff` slack |
