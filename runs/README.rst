@@ -57,6 +57,8 @@ R4     commit d521f07 (S2, CT6,        detail place   -2.402     -742       --  
 R4     the same                        clock tree     -0.356     --         +0.057   --         --    513 padding buffers, 13
                                                                                                          hold buffers
 R4     the same                        global route   -0.93      -30.3      --       0          --    181 diodes
+R4     the same                        GDS, timing    -1.381     -78.9      +0.081   0          0     76 diodes; clock slew,
+                                                                                                         sinks and ports pass
 S3     registered slot-table compares  detail place   -1.775     -236       --       --         --    57,128 placed (three
        (on commit d521f07)                                                                                   placements: -1.352 to
                                                                                                              -1.775 ns)
@@ -77,7 +79,8 @@ floorplan itself sits at 52.0%.
 Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``,
 ``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, ``ct6_clock_leaves.rst``,
-``r3_clean_signoff.rst``, ``e1_eco_routed.rst``, and the studies
+``r3_clean_signoff.rst``, ``r4_front_and_leaves.rst``, ``e1_eco_routed.rst``, and
+the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``
 (the registered front that is in the RTL) and ``s3_slot_paths.rst`` (the

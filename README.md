@@ -57,8 +57,12 @@ release yet. The RTL was frozen at commit b085225, and the three changes since
 | No unknown control output after reset | none | passes (RTL) | R3, `make xcheck` |
 
 R3 ran on commit 54242d0, before the prefetch front of study S2. With the
-front and the clock, scan and keep-out fixes, run R4 placed at -2.402 ns with
-no reader-to-merger path failing, and reached -0.93 ns at global route. With
+front and the clock, scan and keep-out fixes, run R4 (commit d521f07) placed
+at -2.402 ns and routed at -1.381 ns (329 endpoints, still reader to merger
+first), with no register clock pin over 150 ps at typical, no diode on a
+clock net, no narrow trunk wire and every port buffered; the trunk wire
+below Metal4 and the data slew on merger nets stay as in R3
+(`runs/r4_front_and_leaves.rst`). With
 the slot-table compares of study S3 as well, three placements gave -1.352 to
 -1.775 ns, now led by paths from the core registers into the lanes.
 
