@@ -137,6 +137,6 @@ E1 ended at 14:51, halfway through the 4th iteration, when the session that
 ran it closed, and not by a fault of the tools. The same commit (d521f07) was
 started again on R2c as E1b at 15:20, on four threads beside R3's sign-off
 and R4's flow. It repeated E1 exactly (the same repair figures and 18,446,
-6,767 and 5,897 violations after the first three iterations) and was still
-4,219 after the 3rd as well), and was stopped at 18:08 in its 4th iteration
-because the session was closing, so the routed figures are still missing.
+6,767, 5,897 and 4,219 violations after the first four iterations), and it
+was stopped at 18:08 in its 5th because the session was closing, so the
+routed figures are still missing.
