@@ -62,6 +62,9 @@ R4     the same                        GDS, timing    -1.381     -78.9      +0.0
 S3     registered slot-table compares  detail place   -1.775     -236       --       --         --    57,128 placed (three
        (on commit d521f07)                                                                                   placements: -1.352 to
                                                                                                              -1.775 ns)
+E1     ECO on R2c's routed database,   ECO repair,    -0.600     -16.3      +0.052   --         4219  310 cells added, 451
+       commit d521f07 (E1b repeated    route cut                                                        resized; slack estimated,
+       it exactly)                                                                                       DRC after 4 iterations
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
