@@ -1,5 +1,5 @@
 R3: make signoff from a clean checkout of commit 54242d0
-=======================================================
+========================================================
 
 R3 is ``make signoff`` in a fresh clone of commit 54242d0, with an empty
 home folder and an empty ``build/``, at ``NUM_CORES = 8``. The commit holds

@@ -11,7 +11,7 @@ landed while it ran. Its routed database was then checked by
 DRC and LVS decks and the other groups were not run on it.
 
 ======================================  ==================  ==================
-Figure                                  R3 (commit 54242d0) R4 (commit d521f07)
+Figure                                  R3, 54242d0         R4, d521f07
 ======================================  ==================  ==================
 placed setup, ideal clocks              -2.094 ns           -2.402 ns
 setup after the tree, hold              -0.817, +0.075 ns   -0.356, +0.057 ns
