@@ -592,6 +592,30 @@ def cases(folder):
     streams = timed([[(0, first[lane]), (300, second[lane])] for lane in range(LANES)])
     case("token_between_open_tags", {}, zero, streams, regs=counters)
 
+    # Different new tags on two lanes in one cycle, for each pair of lanes. Every lane ends an
+    # event with the same marker in the same cycle, and then the two lanes alone bring clusters of
+    # two later tags, each behind an implied marker, so both words load S2 together while the
+    # other lanes are idle. The older tag opens first, and the later word closes it with its lane's
+    # flag. The OR of the two new tags is a third tag, which shows a slot opened for both at once.
+    def pair_round(base, older_lane, newer_lane, start):
+        older, newer = base + 2, base + 3
+        segments = [[(start, lead_in(base, lane))] for lane in range(LANES)]
+        for lane in range(LANES):
+            if lane == older_lane:
+                words = cluster_stream(older, 1, row=60) + [(0, marker_word(older)), (0, marker_word(newer))]
+                segments[lane].append((start + 40, words))
+            elif lane == newer_lane:
+                segments[lane].append((start + 40, cluster_stream(newer, 1, row=70) + [(0, marker_word(newer))]))
+            else:
+                segments[lane].append((start + 80, [(0, marker_word(older)), (0, marker_word(newer))]))
+        return segments
+
+    streams = [[] for _ in range(LANES)]
+    for number, (older_lane, newer_lane) in enumerate(((0, 1), (2, 0), (0, 3), (1, 2), (3, 1), (2, 3))):
+        for lane, segments in enumerate(pair_round(0x0A03 + 8 * number, older_lane, newer_lane, 140 * number)):
+            streams[lane] += segments
+    case("pair_new_tags", {}, zero, timed(streams), regs=counters)
+
     return written
 
 
