@@ -608,10 +608,11 @@ for one cycle. While the lane is stalled in S2 its read stage is empty, so the
 access never waits on ``hit_ready`` or on a full bank. An access that is
 pending during a core reset waits until the reset ends and then completes, and
 one cut off by the reset after its grant is granted again, so a write lands
-once. A table write takes one cycle of the SRAM and a read three cycles. A ring
-access to a table entry that a cluster reads in the same cycle cannot occur,
-because the two never share a cycle of the SRAM port. A cluster that follows a
-table write reads the new entry when its S3 cycle comes after the write's.
+once. From the request of the core registers, a table write takes two cycles
+and a read four cycles, and each uses the SRAM for one cycle. A ring access to
+a table entry that a cluster reads in the same cycle cannot occur, because the
+two never share a cycle of the SRAM port. A cluster that follows a table write
+reads the new entry when its S3 cycle comes after the write's.
 
 Clocks
 ------
@@ -771,8 +772,9 @@ The minimum reset lengths are:
 - both together: 4 ``ring_clk`` cycles of overlap.
 
 A ring reset during an access leaves the register or table entry with its old
-or its new value, and a table request that the lane has not yet granted is
-withdrawn.
+or its new value. A table request that the lane has not granted by the cycle
+after the ring reset clears the core registers' request is withdrawn, because
+the lane grants from its own copy of the request.
 
 Words taken by a stream before the core reset reached its synchronized stage
 are lost with the reset. An access already handed to the core before a core

@@ -42,6 +42,7 @@ module cpe_lane_back #(
   output logic [31:0] access_read_data
 );
 
+  logic        access_pending;
   logic        access_grant;
   logic        access_busy;
   logic        access_read_issued;
@@ -109,15 +110,23 @@ module cpe_lane_back #(
   logic [9:0]  write_pointer;
 
   // Table access
-  // The grant comes from registers only, so the front end can hold its cluster in S2
-  // in the same cycle. The port registers take sram_rst_n, so a reset never moves an
+  // The grant comes from lane registers only, so the front end can hold its cluster in
+  // S2 in the same cycle. The port registers take sram_rst_n, so a reset never moves an
   // SRAM input between clock edges and an access cut by reset is simply granted again.
-  assign access_grant = access_request & ~access_busy;
+  assign access_grant = access_pending & ~access_busy;
   assign table_hold = access_grant;
   assign access_read_data = table_read_data;
 
+  // access_pending is our copy of the request from u_config, which is placed far from the
+  // lanes. u_config drops its request in the cycle after access_done and the copy drops a
+  // cycle later, so busy is held by the copy and not by done, to avoid a second grant in
+  // that cycle. The copy clears with busy on sram_rst_n and reloads the held request when
+  // the reset ends, so an access cut by a core reset is granted again and never lost.
+  // A ring reset reaches the copy a cycle late, so a request not yet granted can still be
+  // granted in that cycle. The entry then takes its new value, as a ring reset allows.
   always_ff @(posedge clk or negedge sram_rst_n) begin
     if (!sram_rst_n) begin
+      access_pending <= 1'b0;
       table_enable <= 1'b0;
       table_write <= 1'b0;
       access_busy <= 1'b0;
@@ -125,9 +134,10 @@ module cpe_lane_back #(
       access_read_returning <= 1'b0;
       access_done <= 1'b0;
     end else begin
+      access_pending <= access_request;
       table_enable <= access_grant | s2_forward_cluster;
       table_write <= access_grant & access_write;
-      access_busy <= access_grant | (access_busy & access_request);
+      access_busy <= access_grant | (access_busy & access_pending);
       access_read_issued <= access_grant & ~access_write;
       access_read_returning <= access_read_issued;
       access_done <= (access_grant & access_write) | access_read_returning;
@@ -294,5 +304,24 @@ module cpe_lane_back #(
 
   assign bank_address = write_pointer[8:0];
   assign commit_pointer = write_pointer;
+
+`ifndef SYNTHESIS
+  // One grant for each request
+  // A core reset starts the count again, since an access cut by it is granted again.
+  logic access_granted;
+
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
+      access_granted <= 1'b0;
+    end else begin
+      access_granted <= access_request & (access_granted | access_grant);
+    end
+  end
+
+  single_grant: assert property (
+    @(posedge clk) disable iff (!sram_rst_n)
+    access_grant |-> !access_granted)
+    else $error("lane %0d granted a table access twice for one request", LANE);
+`endif
 
 endmodule
