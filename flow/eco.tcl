@@ -304,6 +304,78 @@ foreach name $changed_cells {
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set rerouted [$net getName] 1 }
     }
 }
+
+# Neighbour nets
+# A kept wire of another net over a cell that was added, resized or moved blocks that cell's
+# pins, and the router clears such conflicts only slowly, since it leaves kept wires alone in
+# its first passes. Signal nets with wire on Metal1 or Metal2, or a via down to them, within
+# half a micron of such a cell are therefore routed again as well.
+set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
+set bins [dict create]
+foreach name $changed_cells {
+    set box [[$block findInst $name] getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $area x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+        for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+            dict lappend bins $bx,$by $area
+        }
+    }
+}
+
+proc lower_shape {shape} {
+    if {![$shape isVia]} {
+        return [expr {[[$shape getTechLayer] getName] in {Metal1 Metal2}}]
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} { set via [$shape getVia] }
+    return [expr {[[$via getBottomLayer] getName] in {Metal1 Metal2}}]
+}
+
+proc over_changed_cell {shape} {
+    global bins bin_size
+    set x0 [$shape xMin]
+    set y0 [$shape yMin]
+    set x1 [$shape xMax]
+    set y1 [$shape yMax]
+    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+        for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+            if {![dict exists $bins $bx,$by]} continue
+            foreach area [dict get $bins $bx,$by] {
+                lassign $area ax0 ay0 ax1 ay1
+                if {$x0 <= $ax1 && $x1 >= $ax0 && $y0 <= $ay1 && $y1 >= $ay0} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+set neighbours 0
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} continue
+    set hit 0
+    $path_iterator begin [$net getWire]
+    while {!$hit && [$path_iterator getNextPath $wire_path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[lower_shape $shape] && [over_changed_cell $shape]} {
+                set hit 1
+                break
+            }
+        }
+    }
+    if {$hit} {
+        dict set rerouted [$net getName] 1
+        incr neighbours
+    }
+}
+note "$neighbours neighbour nets with wire over changed cells"
+
 set touched_clock {}
 foreach name [dict keys $rerouted] {
     set net [$block findNet $name]
@@ -417,7 +489,7 @@ puts $channel [format "%-32s %12d %12d" "output ports without a buffer" [llength
 puts $channel ""
 puts $channel "cells added [tcl::mathop::+ 0 {*}[dict values $added]], resized $resized, removed [llength $removed_cells]"
 dict for {master count} [lsort -stride 2 -index 0 $added] { puts $channel "    $master $count" }
-puts $channel "nets routed again [dict size $rerouted], clock nets among them [llength $touched_clock]"
+puts $channel "nets routed again [dict size $rerouted], neighbours among them $neighbours, clock nets among them [llength $touched_clock]"
 puts $channel "detailed router violations $drc_count, antenna repair rounds $antenna_rounds, antenna nets $antenna_nets"
 puts $channel "worst setup paths after the ECO in [file tail $setup_report]"
 puts $channel [format "run time %.1f min on %d threads" [expr {([clock seconds] - $started) / 60.0}] [ord::thread_count]]

@@ -65,6 +65,8 @@ S3     registered slot-table compares  detail place   -1.775     -236       --  
 E1     ECO on R2c's routed database,   ECO repair,    -0.600     -16.3      +0.052   --         4219  310 cells added, 451
        commit d521f07 (E1b repeated    route cut                                                        resized; slack estimated,
        it exactly)                                                                                       DRC after 4 iterations
+E2     ECO on R4's routed database,    ECO, GDS,      -0.949     -18.9      +0.047   --         0     193 cells added, 129
+       neighbour nets routed again     sign-off                                                       resized; 100 slew pins
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
@@ -82,7 +84,8 @@ floorplan itself sits at 52.0%.
 Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``,
 ``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, ``ct6_clock_leaves.rst``,
-``r3_clean_signoff.rst``, ``r4_front_and_leaves.rst``, ``e1_eco_routed.rst``, and
+``r3_clean_signoff.rst``, ``r4_front_and_leaves.rst``, ``e1_eco_routed.rst``,
+``e2_eco_neighbours.rst``, and
 the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``
