@@ -21,6 +21,8 @@ export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fa
 # Corners
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.03
+# Estimates use wire parasitics fitted to sign-off's extraction, per corner.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
 
 # Synthesis
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))

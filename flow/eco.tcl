@@ -37,7 +37,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(ECO_DONT_USE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(PROJECT_DIR)/flow/global_route_pre.tcl
 
 # Parasitics

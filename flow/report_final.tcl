@@ -18,7 +18,7 @@ if {$routed} {
     set parasitics "extracted, [file tail $::env(FINAL_SPEF)]"
 } else {
     # A database before routing gets placement estimates, so a trial can be timed early.
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(LAYER_PARASITICS_FILE)
     estimate_parasitics -placement
     set parasitics "placement estimate, the database is not routed"
 }

@@ -7,7 +7,7 @@ foreach corner {slow fast} {
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(PROJECT_DIR)/flow/fastroute.tcl
 
 set block [ord::get_db_block]

@@ -67,6 +67,9 @@ E1     ECO on R2c's routed database,   ECO repair,    -0.600     -16.3      +0.0
        it exactly)                                                                                       DRC after 4 iterations
 E2     ECO on R4's routed database,    ECO, GDS,      -0.949     -18.9      +0.047   --         0     193 cells added, 129
        neighbour nets routed again     sign-off                                                       resized; 100 slew pins
+RC1    commit f26cc97, wire table      global route   -0.212     -8.6       --       --         --    226 nets repaired for slew
+       fitted to sign-off (four                                                                       (R5: 91); stopped in
+       threads)                                                                                       routing
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
@@ -85,7 +88,7 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``,
 ``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, ``ct6_clock_leaves.rst``,
 ``r3_clean_signoff.rst``, ``r4_front_and_leaves.rst``, ``e1_eco_routed.rst``,
-``e2_eco_neighbours.rst``, and
+``e2_eco_neighbours.rst``, ``rc1_wire_parasitics.rst``, and
 the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``
