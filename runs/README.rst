@@ -70,6 +70,8 @@ E2     ECO on R4's routed database,    ECO, GDS,      -0.949     -18.9      +0.0
 RC1    commit f26cc97, wire table      global route   -0.212     -8.6       --       --         --    226 nets repaired for slew
        fitted to sign-off (four                                                                       (R5: 91); stopped in
        threads)                                                                                       routing
+RC2    commit a741b72 (S4), fitted     detail place   -1.321     -153.9     --       --         --    57,465 placed, 54.0%
+       wire table (four threads)
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
@@ -93,7 +95,8 @@ the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``
 (the registered front that is in the RTL) and ``s3_slot_paths.rst`` (the
-registered slot-table compares, in the RTL).
+registered slot-table compares, in the RTL) and ``s4_access_request.rst``
+(each lane's copy of the table access request, in the RTL).
 
 P3 to P6 use a die of 2265.12 x 1617.84 um. P4 moved the SRAM wrappers' capture
 registers into the lane regions, which took the SRAM read paths off the
@@ -146,3 +149,10 @@ RTL changes after the freeze:
   behind 1.5 ns of wire). Bench logs are unchanged, and three placements gave
   -1.352 to -1.775 ns with no lane-to-table path worse than -0.003 ns. It was
   not routed before it landed.
+- A lane copy of the table access request (study S4). Reason: the 20 worst
+  placed paths of commit f26cc97 (run R5's placement, -1.775 ns, depth 34)
+  ran from ``u_config/access_request[1]`` through lane 1's grant and S2
+  hold into the slot table's compares. Bench and coverage are unchanged
+  apart from two runs whose stimulus follows the access timing, and the
+  mutants are 29 of 30 and 20 of 20 as before. It was placed (RC2) but not
+  routed before it landed.

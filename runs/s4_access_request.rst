@@ -6,7 +6,7 @@ from the core registers. The grant, the hold of S2 and the busy flag come
 from lane registers only, and the request reaches the lane a cycle later, so
 a table write takes two cycles and a read four from the request. The bench
 logs are unchanged apart from two runs whose stimulus follows the timing of
-the table access. The placement of this RTL has not been run yet.
+the table access.
 
 Cause
 -----
@@ -133,12 +133,35 @@ passes all 12 runs, because the copy then still follows the request in every
 cycle, during a reset as well, so a lost reset there would survive as a
 mutant.
 
+Placement
+---------
+
+Run RC2 placed this RTL (commit a741b72) with the wire table fitted to
+sign-off's extraction (run RC1), on four threads. Run RC1 placed the RTL
+before S4 with the same table, so the two placements compare:
+
+=====================================  ==================  ==================
+Placement, slow corner, same table     RC1 (before S4)     RC2 (with S4)
+=====================================  ==================  ==================
+setup WNS                              -1.948 ns           -1.321 ns
+setup TNS                              -152.5 ns           -153.9 ns
+request paths among the worst          none                none
+first path                             reader 2 to merger  reader 2 to merger
+=====================================  ==================  ==================
+
+With the fitted table the request paths were no longer among the worst even
+before S4, because the platform's table had given the lower layers' wire,
+over which the request travels to the lanes, four to six times its
+resistance. The gain in WNS therefore cannot be laid on S4 alone, since
+placements of one RTL have differed by about 1 ns. After S4 the worst paths
+are the prefetch reader's ``words_at_least`` into the merger's ``hit_data``
+(-1.321 ns) and lane 2's ``s2_kind`` into the slot table's ``tag_equal``
+(-1.196 ns).
+
 What was not checked
 --------------------
 
-The placement of this RTL has not been run, so it is not yet known whether
-the paths from ``u_config/access_request`` are gone or what comes next. Gate
-simulation, equivalence, the structure and crossing checks, the clock tree
-and routing were not run either. The ring handshake still returns to idle
-well within the interface's 12 ``ring_clk`` cycles, but only the testbench's
-own check of that bound was run.
+Gate simulation, equivalence, the structure and crossing checks were not
+run on S4. The ring handshake still returns to idle well within the
+interface's 12 ``ring_clk`` cycles, but only the testbench's own check of
+that bound was run.
