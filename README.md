@@ -82,7 +82,7 @@ on the kit's SRAM Liberty views as given, whose fast view is characterized at
 | `flow/` | OpenROAD-flow-scripts settings and the floorplan, power grid, scan, placement, clock tree and routing hooks |
 | `scripts/` | long-life set-up generator, floorplan, clock, TopMetal2, reset and scan checks, power feed points, hand-off views |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, verification, integration notes |
 | `runs/` | table and records of the flow runs |
 
 ## Tools
@@ -135,7 +135,9 @@ later stage follows one that reruns.
 
 `make bench-slots` runs the bench at `SLOTS` = 12, 16 and 32, and
 `make unit-sizes` writes the specification's size tables from the RTL and a
-flow run. `make eco` is the ECO stage on a routed variant (run E1): on R2c its
-repair took setup from -1.680 ns at 554 endpoints to an estimated -0.600 ns at
-9, and its route converges, but it has not yet finished in one run, so
-`make signoff` does not use it.
+flow run. `make eco` is the ECO stage on a routed variant. It repairs drive,
+setup and hold on the extracted block, buffers output ports, and routes again
+the changed nets and the nets whose wire lies over a changed cell. On R4's
+database (run E2) it routed clean in 83 minutes and took sign-off's setup
+from -1.381 to -0.949 ns and the slew misses from 534 to 100 pins. It is not
+yet part of `make signoff`.
