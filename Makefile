@@ -305,9 +305,10 @@ early-gp:
 # Sign-off
 # The whole flow to GDS, the project's own checks of the routed block, and every check of the
 # sign-off command. Each one runs even when an earlier one fails, and the target fails at the end.
-# The hand-off views come last, so that they carry the sign-off run's power and IR drop.
+# The hand-off views come last, so that they carry the sign-off run's power and IR drop, and the
+# abstract check's self-test follows them, since it plants its faults in the abstract.
 SIGNOFF_OWN = check-clock check-clock-selftest check-topmetal2 check-topmetal2-selftest xcheck \
-              xcheck-selftest scan-shift-final handoff-lef-selftest
+              xcheck-selftest scan-shift-final
 SIGNOFF_OUT = build/signoff/colyton_cpe
 
 .PHONY: signoff scan-shift-final
@@ -324,5 +325,7 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	echo "make signoff: handoff"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	echo "make signoff: handoff-lef-selftest"; \
+	$(MAKE) --no-print-directory handoff-lef-selftest || failed="$$failed handoff-lef-selftest"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every own check passed and signoff gave no failure outside signoff/pending"

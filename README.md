@@ -109,10 +109,10 @@ and shifts a pattern through every scan chain.
 
 Other targets: `make place` (the flow through detailed placement), `make final`
 (the flow to GDS and the routed picture), `make signoff` (the flow to GDS from
-a clean checkout, the own checks `check-clock`, `check-topmetal2`, `xcheck`,
-`scan-shift-final` and `handoff-lef-selftest` with their self-tests, every
-check of `signoff run` with `--record`, and then the hand-off views; it fails
-where one of them fails), `make mutants` (coverage and mutants), `make model`
+a clean checkout, the own checks `check-clock`, `check-topmetal2`, `xcheck`
+and `scan-shift-final` with their self-tests, every check of `signoff run`
+with `--record`, then the hand-off views and the self-test of their abstract
+check, `handoff-lef-selftest`; it fails where one of them fails), `make mutants` (coverage and mutants), `make model`
 (the Murphi models, outside CI, about nine minutes), `make xcheck-selftest` and
 `make scan-shift-selftest`.
 
