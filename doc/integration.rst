@@ -9,11 +9,12 @@ A square at the northeast corner is left empty for the chip's aging monitor.
 What the ports do is given in the interface document, and the design in the
 specification.
 
-The figures come from run R2c and from run R3, ``make signoff`` from a
-clean checkout, which rebuilt R2c's layout exactly and ran every sign-off
-check on it. Neither is signed off (see Status). The release run will replace them, so they are kept
-in tables with the run named. A figure marked *fast* rests on the kit's SRAM
-fast view, which is characterized at -55 C (see Status).
+The figures come from run R5, ``make signoff`` from a clean checkout of
+release 1.0 (commit f26cc97), where the table names it, and otherwise from
+run R2c, whose floorplan, pin bands and grid R5 shares. The block is not
+signed off (see Status), so each table names its run. A figure marked *fast*
+rests on the kit's SRAM fast view, which is characterized at -55 C (see
+Status).
 
 Outline and keep-out
 --------------------
@@ -214,13 +215,13 @@ each clock shifts only its chains. The registers on the inverted SRAM clock
 lead their chains, so each chain moves one bit per cycle without lockup
 latches. The chains are stitched by placement after global placement.
 
-=========  ========  ================  ===================  ====
-Chains     Clock     Registers each    Falling-edge         Run
-                                       registers each
-=========  ========  ================  ===================  ====
-0 to 14    core_clk  465 to 467        17 or 18             R2c
-15         ring_clk  105               0                    R2c
-=========  ========  ================  ===================  ====
+=========  ========  ==================  ===================
+Chains     Clock     Registers each      Falling-edge
+                     (R5)                registers each (R2c)
+=========  ========  ==================  ===================
+0 to 14    core_clk  472 to 474          17 or 18
+15         ring_clk  105                 0
+=========  ========  ==================  ===================
 
 To shift, the tester sets ``test_mode`` and ``scan_en`` high, holds both
 resets high, and runs the clocks at 25 MHz. With ``test_mode`` high both
@@ -267,12 +268,12 @@ down to the crossings and the drop of the block's grid below them add, so the
 two share that limit. We take 0.5% of the supply (6 mV) for the block, which
 leaves 1.5% (18 mV) to the chip's grid from its pads to the crossings. The
 drop of the block alone, fed at all crossings with the workload power at the
-typical corner, was 1.38 mV (0.12%) on VDD and 1.19 mV (0.10%) on VSS in run
-R3, a quarter of its share. This is an estimate, because the SRAMs enter the
+typical corner, was 1.41 mV (0.12%) on VDD and 1.89 mV (0.16%) on VSS in run
+R5, under a third of its share. This is an estimate, because the SRAMs enter the
 analysis as abstracts without their internal grid. The sign-off command
 holds the block to the whole 2%, so the 0.5% share rests on this figure.
 
-Nothing of the block is on TopMetal2. In R3 the TopMetal2 check finds no
+Nothing of the block is on TopMetal2. In R5 the TopMetal2 check finds no
 shape and no pair under the kit's rule TM2.bR, which the chip's straps must
 keep among themselves. Two TopMetal2 lines must be at least 5 um apart where
 one of them is wider than 5 um and they run side by side for more than
@@ -282,8 +283,8 @@ one of them is wider than 5 um and they run side by side for more than
 Figure                            Value                            Run
 ================================  ===============================  ====
 power on the workload, typical    32.5 mW, estimate                R3
-static IR drop, VDD / VSS         1.38 mV / 1.19 mV, estimate      R3
-TopMetal2 shapes                  0                                R3
+static IR drop, VDD / VSS         1.41 mV / 1.89 mV, estimate      R5
+TopMetal2 shapes                  0                                R5
 ================================  ===============================  ====
 
 SRAM pins
@@ -309,35 +310,35 @@ be exercised through the streams and the hit port.
 Status
 ------
 
-The block is not signed off. R3 ran ``make signoff`` from a clean checkout
-on the layout of R2c, and these are its results:
+The block is not signed off. Release 1.0 is commit f26cc97, on which run R5
+ran ``make signoff`` from a clean checkout, and these are its results:
 
 =================================================  ========================================================
-Check                                              R3 result
+Check                                              R5 result
 =================================================  ========================================================
-detailed route                                     0 violations, antenna violations repaired to none
-sign-off timing (slack, clocks, electrical,        setup -1.680 ns at slow, aged (554 endpoints). Hold
-corners, parasitics, exceptions, constraints)      +0.089 ns, *fast*. 554 data pins over the 1 ns slew
-                                                   limit at slow. 3 register clock pins at 181 ps at
-                                                   typical against 150 ps. 7 ``scan_out`` ports without
-                                                   an output buffer
-clock check, both modes                            insertion, skew and slew within their limits. Two
-                                                   antenna diodes on clock nets, and trunk wire on
-                                                   Metal2 and Metal3 (specification, section Clock tree)
-power and static IR drop                           32.5 mW on the workload at typical, estimate; 0.12%
-                                                   on VDD and 0.10% on VSS
-DRC and LVS                                        DRC passes; LVS passes with the SRAMs as black boxes
-function (bench, coverage, mutants, equivalence,   pass; 56 of 23,337 equivalence points rest on random
+detailed route                                     0 violations; one net over the antenna ratio (Metal2,
+                                                   307 against 200) after five repair rounds
+sign-off timing (slack, clocks, electrical,        setup -1.669 ns at slow, aged (460 endpoints). Hold
+corners, parasitics, exceptions, constraints)      +0.102 ns, *fast*. 744 data pins over the 1 ns slew
+                                                   limit at slow and 6 at typical. Clock group passes,
+                                                   every port buffered
+clock check, both modes                            insertion, skew and slew within their limits. Trunk
+                                                   wire on Metal2 and Metal3 (specification, section
+                                                   Clock tree)
+static IR drop                                     0.12% on VDD and 0.16% on VSS, estimate
+DRC and LVS                                        DRC not ended when this was written; LVS passes with the SRAMs as black boxes
+function (bench, coverage, mutants, equivalence,   pass; 24 of 23,643 equivalence points rest on random
 gate simulation, crossings)                        cycles rather than a proof
 scan shift simulation on the final netlist         passes on all 16 chains
 TopMetal2 check                                    no shape, TM2.bR met
-keep-out query of the GDS                          no metal, via or cell (wells as noted above)
 =================================================  ========================================================
 
-The flow now buffers each scan output at its pin, keeps cells off the
-keep-out's edge and splits the wide clock leaves, and the RTL has a
-registered front in each prefetch reader. No routed run holds these yet.
-The LVS compares the SRAMs as black boxes, so it does not cover them.
+The failing setup paths run mostly from the prefetch readers in the channels
+to the merger at the east edge, and the slew misses are on the same long
+nets. Since the release the flow estimates wire load with a table fitted to
+the sign-off extraction, and an ECO stage routes clean, but no sign-off run
+holds them yet. The LVS compares the SRAMs as black boxes, so it does not
+cover them.
 
 The kit gives the SRAM fast view at 1.32 V and -55 C only, while the
 standard cells' fast corner is at 1.32 V and -40 C. The flow, the clock check

@@ -72,6 +72,12 @@ RC1    commit f26cc97, wire table      global route   -0.212     -8.6       --  
        threads)                                                                                       routing
 RC2    commit a741b72 (S4), fitted     detail place   -1.321     -153.9     --       --         --    57,465 placed, 54.0%
        wire table (four threads)
+R5     make signoff, clean clone of    detail place   -1.775     -236       --       0          --    57,128 placed, 53.9%
+       f26cc97 (release 1.0)
+R5     the same                        clock tree     -0.093     --         +0.085   --         --    1,281 hold buffers
+R5     the same                        global route   -0.151     -10.1      +0.100   0          --    150 diodes
+R5     the same                        GDS, sign-off  -1.669     -147.4     +0.102   0          0     209 diodes, 1 antenna net;
+                                                                                                      744 slew pins
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
@@ -89,7 +95,7 @@ floorplan itself sits at 52.0%.
 Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``,
 ``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, ``ct6_clock_leaves.rst``,
-``r3_clean_signoff.rst``, ``r4_front_and_leaves.rst``, ``e1_eco_routed.rst``,
+``r3_clean_signoff.rst``, ``r4_front_and_leaves.rst``, ``r5_release_signoff.rst``, ``e1_eco_routed.rst``,
 ``e2_eco_neighbours.rst``, ``rc1_wire_parasitics.rst``, and
 the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``

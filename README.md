@@ -9,66 +9,76 @@ puts the hits back in event order, and a merger sends up to four hits a cycle
 on a 128-bit port. The block runs at 120 MHz on IHP SG13G2 with eight kit SRAMs
 and is configured over the chip's register ring at 20 MHz.
 
-![Routed block (run R2c): SRAM rows with the lane back ends and prefetch buffers in the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_routed.png)
+![Routed block (run R5, release 1.0): SRAM rows with the lane back ends and prefetch buffers in the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_routed.png)
 
-The block is **not signed off**. Run R3, `make signoff` from a clean
-checkout of commit 54242d0, took the designed clock tree (a trunk of two
-roots, four branches and nine region taps, the tool's tree below each tap,
-and a balancing step) through the whole flow to GDS and through every check
-of the sign-off command, DRC and LVS included. The misses that it left are
-listed item by item in `signoff/pending` and below: setup at the slow corner,
-data slew on long merger nets, seven scan outputs without a buffer, three
-register clock pins over the typical-corner slew limit, trunk wire on Metal2
-and Metal3, and the latency bound, which is shown not to be attainable on
-every stream at 4.0 words a cycle. Since R3 the RTL has a registered front in
-each prefetch reader (study S2) and registered tag compares in the slot table
-(study S3), which take the worst setup paths of R3 and of the placement after
-S2 off the list, and the flow has fixes for the clock leaves, the scan outputs
-and the keep-out. They are not yet in a routed or signed-off run. There is no
-release yet. The RTL was frozen at commit b085225, and the three changes since
-(`SLOTS`, the prefetch front and the slot-table compares) are recorded in
-`runs/`.
+The block is **not signed off**. Release 1.0 is commit f26cc97: run R5 ran
+`make signoff` on it from a clean checkout, and its hand-off views were built
+by the same run (`runs/r5_release_signoff.rst`). Its sign-off run cannot
+end better than SIGNOFF FAIL, because one net breaks the antenna rule and
+has no pending row in that commit; its DRC had not finished when this was
+written.
+
+Every figure in the table below comes from R5 unless the row says otherwise.
+What is open is listed item by item in the release notes and in
+`signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | bench `test=workload`, RTL of commit 6362b6f |
-| Rate with independent lane counts | reported | 3.873 | bench `test=independent` |
-| Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: 30 events over 14 in the bench, worst 188 (after `hit_ready` was low), 37 (directed cases) | bench, every event measured |
-| Bench runs, RTL | all pass | 12 of 12, also at `SLOTS` = 16 and 32 (`make bench-slots`) | bench |
-| Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches (R3: 99.7%, 98.9%) | CI of commit 6362b6f |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (R3: 28 of 30, 20 of 20); the survivors have no test that kills them yet (`runs/r3_clean_signoff.rst`, `runs/s3_slot_paths.rst`) | CI of commit 6362b6f |
-| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 57,685 after placement, 63,188 in the final layout with the clock tree, padding, repairs and diodes | R3 |
-| Starting utilization | 52% | 52.1% (floorplan), 53.7% placed | R3 |
-| Routed setup slack, slow corner, aged | 0 | -1.680 ns, 554 endpoints, 213 ns in all (prefetch head pointer to merger output); unaged -0.983 ns | R3, `signoff` slack |
-| Routed hold slack, fast corner | 0 | +0.089 ns, every corner and mode passes | R3, `signoff` slack |
-| Clock insertion delay | at most 2.7 ns | 2.575 ns (slow, aged), 1.139 ns (fast) | R3, `make check-clock` (func) |
-| Clock skew | at most 0.6 ns | 0.529 ns (slow), 0.226 ns (fast) | R3, `make check-clock` (func) |
-| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,365 tree pins over 0.4 ns (worst 0.263 ns); 3 register pins at 181 ps at typical | R3, `make check-clock` (func and shift) and `signoff` clocks |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk wire | 4,466 um of trunk wire on lower layers on 660 nets, 311 um of `core_clk` narrow | R3, trunk report of `make check-clock` |
-| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | 554 pins over 1 ns slew at slow (merger nets), capacitance and fanout pass; 7 scan outputs without a buffer | R3, `signoff` electrical |
-| Nothing on TopMetal2, TM2.bR | none | 0 shapes | R3, `make check-topmetal2` |
-| Static IR drop | at most 2% per rail | 1.38 mV (0.12%) on VDD, 1.19 mV (0.10%) on VSS, fed at the TopMetal1 crossings | R3, `signoff` ir |
-| Power on the workload | reported | 32.5 mW at typical (R1: 34.8 mW) | R3, `signoff` power |
-| Routing and antennas | clean | no global-route overflow, 0 detailed-route violations, 44 diodes and two more repair rounds to 0 | R3 |
-| DRC and LVS | clean | DRC passes (3 of 3 items, 8,867 s); LVS passes with the SRAMs as black boxes | R3, `signoff` drc and lvs |
-| Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 467 core flops and a ring chain of 105 | R3, `make scan-shift-final` |
-| No unknown control output after reset | none | passes (RTL) | R3, `make xcheck` |
+| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | R5, bench `test=workload` |
+| Rate with independent lane counts | reported | 3.873 | R5, bench `test=independent` |
+| Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: worst 188 after `hit_ready` was low, 37 in the directed cases | R5, bench, every event measured |
+| Bench runs, RTL and gate level | all pass | 12 of 12 on the RTL; gate-level runs pass | R5, `signoff` bench and gatesim |
+| Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | R5, `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control (survivors: the reset of `u_config.decode`, which no check drawn from the specification can catch, and the slot table's pair compare, caught since commit 535a290 by the case `pair_new_tags`) | R5, `signoff` mutants |
+| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 57,128 after placement, 61,724 instances in the final netlist (without fill) with the clock tree, padding, hold and repair buffers and diodes | R5 |
+| Starting utilization | 52% | 52% set in the floorplan, 53.9% placed (cells and macros over the core less the keep-out) | R5 |
+| Routed setup slack, slow corner, aged | 0 | -1.669 ns, 460 of 14,935 endpoints, 147.4 ns in all (readers to merger 190, lanes to slot table 92) | R5, `signoff` slack |
+| Routed hold slack | 0 | +0.102 ns at fast, every corner and mode passes | R5, `signoff` slack |
+| Clock insertion delay | at most 2.7 ns | 2.527 ns (slow, aged), 1.130 ns (fast) | R5, `make check-clock` (func) |
+| Clock skew | at most 0.6 ns | 0.488 ns (slow), 0.195 ns (fast) | R5, `make check-clock` (func) |
+| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,603 tree pins over 0.4 ns (worst 0.286 ns); sign-off's clock group passes | R5, `make check-clock` (func and shift) and `signoff` clocks |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk wire | 4,387.5 um of trunk wire on Metal2 and Metal3 beyond pin access on 684 nets; no narrow trunk wire | R5, trunk report of `make check-clock` |
+| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | 744 pins over 1 ns at slow (worst 1.865 ns) and 6 at typical (1.086 ns), all on long reader-to-merger nets; capacitance and fanout pass; every port buffered | R5, `signoff` electrical |
+| Antenna ratio | kit rules | 1 net over (Metal2, 307 against 200) after five repair rounds | R5, `signoff` antenna |
+| Nothing on TopMetal2, TM2.bR | none | 0 shapes | R5, `make check-topmetal2` |
+| Static IR drop | at most 2% per rail | 1.41 mV (0.12%) on VDD, 1.89 mV (0.16%) on VSS, fed at the TopMetal1 crossings | R5, `signoff` ir |
+| Power on the workload | reported | 32.5 mW at typical (R5's power group passed; its figure is read when the run ends) | R3, `signoff` power |
+| Routing | clean | no global-route overflow, 0 detailed-route violations, 209 diodes | R5 |
+| DRC and LVS | clean | LVS passes with the SRAMs as black boxes; DRC not ended when this was written | R5, `signoff` drc and lvs |
+| Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 474 core flops and a ring chain of 105, shifted on the final netlist | R5, `make scan-shift-final` |
+| No unknown control output after reset | none | passes | R5, `make xcheck` |
 
-R3 ran on commit 54242d0, before the prefetch front of study S2. With the
-front and the clock, scan and keep-out fixes, run R4 (commit d521f07) placed
-at -2.402 ns and routed at -1.381 ns (329 endpoints, still reader to merger
-first), with no register clock pin over 150 ps at typical, no diode on a
-clock net, no narrow trunk wire and every port buffered; the trunk wire
-below Metal4 and the data slew on merger nets stay as in R3
-(`runs/r4_front_and_leaves.rst`). With
-the slot-table compares of study S3 as well, three placements gave -1.352 to
--1.775 ns, now led by paths from the core registers into the lanes.
+The timing figures rest on the kit's SRAM Liberty views as given, whose fast
+view is characterized at -55 C while the fast corner is at -40 C.
 
-Figures of the flow runs are described in `runs/`. The timing figures rest
-on the kit's SRAM Liberty views as given, whose fast view is characterized at
--55 C while the fast corner is at -40 C.
+## Release notes, 1.0
+
+Release 1.0 hands over the routed database of R5 with the views of
+`make handoff` (GDS, netlists, SPEF, Liberty, SDC, LEF, long-life set-up,
+summaries and a manifest; see `doc/integration.rst`). It is not signed off.
+Open at the release, each with its figure in R5:
+
+- Setup at the slow corner, aged: -1.669 ns at 460 endpoints, mostly the
+  wire of about 700 um from the prefetch readers in the channels to the
+  merger at the east edge.
+- Data slew: 744 pins over 1 ns at slow and 6 at typical, on the same long
+  nets.
+- Antenna: one net, lane 2's table access request, over the Metal2 ratio.
+- Clock trunk wire below Metal4: 4,387.5 um on 684 nets, from the detailed
+  router (three attempts recorded in `runs/`).
+- Latency bound: not guaranteed for every stream at 4.0 words a cycle
+  (worst 188 cycles in the bench after `hit_ready` was low; three attempts
+  recorded in `runs/`).
+
+Since the release, on main and not yet in a sign-off run: a lane copy of
+the table access request (study S4), a wire table for the flow's estimates fitted to sign-off's
+extraction (run RC1, the cause of the slew misses and most of the
+global-route-to-routed setup gap), an ECO stage that routes clean (run E2:
+-1.381 to -0.949 ns and 534 to 100 slew pins on R4; run E3 on R5's database
+with the fitted table, not finished when this was written), the directed case `pair_new_tags`, and
+`make signoff` running the abstract check's self-test after the hand-off.
 
 ## Layout of the repository
 
