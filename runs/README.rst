@@ -78,6 +78,9 @@ R5     the same                        clock tree     -0.093     --         +0.0
 R5     the same                        global route   -0.151     -10.1      +0.100   0          --    150 diodes
 R5     the same                        GDS, sign-off  -1.669     -147.4     +0.102   0          0     209 diodes, 1 antenna net;
                                                                                                       744 slew pins
+E3     ECO of commit b44d7a5 (fitted   ECO, GDS,      -1.074     -25.4      +0.002   --         0     209 cells added, 143
+       wire table) on R5's database    sign-off                                                       resized; 116 slew pins,
+                                                                                                      no antenna net
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
@@ -96,7 +99,7 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``,
 ``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, ``ct6_clock_leaves.rst``,
 ``r3_clean_signoff.rst``, ``r4_front_and_leaves.rst``, ``r5_release_signoff.rst``, ``e1_eco_routed.rst``,
-``e2_eco_neighbours.rst``, ``rc1_wire_parasitics.rst``, and
+``e2_eco_neighbours.rst``, ``e3_eco_release.rst``, ``rc1_wire_parasitics.rst``, and
 the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``

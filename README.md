@@ -77,7 +77,8 @@ the table access request (study S4), a wire table for the flow's estimates fitte
 extraction (run RC1, the cause of the slew misses and most of the
 global-route-to-routed setup gap), an ECO stage that routes clean (run E2:
 -1.381 to -0.949 ns and 534 to 100 slew pins on R4; run E3 on R5's database
-with the fitted table, not finished when this was written), the directed case `pair_new_tags`, and
+with the fitted table: -1.669 to -1.074 ns, 744 to 116 slew pins, no antenna
+net, hold +0.002 ns), the directed case `pair_new_tags`, and
 `make signoff` running the abstract check's self-test after the hand-off.
 
 ## Layout of the repository
