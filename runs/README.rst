@@ -83,6 +83,7 @@ E3     ECO of commit b44d7a5 (fitted   ECO, GDS,      -1.074     -25.4      +0.0
                                                                                                       no antenna net
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
+CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
