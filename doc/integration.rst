@@ -282,7 +282,7 @@ one of them is wider than 5 um and they run side by side for more than
 ================================  ===============================  ====
 Figure                            Value                            Run
 ================================  ===============================  ====
-power on the workload, typical    32.5 mW, estimate                R3
+power on the workload, typical    34.7 mW, estimate                R5
 static IR drop, VDD / VSS         1.41 mV / 1.89 mV, estimate      R5
 TopMetal2 shapes                  0                                R5
 ================================  ===============================  ====
@@ -311,7 +311,9 @@ Status
 ------
 
 The block is not signed off. Release 1.0 is commit f26cc97, on which run R5
-ran ``make signoff`` from a clean checkout, and these are its results:
+ran ``make signoff`` from a clean checkout. The sign-off command's verdict
+was SIGNOFF FAIL: 24 groups passed, the antenna group failed on one net, and
+slack, electrical and goals stayed open. These are its results:
 
 =================================================  ========================================================
 Check                                              R5 result
@@ -325,8 +327,9 @@ corners, parasitics, exceptions, constraints)      +0.102 ns, *fast*. 744 data p
 clock check, both modes                            insertion, skew and slew within their limits. Trunk
                                                    wire on Metal2 and Metal3 (specification, section
                                                    Clock tree)
-static IR drop                                     0.12% on VDD and 0.16% on VSS, estimate
-DRC and LVS                                        DRC not ended when this was written; LVS passes with the SRAMs as black boxes
+power and static IR drop                           34.7 mW on the workload at typical, estimate;
+                                                   0.12% on VDD and 0.16% on VSS
+DRC and LVS                                        DRC passes; LVS passes with the SRAMs as black boxes
 function (bench, coverage, mutants, equivalence,   pass; 24 of 23,643 equivalence points rest on random
 gate simulation, crossings)                        cycles rather than a proof
 scan shift simulation on the final netlist         passes on all 16 chains

@@ -17,16 +17,16 @@ clock tree, global route                to 19:04, to 19:18
 detailed route (five antenna rounds)    to 22:10 (10,278 s)
 final report, GDS, routed picture       to 22:17
 own checks                              22:17 to 22:28
-``signoff run``                         from 22:28, DRC still running at 00:00
-hand-off views                          after the sign-off run
+``signoff run``                         22:28 to 00:55 (DRC 8,858 s)
+hand-off views                          from 00:55
 ======================================  ==========================
 
 Verdict
 -------
 
-The sign-off run had not ended when this record was written: its DRC decks
-were still running, and the goals, record, levels and faults groups had not
-reported. The groups that had:
+The last line of the sign-off run::
+
+    SIGNOFF FAIL colyton_cpe (not signed off): 24 passed; failed: antenna; open: slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 ===============================================  ===================================
 Group                                            Result
@@ -37,20 +37,25 @@ crossings, constrained, sdc, exceptions          pass
 corners, parasitics                              pass
 placement, macros, grid, routing                 pass
 power, ir                                        pass
-lvs                                              pass (SRAMs as black boxes)
+drc, lvs                                         pass (3 of 3 DRC items, 8,858 s;
+                                                 SRAMs as black boxes)
 clocks                                           pass
 slack                                            open (setup at slow, aged)
-electrical                                       open (data slew)
-antenna                                          fail (one net)
-lock, frozen, rebuilt                            not applicable
+electrical                                       open (data slew at slow and typical)
+goals                                            open (latency, 188 cycles)
+antenna                                          fail (one net, no pending row)
+record                                           18 figures written, not compared
+lock, frozen, rebuilt, levels, faults            not applicable
 ===============================================  ===================================
 
-The antenna miss has no row in the pending list of commit f26cc97, so the
-verdict of R5 cannot be better than SIGNOFF FAIL. The mutant survivors are
-6 (the reset of ``u_config.decode``) and 99 (the slot table's pair
-compare, killed since by the directed case ``pair_new_tags``). Static IR
-drop is 1.41 mV (0.12%) on VDD and 1.89 mV (0.16%) on VSS, and 24 of
-23,643 equivalence points rest on 20,000 random cycles.
+The antenna miss had no row in the pending list of commit f26cc97, so it
+is the one failure; every other miss is on that list. The mutant survivors
+are 6 (the reset of ``u_config.decode``) and 99 (the slot table's pair
+compare, killed since by the directed case ``pair_new_tags``). Power on the
+workload is 34.7 mW at typical (R3: 32.5 mW), static IR drop 1.41 mV
+(0.12%) on VDD and 1.89 mV (0.16%) on VSS, and 24 of 23,643 equivalence
+points rest on 20,000 random cycles. ``--record`` wrote the run's figures to
+``runs/signoff.csv``, which now holds R5's.
 
 The flow
 --------
@@ -131,8 +136,5 @@ it stopped on the missing abstract. It now runs after the hand-off
 What failed or went unchecked
 -----------------------------
 
-The DRC decks, the goals, record, levels and faults groups and the hand-off
-views of R5 had not finished when this record was written. The typical
-corner's slew misses (6 pins at 1.086 ns) are new in R5 and have no pending
-row in commit f26cc97 either, but they belong to the electrical group,
-which has one.
+The hand-off views were still being built when this record was written. The typical corner's slew misses (6 pins at 1.086 ns) are
+new in R5; they fall under the electrical group's pending row.

@@ -13,10 +13,15 @@ and is configured over the chip's register ring at 20 MHz.
 
 The block is **not signed off**. Release 1.0 is commit f26cc97: run R5 ran
 `make signoff` on it from a clean checkout, and its hand-off views were built
-by the same run (`runs/r5_release_signoff.rst`). Its sign-off run cannot
-end better than SIGNOFF FAIL, because one net breaks the antenna rule and
-has no pending row in that commit; its DRC had not finished when this was
-written.
+by the same run (`runs/r5_release_signoff.rst`). The sign-off command's
+verdict on it was
+
+    SIGNOFF FAIL colyton_cpe (not signed off): 24 passed; failed: antenna; open: slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Closed in R5: function, coverage, mutants, equivalence, crossings,
+constraints, clocks (insertion, skew, slew), hold, capacitance, fanout,
+placement, grid, routing, power, IR drop, DRC and LVS. Open: setup, data
+slew, one antenna net, trunk wire below Metal4 and the latency bound.
 
 Every figure in the table below comes from R5 unless the row says otherwise.
 What is open is listed item by item in the release notes and in
@@ -41,12 +46,12 @@ What is open is listed item by item in the release notes and in
 | Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,603 tree pins over 0.4 ns (worst 0.286 ns); sign-off's clock group passes | R5, `make check-clock` (func and shift) and `signoff` clocks |
 | Clock trunks on Metal4 and Metal5 at double width | all trunk wire | 4,387.5 um of trunk wire on Metal2 and Metal3 beyond pin access on 684 nets; no narrow trunk wire | R5, trunk report of `make check-clock` |
 | Data slew, capacitance, fanout | 1 ns, kit limits, 8 | 744 pins over 1 ns at slow (worst 1.865 ns) and 6 at typical (1.086 ns), all on long reader-to-merger nets; capacitance and fanout pass; every port buffered | R5, `signoff` electrical |
-| Antenna ratio | kit rules | 1 net over (Metal2, 307 against 200) after five repair rounds | R5, `signoff` antenna |
+| Antenna ratio | kit rules | 1 net over (Metal2, 307 against 200) after five repair rounds; the only failure of the verdict | R5, `signoff` antenna |
 | Nothing on TopMetal2, TM2.bR | none | 0 shapes | R5, `make check-topmetal2` |
 | Static IR drop | at most 2% per rail | 1.41 mV (0.12%) on VDD, 1.89 mV (0.16%) on VSS, fed at the TopMetal1 crossings | R5, `signoff` ir |
-| Power on the workload | reported | 32.5 mW at typical (R5's power group passed; its figure is read when the run ends) | R3, `signoff` power |
+| Power on the workload | reported | 34.7 mW at typical | R5, `signoff` power |
 | Routing | clean | no global-route overflow, 0 detailed-route violations, 209 diodes | R5 |
-| DRC and LVS | clean | LVS passes with the SRAMs as black boxes; DRC not ended when this was written | R5, `signoff` drc and lvs |
+| DRC and LVS | clean | DRC passes (3 of 3 items, 8,858 s), no waiver; LVS passes with the SRAMs as black boxes | R5, `signoff` drc and lvs |
 | Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 474 core flops and a ring chain of 105, shifted on the final netlist | R5, `make scan-shift-final` |
 | No unknown control output after reset | none | passes | R5, `make xcheck` |
 
