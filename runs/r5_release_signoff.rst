@@ -125,8 +125,9 @@ Check                                    R5
 ``xcheck`` and self-test                 passes; faults caught
 ``scan-shift-final``                     passes on 16 chains (472 to 474
                                          core flops, 105 in the ring chain)
-``handoff-lef-selftest``                 stopped: the abstract was not yet
-                                         written
+``handoff-lef-selftest``                 stopped in ``make signoff`` (no
+                                         abstract yet); run after the
+                                         hand-off, every fault caught
 =======================================  ====================================
 
 ``make signoff`` ran the abstract check's self-test before the hand-off, so
@@ -136,5 +137,15 @@ it stopped on the missing abstract. It now runs after the hand-off
 What failed or went unchecked
 -----------------------------
 
-The hand-off views were still being built when this record was written. The typical corner's slew misses (6 pins at 1.086 ns) are
+The hand-off views of the same run were written from 00:55 to 01:11: the
+manifest lists 31 views and none missing (GDS, three netlists, SPEF at slow,
+typical and fast, Liberty per mode at slow aged, slow, typical and fast, SDC
+per mode, the abstract, the long-life set-up with its log, timing and clock
+summaries, power and IR from this sign-off run). The abstract check passed
+every item (keep-out open, nothing of the layout in it, six layers
+obstructed, 606 pins as built, supply pins on TopMetal1 only, nothing on
+TopMetal2). ``make signoff`` ended with
+``make signoff: failed: check-clock handoff-lef-selftest signoff``; the
+abstract check's self-test, run by hand in the same clone after the hand-off,
+caught all five planted faults. The typical corner's slew misses (6 pins at 1.086 ns) are
 new in R5; they fall under the electrical group's pending row.
