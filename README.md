@@ -79,8 +79,9 @@ Open at the release, each with its figure in R5:
 
 Since the release, on main and not yet in a sign-off run: a lane copy of
 the table access request (study S4), a wire table for the flow's estimates fitted to sign-off's
-extraction (run RC1, the cause of the slew misses and most of the
-global-route-to-routed setup gap), an ECO stage that routes clean (run E2:
+extraction (run RC1, which found Metal5's capacitance underestimated by more
+than half on the nets that miss slew; its effect on a routed flow run is not
+yet measured), an ECO stage that routes clean (run E2:
 -1.381 to -0.949 ns and 534 to 100 slew pins on R4; run E3 on R5's database
 with the fitted table: -1.669 to -1.074 ns, 744 to 116 slew pins, no antenna
 net, hold +0.002 ns), the directed case `pair_new_tags`, and
