@@ -303,29 +303,33 @@ early-gp:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # Sign-off
-# The whole flow to GDS, the project's own checks of the routed block, and every check of the
-# sign-off command. Each one runs even when an earlier one fails, and the target fails at the end.
-# The hand-off views come last, so that they carry the sign-off run's power and IR drop, and the
-# abstract check's self-test follows them, since it plants its faults in the abstract.
+# The whole flow to GDS, the ECO stage on its routed database, the project's own checks of the
+# ECO's layout, and every check of the sign-off command on it. Each one runs even when an earlier
+# one fails, and the target fails at the end. The hand-off views come last, so that they carry the
+# sign-off run's power and IR drop, and the abstract check's self-test follows them, since it
+# plants its faults in the abstract that the hand-off writes.
 SIGNOFF_OWN = check-clock check-clock-selftest check-topmetal2 check-topmetal2-selftest xcheck \
               xcheck-selftest scan-shift-final
 SIGNOFF_OUT = build/signoff/colyton_cpe
+SIGNOFF_VARIANT = $(ECO_LAST)
 
 .PHONY: signoff scan-shift-final
 
 scan-shift-final:
-	python3 scripts/scan_shift.py --odb $(RESULTS)/6_final.odb
+	python3 scripts/scan_shift.py --odb build/flow/results/ihp-sg13g2/colyton_cpe/$(VARIANT)/6_final.odb
 
 signoff: final
 	@failed=""; \
+	echo "make signoff: eco"; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
 	for target in $(SIGNOFF_OWN); do \
 	    echo "make signoff: $$target"; \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    $(MAKE) --no-print-directory $$target VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed $$target"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	echo "make signoff: handoff"; \
-	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	echo "make signoff: handoff-lef-selftest"; \
-	$(MAKE) --no-print-directory handoff-lef-selftest || failed="$$failed handoff-lef-selftest"; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	for target in handoff handoff-lef-selftest; do \
+	    echo "make signoff: $$target"; \
+	    $(MAKE) --no-print-directory $$target VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed $$target"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every own check passed and signoff gave no failure outside signoff/pending"

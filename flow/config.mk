@@ -79,4 +79,5 @@ export CLOCK_NDR_TCL = $(PROJECT_DIR)/build/flow/longlife/clock_ndr.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,9 +1,14 @@
 # ECO on a routed variant: repair on the extracted block, route again, GDS
 
-.PHONY: eco
+.PHONY: eco eco-round
 
+# Rounds
+# Each round repairs on the extraction of the round before it, so the nets that the previous
+# round changed are timed on their routed wire. Round N writes the variant FLOW_VARIANT_ecoN.
+ECO_ROUNDS ?= 2
+ECO_LAST = $(FLOW_VARIANT)_eco$(ECO_ROUNDS)
 ECO_FROM ?= $(FLOW_VARIANT)
-ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco1
 ECO_THREADS ?= $(NUM_CORES)
 ECO_SOURCE = $(FLOW_DIR)/results/ihp-sg13g2/colyton_cpe/$(ECO_FROM)
 ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/colyton_cpe/$(ECO_VARIANT)
@@ -45,10 +50,17 @@ $(ECO_OBJECTS)/eco.done: $(ECO_OBJECTS)/eco.sum
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	$(ECO_ORFS) do-6_report do-gds
-	@if grep -q '^FAIL' $(ECO_REPORTS)/eco.txt; then \
-	    echo "eco: violations remain in $(ECO_VARIANT), see $(ECO_REPORTS)/eco.txt"; \
-	    grep -A20 '^FAIL' $(ECO_REPORTS)/eco.txt; exit 1; fi
 	touch $@
 
-eco: $(ECO_OBJECTS)/eco.done
-	@cat $(ECO_REPORTS)/eco.txt
+eco-round: $(ECO_OBJECTS)/eco.done
+
+# A round is built once its layout exists, and the stage fails while violations remain after the
+# last one.
+eco:
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    from=$(FLOW_VARIANT)_eco$$((round - 1)); [ $$round = 1 ] && from=$(FLOW_VARIANT); \
+	    $(MAKE) --no-print-directory eco-round ECO_FROM=$$from ECO_VARIANT=$(FLOW_VARIANT)_eco$$round || exit 1; \
+	    cat $(FLOW_DIR)/reports/ihp-sg13g2/colyton_cpe/$(FLOW_VARIANT)_eco$$round/eco.txt; \
+	done
+	@if grep -q '^FAIL' $(FLOW_DIR)/reports/ihp-sg13g2/colyton_cpe/$(ECO_LAST)/eco.txt; then \
+	    echo "eco: violations remain in $(ECO_LAST)"; exit 1; fi

@@ -125,11 +125,13 @@ failing on planted faults), runs `signoff run --early` on the placed database,
 and shifts a pattern through every scan chain.
 
 Other targets: `make place` (the flow through detailed placement), `make final`
-(the flow to GDS and the routed picture), `make signoff` (the flow to GDS from
-a clean checkout, the own checks `check-clock`, `check-topmetal2`, `xcheck`
-and `scan-shift-final` with their self-tests, every check of `signoff run`
-with `--record`, then the hand-off views and the self-test of their abstract
-check, `handoff-lef-selftest`; it fails where one of them fails), `make mutants` (coverage and mutants), `make model`
+(the flow to GDS and the routed picture), `make eco` (the ECO stage on the
+routed database), `make signoff` (from a clean checkout: the flow to GDS, the
+ECO stage, the own checks `check-clock`, `check-topmetal2`, `xcheck` and
+`scan-shift-final` with their self-tests on the ECO's layout, every check of
+`signoff run` with `--record` on it, then the hand-off views and the
+self-test of their abstract check, `handoff-lef-selftest`; it fails where one
+of them fails), `make mutants` (coverage and mutants), `make model`
 (the Murphi models, outside CI, about nine minutes), `make xcheck-selftest` and
 `make scan-shift-selftest`.
 
@@ -152,9 +154,14 @@ later stage follows one that reruns.
 
 `make bench-slots` runs the bench at `SLOTS` = 12, 16 and 32, and
 `make unit-sizes` writes the specification's size tables from the RTL and a
-flow run. `make eco` is the ECO stage on a routed variant. It repairs drive,
-setup and hold on the extracted block, buffers output ports, and routes again
-the changed nets and the nets whose wire lies over a changed cell. On R4's
-database (run E2) it routed clean in 83 minutes and took sign-off's setup
-from -1.381 to -0.949 ns and the slew misses from 534 to 100 pins. It is not
-yet part of `make signoff`.
+flow run.
+
+`make eco` runs the ECO stage in `ECO_ROUNDS` rounds (two), each on the
+routed database of the one before, into the variants `base_eco1` and
+`base_eco2`. A round repairs drive, setup and hold on the extracted block,
+buffers output ports, legalizes only the cells that it added or changed, and
+routes again the changed nets and the nets whose wire lies over a changed
+cell, then repairs antennas and fills. A second round times the nets that
+the first one changed on their routed wire, which the first round could
+only estimate. The stage fails while its own report lists violations after
+the last round, and `make signoff` signs off the last round's variant.
