@@ -311,7 +311,7 @@ early-gp:
 SIGNOFF_OWN = check-clock check-clock-selftest check-topmetal2 check-topmetal2-selftest xcheck \
               xcheck-selftest scan-shift-final
 SIGNOFF_OUT = build/signoff/colyton_cpe
-SIGNOFF_VARIANT = $(ECO_LAST)
+SIGNOFF_VARIANT = $(ECO_VARIANT)
 
 .PHONY: signoff scan-shift-final
 

@@ -250,6 +250,32 @@ proc subtree_latest {iterm latencies memo_name} {
 # small branches. core_clk starts at its taps, ring_clk at its port.
 set margin 0.10
 set stage_delay 0.13
+
+# SRAM clock lead
+# An SRAM's read data is captured at the next SRAM clock edge by registers behind a buffer of
+# their own, and the read takes 7.46 ns of the 8.33 ns period at the slow corner. Balanced like
+# any other branch, the SRAM clock pins of run R6 came 0.6 ns after their capture registers, and
+# the reads missed by 0.18 ns while the SRAM inputs kept 1.5 ns of slack or more. The balance
+# therefore aims the SRAM clock pins sram_lead ahead of the registers. The skew target counts the
+# SRAM pins too, and a lead of 0.4 ns gave 0.68 ns of skew on R6's placement (run CK1).
+set sram_lead 0.25
+
+proc aimed_latencies {latencies lead} {
+    set aimed $latencies
+    dict for {name value} $latencies {
+        if {[regexp {/[AB]_CLK$} $name]} { dict set aimed $name [expr {$value + $lead}] }
+    }
+    return $aimed
+}
+
+proc register_latest {latencies} {
+    set latest -1.0
+    dict for {name value} $latencies {
+        if {![regexp {/[AB]_CLK$} $name]} { set latest [expr {max($latest, $value)}] }
+    }
+    return $latest
+}
+
 set padding 0
 foreach clock_name {core_clk ring_clk} {
     for {set pass 1} {$pass <= 3} {incr pass} {
@@ -259,8 +285,20 @@ foreach clock_name {core_clk ring_clk} {
         set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
         puts [format "clock balance %s pass %d: latest %.3f ns, earliest %.3f ns, skew %.3f ns" \
             $clock_name $pass $target $earliest [expr {$target - $earliest}]]
+        set sram_latest -1.0
+        dict for {name value} $latencies {
+            if {[regexp {/[AB]_CLK$} $name]} { set sram_latest [expr {max($sram_latest, $value)}] }
+        }
+        if {$sram_latest >= 0} {
+            puts [format "clock balance %s pass %d: SRAM clock pins at most %.3f ns, registers at most %.3f ns" \
+                $clock_name $pass $sram_latest [register_latest $latencies]]
+        }
         if {$pass == 3} break
 
+        # Branches are padded towards the latest register, and the SRAM pins towards sram_lead
+        # ahead of it.
+        set target [register_latest $latencies]
+        set aimed [aimed_latencies $latencies $sram_lead]
         set memo [dict create]
         set todo {}
         if {$clock_name eq "core_clk"} {
@@ -276,7 +314,7 @@ foreach clock_name {core_clk ring_clk} {
             set todo [lrange $todo 1 end]
             foreach load [$net getITerms] {
                 if {![$load isInputSignal]} continue
-                set latest [subtree_latest $load $latencies memo]
+                set latest [subtree_latest $load $aimed memo]
                 if {$latest < 0} continue
                 set deficit [expr {$target - $latest}]
                 if {$deficit > $margin * $pass} {

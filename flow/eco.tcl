@@ -228,81 +228,91 @@ note "[llength $released] clock nets held, registers barred from resizing: $regi
 # parasitics. Global routes would serve better, but those read back from the database's guides
 # reach only some of a net's pins (RSZ-0074).
 est::set_parasitics_src placement
-global_route -start_incremental
 
 # Port buffers
 # A port that a register drives directly gets a buffer at its pin, made in the database like the
 # flow's scan port buffers. It is held through the repairs below, and detailed placement puts it
 # on a free site.
-set port_master [[ord::get_db] findMaster sg13g2_buf_2]
-set core [$block getCoreArea]
-set port_buffers [unbuffered_ports]
-foreach name $port_buffers {
-    set port [$block findBTerm $name]
-    set net [$port getNet]
-    set box [$port getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
-    set buffer [odb::dbInst_create $block $port_master [regsub -all {\W+} $name _]buffer]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $port disconnect
-    set port_net [odb::dbNet_create $block $name]
-    $port connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
-    $buffer setDoNotTouch 1
-    lappend released $buffer
+proc buffer_ports {} {
+    global block released
+    set port_master [[ord::get_db] findMaster sg13g2_buf_2]
+    set core [$block getCoreArea]
+    set port_buffers [unbuffered_ports]
+    foreach name $port_buffers {
+        set port [$block findBTerm $name]
+        set net [$port getNet]
+        set box [$port getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+        set buffer [odb::dbInst_create $block $port_master [regsub -all {\W+} $name _]buffer]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $port disconnect
+        set port_net [odb::dbNet_create $block $name]
+        $port connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $port_net
+        $buffer setDoNotTouch 1
+        lappend released $buffer
+    }
+    note "[llength $port_buffers] output ports buffered: $port_buffers"
 }
-note "[llength $port_buffers] output ports buffered: $port_buffers"
 
 # Drive, setup and hold
 # The repair removes no buffers. Removing one merges the global routes of two nets, and routes
 # read back from guides often miss the pin where they join (GRT-0703).
-repair_design -verbose
-note "drive repaired"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
-note "setup repaired"
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-note "hold repaired"
+proc repair_block {} {
+    global setup_margin hold_margin
+    repair_design -verbose
+    note "drive repaired"
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+    note "setup repaired"
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+    note "hold repaired"
+}
 
 # Legalization
-# Cells that the edits left alone are locked, so only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {$now eq [dict get $cells_before $name]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Cells that are where the snapshot had them are locked, so only new and resized cells move.
+proc legalize {cells_then} {
+    global block
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_then $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {$now eq [dict get $cells_then $name]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach object $released { $object setDoNotTouch 0 }
-check_placement
 
-# Changed nets
-# A net is rerouted when its pins changed, or when a cell on it was added, resized or moved.
-lassign [snapshot] cells_after nets_after
-set changed_cells {}
-dict for {name place} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} { lappend changed_cells $name }
-}
-set removed_cells {}
-dict for {name place} $cells_before {
-    if {![dict exists $cells_after $name]} { lappend removed_cells $name }
-}
-set rerouted {}
-dict for {name pins} $nets_after {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set rerouted $name 1 }
-}
-foreach name $changed_cells {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set rerouted [$net getName] 1 }
+# Changes since a snapshot
+# A net is changed when its pins changed, or when a cell on it was added, resized or moved.
+proc changes {cells_then nets_then} {
+    global block
+    lassign [snapshot] cells_now nets_now
+    set changed_cells {}
+    dict for {name place} $cells_now {
+        if {![dict exists $cells_then $name] || [dict get $cells_then $name] ne $place} { lappend changed_cells $name }
     }
+    set removed_cells {}
+    dict for {name place} $cells_then {
+        if {![dict exists $cells_now $name]} { lappend removed_cells $name }
+    }
+    set changed_nets [dict create]
+    dict for {name pins} $nets_now {
+        if {![dict exists $nets_then $name] || [dict get $nets_then $name] ne $pins} { dict set changed_nets $name 1 }
+    }
+    foreach name $changed_cells {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set changed_nets [$net getName] 1 }
+        }
+    }
+    return [list $changed_cells $removed_cells $changed_nets]
 }
 
 # Neighbour nets
@@ -310,21 +320,6 @@ foreach name $changed_cells {
 # pins, and the router clears such conflicts only slowly, since it leaves kept wires alone in
 # its first passes. Signal nets with wire on Metal1 or Metal2, or a via down to them, within
 # half a micron of such a cell are therefore routed again as well.
-set margin [expr {[$block getDbUnitsPerMicron] / 2}]
-set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
-set bins [dict create]
-foreach name $changed_cells {
-    set box [[$block findInst $name] getBBox]
-    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    lassign $area x0 y0 x1 y1
-    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
-        for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
-            dict lappend bins $bx,$by $area
-        }
-    }
-}
-
 proc lower_shape {shape} {
     if {![$shape isVia]} {
         return [expr {[[$shape getTechLayer] getName] in {Metal1 Metal2}}]
@@ -334,8 +329,7 @@ proc lower_shape {shape} {
     return [expr {[[$via getBottomLayer] getName] in {Metal1 Metal2}}]
 }
 
-proc over_changed_cell {shape} {
-    global bins bin_size
+proc over_changed_cell {shape bins bin_size} {
     set x0 [$shape xMin]
     set y0 [$shape yMin]
     set x1 [$shape xMax]
@@ -352,43 +346,43 @@ proc over_changed_cell {shape} {
     return 0
 }
 
-set neighbours 0
-set path_iterator [odb::dbWirePathItr]
-set wire_path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} continue
-    set hit 0
-    $path_iterator begin [$net getWire]
-    while {!$hit && [$path_iterator getNextPath $wire_path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[lower_shape $shape] && [over_changed_cell $shape]} {
-                set hit 1
-                break
+proc neighbour_nets {changed_cells rerouted} {
+    global block
+    set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+    set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
+    set bins [dict create]
+    foreach name $changed_cells {
+        set box [[$block findInst $name] getBBox]
+        set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        lassign $area x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+            for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+                dict lappend bins $bx,$by $area
             }
         }
     }
-    if {$hit} {
-        dict set rerouted [$net getName] 1
-        incr neighbours
+    set found {}
+    set path_iterator [odb::dbWirePathItr]
+    set wire_path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} continue
+        set hit 0
+        $path_iterator begin [$net getWire]
+        while {!$hit && [$path_iterator getNextPath $wire_path]} {
+            while {[$path_iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[lower_shape $shape] && [over_changed_cell $shape $bins $bin_size]} {
+                    set hit 1
+                    break
+                }
+            }
+        }
+        if {$hit} { lappend found [$net getName] }
     }
+    return $found
 }
-note "$neighbours neighbour nets with wire over changed cells"
-
-set touched_clock {}
-foreach name [dict keys $rerouted] {
-    set net [$block findNet $name]
-    if {[clock_net $net]} { lappend touched_clock $name }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-
-global_route -end_incremental
-note "[dict size $rerouted] nets to route again, [llength $changed_cells] cells added or changed,\
-    [llength $removed_cells] removed"
-set estimated [measure]
-note "estimated: setup [format %.3f [dict get $estimated setup_wns]] ns at [llength [dict get $estimated setup_paths]] endpoints,\
-    hold [format %.3f [dict get $estimated hold_wns]] ns, [llength [dict get $estimated slew data]] data pins over the slew limit[listing [dict get $estimated slew data]]"
 
 # Detailed routing
 # The settings of the flow's own run. The layers (Metal2 to Metal5) come from the global route
@@ -398,18 +392,97 @@ proc route {} {
     global drc_report
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
-route
-note "routed"
 
-# Antennas
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas
-    route
-    incr antenna_rounds
+# Extraction of a copy
+# Extraction writes every net's wire back in its own order, and the router reads wires in that
+# order back with false segments, which broke the connectivity of 128 untouched clock nets in a
+# second ECO on an extracted database (DRT-0206, run E4). Between passes the routed block is
+# therefore extracted in a session of its own, from a copy of the database.
+proc extract_copy {name} {
+    global spef_dir
+    set copy $spef_dir/$name.odb
+    set nominal $spef_dir/${name}_nominal.spef
+    write_db $copy
+    set script $spef_dir/$name.tcl
+    set channel [open $script w]
+    puts $channel "read_db $copy"
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+    puts $channel "write_spef $nominal"
+    close $channel
+    exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $script > $spef_dir/$name.log 2>@1
+    read_scaled $nominal $name
+    file delete $nominal $copy
 }
+
+# Passes
+# Each pass repairs, legalizes only what it changed and routes that again. The first times the
+# nets that it changes on placement estimates, which take the straight Steiner length, while the
+# merger nets around the SRAM rows were routed up to 2.6 times their half perimeter (run E3). The
+# next pass repairs on the extraction of the routed block, so it sees those nets as routed.
+set passes 2
+set rerouted_all [dict create]
+set neighbours 0
+set touched_clock {}
+set antenna_rounds 0
+set pass_lines {}
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    lassign [snapshot] cells_pass nets_pass
+    global_route -start_incremental
+    if {$pass == 1} { buffer_ports }
+    repair_block
+    legalize $cells_pass
+    check_placement
+    lassign [changes $cells_pass $nets_pass] changed_cells removed_cells rerouted
+    set near [neighbour_nets $changed_cells $rerouted]
+    foreach name $near { dict set rerouted $name 1 }
+    incr neighbours [llength $near]
+    note "pass $pass: [llength $near] neighbour nets with wire over changed cells"
+    foreach name [dict keys $rerouted] {
+        set net [$block findNet $name]
+        if {[clock_net $net]} { lappend touched_clock $name }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        dict set rerouted_all $name 1
+    }
+    global_route -end_incremental
+    note "pass $pass: [dict size $rerouted] nets to route again, [llength $changed_cells] cells added or changed,\
+        [llength $removed_cells] removed"
+    set estimated [measure]
+    note "pass $pass estimated: setup [format %.3f [dict get $estimated setup_wns]] ns at\
+        [llength [dict get $estimated setup_paths]] endpoints, hold [format %.3f [dict get $estimated hold_wns]] ns,\
+        [llength [dict get $estimated slew data]] data pins over the slew limit[listing [dict get $estimated slew data]]"
+
+    route
+    note "pass $pass routed"
+    set rounds 0
+    while {[check_antennas] && $rounds < 3} {
+        repair_antennas
+        route
+        incr rounds
+    }
+    incr antenna_rounds $rounds
+    note "pass $pass: $rounds antenna repair rounds"
+    set line [format "pass %d: %d cells added or changed, %d nets routed again, estimated setup %.3f ns, hold %.3f ns" \
+        $pass [llength $changed_cells] [dict size $rerouted] [dict get $estimated setup_wns] [dict get $estimated hold_wns]]
+    if {$pass == $passes} {
+        lappend pass_lines $line
+        break
+    }
+
+    extract_copy pass$pass
+    set routed [measure]
+    append line [format ", routed setup %.3f ns at %d endpoints, hold %.3f ns, %d data slew pins" \
+        [dict get $routed setup_wns] [llength [dict get $routed setup_paths]] [dict get $routed hold_wns] \
+        [llength [dict get $routed slew data]]]
+    lappend pass_lines $line
+    note $line
+    if {[dict get $routed setup_wns] >= 0 && [dict get $routed hold_wns] >= 0 && ![llength [dict get $routed slew data]] \
+            && ![llength [dict get $routed cap data]]} break
+}
+foreach object $released { $object setDoNotTouch 0 }
+lassign [snapshot] cells_after
+lassign [changes $cells_before $nets_before] changed_cells removed_cells
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-note "$antenna_rounds antenna repair rounds"
 
 # Fill and supplies
 filler_placement $fill_cells
@@ -489,7 +562,8 @@ puts $channel [format "%-32s %12d %12d" "output ports without a buffer" [llength
 puts $channel ""
 puts $channel "cells added [tcl::mathop::+ 0 {*}[dict values $added]], resized $resized, removed [llength $removed_cells]"
 dict for {master count} [lsort -stride 2 -index 0 $added] { puts $channel "    $master $count" }
-puts $channel "nets routed again [dict size $rerouted], neighbours among them $neighbours, clock nets among them [llength $touched_clock]"
+puts $channel "nets routed again [dict size $rerouted_all], neighbours among them $neighbours, clock nets among them [llength $touched_clock]"
+foreach line $pass_lines { puts $channel $line }
 puts $channel "detailed router violations $drc_count, antenna repair rounds $antenna_rounds, antenna nets $antenna_nets"
 puts $channel "worst setup paths after the ECO in [file tail $setup_report]"
 puts $channel [format "run time %.1f min on %d threads" [expr {([clock seconds] - $started) / 60.0}] [ord::thread_count]]

@@ -1,14 +1,9 @@
 # ECO on a routed variant: repair on the extracted block, route again, GDS
 
-.PHONY: eco eco-round
+.PHONY: eco
 
-# Rounds
-# Each round repairs on the extraction of the round before it, so the nets that the previous
-# round changed are timed on their routed wire. Round N writes the variant FLOW_VARIANT_ecoN.
-ECO_ROUNDS ?= 2
-ECO_LAST = $(FLOW_VARIANT)_eco$(ECO_ROUNDS)
 ECO_FROM ?= $(FLOW_VARIANT)
-ECO_VARIANT ?= $(FLOW_VARIANT)_eco1
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_THREADS ?= $(NUM_CORES)
 ECO_SOURCE = $(FLOW_DIR)/results/ihp-sg13g2/colyton_cpe/$(ECO_FROM)
 ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/colyton_cpe/$(ECO_VARIANT)
@@ -17,10 +12,12 @@ ECO_LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/colyton_cpe/$(ECO_VARIANT)
 ECO_OBJECTS = $(FLOW_DIR)/objects/ihp-sg13g2/colyton_cpe/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(CURDIR)/$(FLOW_DIR) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
-ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.spef $(ECO_SOURCE)/6_final.sdc \
+ECO_INPUTS = $(ECO_SOURCE)/6_1_fill.odb $(ECO_SOURCE)/6_final.spef $(ECO_SOURCE)/6_final.sdc \
              $(ECO_SOURCE)/1_2_yosys.v flow/eco.tcl flow/global_route_pre.tcl constraints/func.sdc \
              $(FLOW_DIR)/longlife/longlife.sdc mk/eco.mk
 
+# The ECO reads the source's database as the router left it (6_1_fill.odb), before the final
+# report's extraction writes the wires back in its own order (see flow/eco.tcl).
 # Like the flow's steps, the ECO reruns on the content of its inputs. Its sum also holds the
 # source variant's name, and a missing result clears its stamp.
 $(ECO_OBJECTS)/eco.sum: FORCE
@@ -37,7 +34,7 @@ $(ECO_OBJECTS)/eco.done: $(ECO_OBJECTS)/eco.sum
 	    $(ECO_OBJECTS)/flow_vars.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_OBJECTS)/eco
 	settings=$$($(ECO_ORFS) print-FILL_CELLS print-DONT_USE_CELLS); \
-	{ FLOW_VARS=$(ECO_OBJECTS)/flow_vars.tcl ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF=$(ECO_SOURCE)/6_final.spef \
+	{ FLOW_VARS=$(ECO_OBJECTS)/flow_vars.tcl ECO_ODB=$(ECO_SOURCE)/6_1_fill.odb ECO_SPEF=$(ECO_SOURCE)/6_final.spef \
 	    ECO_WORK=$(ECO_OBJECTS)/eco \
 	    ECO_FILL_CELLS="$$(echo "$$settings" | sed -n 's/^FILL_CELLS: //p')" \
 	    ECO_DONT_USE="$$(echo "$$settings" | sed -n 's/^DONT_USE_CELLS: //p')" \
@@ -52,15 +49,8 @@ $(ECO_OBJECTS)/eco.done: $(ECO_OBJECTS)/eco.sum
 	$(ECO_ORFS) do-6_report do-gds
 	touch $@
 
-eco-round: $(ECO_OBJECTS)/eco.done
-
-# A round is built once its layout exists, and the stage fails while violations remain after the
-# last one.
-eco:
-	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	    from=$(FLOW_VARIANT)_eco$$((round - 1)); [ $$round = 1 ] && from=$(FLOW_VARIANT); \
-	    $(MAKE) --no-print-directory eco-round ECO_FROM=$$from ECO_VARIANT=$(FLOW_VARIANT)_eco$$round || exit 1; \
-	    cat $(FLOW_DIR)/reports/ihp-sg13g2/colyton_cpe/$(FLOW_VARIANT)_eco$$round/eco.txt; \
-	done
-	@if grep -q '^FAIL' $(FLOW_DIR)/reports/ihp-sg13g2/colyton_cpe/$(ECO_LAST)/eco.txt; then \
-	    echo "eco: violations remain in $(ECO_LAST)"; exit 1; fi
+# The stage is built once its layout exists, and the target fails while violations remain in it.
+eco: $(ECO_OBJECTS)/eco.done
+	@cat $(ECO_REPORTS)/eco.txt
+	@if grep -q '^FAIL' $(ECO_REPORTS)/eco.txt; then \
+	    echo "eco: violations remain in $(ECO_VARIANT), see $(ECO_REPORTS)/eco.txt"; exit 1; fi

@@ -156,12 +156,12 @@ later stage follows one that reruns.
 `make unit-sizes` writes the specification's size tables from the RTL and a
 flow run.
 
-`make eco` runs the ECO stage in `ECO_ROUNDS` rounds (two), each on the
-routed database of the one before, into the variants `base_eco1` and
-`base_eco2`. A round repairs drive, setup and hold on the extracted block,
-buffers output ports, legalizes only the cells that it added or changed, and
-routes again the changed nets and the nets whose wire lies over a changed
-cell, then repairs antennas and fills. A second round times the nets that
-the first one changed on their routed wire, which the first round could
-only estimate. The stage fails while its own report lists violations after
-the last round, and `make signoff` signs off the last round's variant.
+`make eco` is the ECO stage on the routed database, written into the
+variant `base_eco`. It runs in two passes within one session. A pass repairs
+drive, setup and hold, buffers output ports, legalizes only the cells that it
+added or changed, and routes again the changed nets and the nets whose wire
+lies over a changed cell, then repairs antennas. The first pass times the
+nets that it changes on placement estimates; the second repairs on an
+extraction of the first pass's routed block, so it sees those nets as
+routed. The stage fails while its own report lists violations, and
+`make signoff` signs off its variant.
