@@ -682,9 +682,14 @@ Given a list of nets, the tool does not balance a gated branch against the
 registers next to it, and a gate with its own tree is about 0.7 ns later than
 the registers on the same tap. A balancing step after the tree measures each
 sink's latency at the slow corner and walks down from the taps. A branch whose
-latest sink is more than 0.1 ns ahead of the block's latest sink gets a chain
-of buffers in front of it, one for about 0.13 ns, and is not entered
-further. The first buffer of a chain is a ``sg13g2_buf_8`` and the rest are
+latest sink is more than 0.1 ns ahead of the block's latest register gets a
+chain of buffers in front of it, one for about 0.13 ns, and is not entered
+further. SRAM clock pins are aimed 0.25 ns ahead of that register, so the
+read keeps the lead that the capture registers' own buffer gives it. Balanced
+like any other sink, the SRAM pins of run R6 came 0.6 ns after their capture
+registers and the reads missed by 0.18 ns, while the SRAM inputs kept 1.5 ns
+of slack. A lead of 0.4 ns gave 0.68 ns of skew (run CK1), since the skew
+limit counts the SRAM pins as well. The first buffer of a chain is a ``sg13g2_buf_8`` and the rest are
 ``sg13g2_buf_4``, because the first one takes the branch's own wire, and a
 ``sg13g2_buf_4`` input carries only about 150 um of double-width Metal4 under
 the kit's antenna ratio. Two passes take up the error of the first delay
