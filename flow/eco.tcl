@@ -388,6 +388,7 @@ proc neighbour_nets {changed_cells rerouted} {
 # The settings of the flow's own run. The layers (Metal2 to Metal5) come from the global route
 # settings above, and the clock nets keep the non-default rule that the database carries.
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+file delete $drc_report
 proc route {} {
     global drc_report
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
@@ -452,6 +453,10 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         [llength [dict get $estimated setup_paths]] endpoints, hold [format %.3f [dict get $estimated hold_wns]] ns,\
         [llength [dict get $estimated slew data]] data pins over the slew limit[listing [dict get $estimated slew data]]"
 
+    if {![dict size $rerouted]} {
+        lappend pass_lines [format "pass %d: nothing left that the repair could change" $pass]
+        break
+    }
     route
     note "pass $pass routed"
     set rounds 0
