@@ -81,6 +81,20 @@ R5     the same                        GDS, sign-off  -1.669     -147.4     +0.1
 E3     ECO of commit b44d7a5 (fitted   ECO, GDS,      -1.074     -25.4      +0.002   --         0     209 cells added, 143
        wire table) on R5's database    sign-off                                                       resized; 116 slew pins,
                                                                                                       no antenna net
+R6     make final, clean clone of      detail place   -1.321     -153.9     --       0          --    57,142 placed, 53.9%
+       9014013 (S4, fitted table)
+R6     the same                        clock tree     -0.188     --         +0.081   --         --    699 hold buffers
+R6     the same                        global route   -0.82      -41.8      --       0          --    190 diodes, 63 jumpers after
+                                                                                                      the timing repair (-0.163);
+                                                                                                      stopped in routing
+G1     R6's tree, timing repaired      global route   -0.163     -6.1       +0.025   0          --    -1.826 ns after the antenna
+       again after the antenna repair                                                                 repair, before the new hook
+CK1    R6's placement, SRAM clock      clock tree     -0.013     --         +0.081   --         --    skew 0.521 ns estimated (lead
+       pins 0.25 ns ahead                                                                             0.4 ns: 0.680 ns)
+E4     second ECO round on E3's        ECO route      --         --         --       --         stop  DRT-0206 on 128 nets, 124 of
+       database                                                                                       them untouched clock nets
+R7     make signoff, clean clone of    clock tree     -0.188     --         +0.081   --         --    stopped for R8
+       1ffef97 (global route hook)
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
@@ -100,7 +114,8 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``p7_p9_merger_placement.rst``, ``r1_first_full_pass.rst``,
 ``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, ``ct6_clock_leaves.rst``,
 ``r3_clean_signoff.rst``, ``r4_front_and_leaves.rst``, ``r5_release_signoff.rst``, ``e1_eco_routed.rst``,
-``e2_eco_neighbours.rst``, ``e3_eco_release.rst``, ``rc1_wire_parasitics.rst``, and
+``e2_eco_neighbours.rst``, ``e3_eco_release.rst``, ``rc1_wire_parasitics.rst``,
+``r6_antenna_repair_order.rst``, ``ck1_sram_clock_lead.rst``, ``e4_second_eco_round.rst``, and
 the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``

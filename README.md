@@ -77,15 +77,27 @@ Open at the release, each with its figure in R5:
   (worst 188 cycles in the bench after `hit_ready` was low; three attempts
   recorded in `runs/`).
 
-Since the release, on main and not yet in a sign-off run: a lane copy of
-the table access request (study S4), a wire table for the flow's estimates fitted to sign-off's
-extraction (run RC1, which found Metal5's capacitance underestimated by more
-than half on the nets that miss slew; its effect on a routed flow run is not
-yet measured), an ECO stage that routes clean (run E2:
--1.381 to -0.949 ns and 534 to 100 slew pins on R4; run E3 on R5's database
-with the fitted table: -1.669 to -1.074 ns, 744 to 116 slew pins, no antenna
-net, hold +0.002 ns), the directed case `pair_new_tags`, and
-`make signoff` running the abstract check's self-test after the hand-off.
+Since the release, on main and not yet in a sign-off run:
+
+- a lane copy of the table access request (study S4);
+- a wire table for the flow's estimates fitted to sign-off's extraction (run
+  RC1, which found Metal5's capacitance underestimated by more than half on
+  the nets that miss slew);
+- a second timing repair at global route after the antenna repair, whose
+  diodes and jumpers had taken the block from -0.163 to -1.826 ns unrepaired
+  (runs R6 and G1);
+- SRAM clock pins aimed 0.25 ns ahead of the registers by the clock balance,
+  since balanced like any other sink they came 0.6 ns after their capture
+  registers (run CK1: -0.188 to -0.013 ns after the tree);
+- the ECO stage in `make signoff`, in two passes, the second on an
+  extraction of the first pass's routed block (run E3 on R5's database with
+  one pass: -1.669 to -1.074 ns, 744 to 116 slew pins, no antenna net; run E4
+  showed why the passes share one session);
+- the directed case `pair_new_tags`, and `make signoff` running the abstract
+  check's self-test after the hand-off.
+
+Run R8, a clean `make signoff` of this state, had not finished when these
+notes were written; its figures are not in the table above.
 
 ## Layout of the repository
 
