@@ -89,6 +89,8 @@ R6     the same                        global route   -0.82      -41.8      --  
                                                                                                       stopped in routing
 G1     R6's tree, timing repaired      global route   -0.163     -6.1       +0.025   0          --    -1.826 ns after the antenna
        again after the antenna repair                                                                 repair, before the new hook
+G1     the same, routed (six           GDS, timing    -0.358     -10.24     +0.103   0          0     248 slew pins, no antenna
+       threads)                        sign-off                                                       net; ECO, DRC, LVS not run
 CK1    R6's placement, SRAM clock      clock tree     -0.013     --         +0.081   --         --    skew 0.521 ns estimated (lead
        pins 0.25 ns ahead                                                                             0.4 ns: 0.680 ns)
 E4     second ECO round on E3's        ECO route      --         --         --       --         stop  DRT-0206 on 128 nets, 124 of

@@ -65,4 +65,31 @@ The remaining -0.163 ns is a bank read capture: the SRAM is clocked on
 the falling edge and its data is captured on the next rising edge, so the
 read has half a period, which no repair of the logic can change.
 
-Not run: G1's hook at eight threads (R7 runs it), and R6's detailed route.
+G1 was then routed (ORFS's detailed route, fill and final report, six
+threads; 0 violations, two antenna rounds with 40 and 2 diodes) and
+signed off for the timing groups only (``signoff run --only
+slack,electrical,clocks,antenna -D variant=g1``)::
+
+    fail setup/func/slow_1p08V_125C: -0.35798 ns (at least 0),
+        u_merger/event_valid$_DFF_PN0_/Q to u_merger/hit_data[35]$_DFF_P_/D;
+        93 of 14942 endpoints miss, by 10.24 ns in all
+    fail slew/func/slow_1p08V_125C: 248 pins over; worst u_merger/place14712/A 1.322 ns
+    PASS  clocks       16 of 16 items passed
+
+================================  ================  ================
+Sign-off figure                   R5 (release 1.0)  G1
+================================  ================  ================
+setup WNS, slow, aged             -1.669 ns         -0.358 ns
+setup endpoints failing           460               93
+setup TNS                         -147.4 ns         -10.24 ns
+hold WNS, fast                    +0.102 ns         +0.103 ns
+data pins over 1 ns slew          744               248
+antenna nets                      1                 0
+clock skew (sign-off's figure)    0.359 ns          0.467 ns
+================================  ================  ================
+
+The flow's own final report read -0.18 ns. Every failing path of the
+report ends at the merger's beat registers (``hit_data``), from the
+merger's head state or from the prefetch readers. G1 has the wire table
+and the repair after the antennas, but not the SRAM clock lead of CK1. DRC,
+LVS and the rest of sign-off were not run on G1, and neither was the ECO.
