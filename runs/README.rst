@@ -97,6 +97,14 @@ E4     second ECO round on E3's        ECO route      --         --         --  
        database                                                                                       them untouched clock nets
 R7     make signoff, clean clone of    clock tree     -0.188     --         +0.081   --         --    stopped for R8
        1ffef97 (global route hook)
+R8     make signoff, clean clone of    detail place   -1.321     -153.9     --       0          --    as R6
+       d2bed1f (then cf461cf)
+R8     the same                        clock tree     -0.013     --         +0.081   --         --    699 hold buffers
+R8     the same                        global route   -0.006     --         +0.098   0          --    3 rounds of repair after
+                                                                                                      the antennas
+R8     the same                        GDS, timing    -0.439     -2.77      +0.105   0          0     20 endpoints, 249 slew pins,
+                                       sign-off                                                       no antenna net; stopped in
+                                                                                                      its ECO (estimate +0.023)
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
@@ -117,7 +125,8 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``ct1_ct5_clock_trunk.rst``, ``r2_designed_clock.rst``, ``ct6_clock_leaves.rst``,
 ``r3_clean_signoff.rst``, ``r4_front_and_leaves.rst``, ``r5_release_signoff.rst``, ``e1_eco_routed.rst``,
 ``e2_eco_neighbours.rst``, ``e3_eco_release.rst``, ``rc1_wire_parasitics.rst``,
-``r6_antenna_repair_order.rst``, ``ck1_sram_clock_lead.rst``, ``e4_second_eco_round.rst``, and
+``r6_antenna_repair_order.rst``, ``ck1_sram_clock_lead.rst``, ``e4_second_eco_round.rst``,
+``r8_flow_signoff.rst``, and
 the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``

@@ -96,8 +96,13 @@ Since the release, on main and not yet in a sign-off run:
 - the directed case `pair_new_tags`, and `make signoff` running the abstract
   check's self-test after the hand-off.
 
-Run R8, a clean `make signoff` of this state, had not finished when these
-notes were written; its figures are not in the table above.
+Run R8, a clean `make signoff` of this state, was stopped in its ECO stage.
+Sign-off's timing groups on its routed flow database (`runs/r8_flow_signoff.rst`)
+gave setup -0.439 ns at 20 endpoints (2.77 ns in all, against R5's 460 and
+147.4 ns), hold +0.105 ns, 249 slew pins, clocks passing and no antenna net.
+Every failing path ends at the merger's beat registers, and the ECO's first
+pass estimated +0.023 ns before it was stopped. These figures are not in the
+table above, which holds the last complete sign-off run.
 
 ## Layout of the repository
 
