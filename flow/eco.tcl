@@ -429,10 +429,15 @@ set antenna_rounds 0
 set pass_lines {}
 for {set pass 1} {$pass <= $passes} {incr pass} {
     lassign [snapshot] cells_pass nets_pass
+    foreach object $released { $object setDoNotTouch 1 }
     global_route -start_incremental
     if {$pass == 1} { buffer_ports }
     repair_block
     legalize $cells_pass
+
+    # The hold ends before routing, since the antenna repair must be free to put a diode on any
+    # net. In run G1's ECO it stopped on a held clock net (ODB-0373).
+    foreach object $released { $object setDoNotTouch 0 }
     check_placement
     lassign [changes $cells_pass $nets_pass] changed_cells removed_cells rerouted
     set near [neighbour_nets $changed_cells $rerouted]
@@ -484,7 +489,6 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     if {[dict get $routed setup_wns] >= 0 && [dict get $routed hold_wns] >= 0 && ![llength [dict get $routed slew data]] \
             && ![llength [dict get $routed cap data]]} break
 }
-foreach object $released { $object setDoNotTouch 0 }
 lassign [snapshot] cells_after
 lassign [changes $cells_before $nets_before] changed_cells removed_cells
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]

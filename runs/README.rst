@@ -91,6 +91,9 @@ G1     R6's tree, timing repaired      global route   -0.163     -6.1       +0.0
        again after the antenna repair                                                                 repair, before the new hook
 G1     the same, routed (six           GDS, timing    -0.358     -10.24     +0.103   0          0     248 slew pins, no antenna
        threads)                        sign-off                                                       net; ECO, DRC, LVS not run
+G1E    two-pass ECO (commit cf461cf)   ECO route      -0.183     -7.4       +0.080   --         0     99 cells changed; stopped in
+       on G1's database                                                                               the antenna repair (ODB-0373);
+                                                                                                      slack estimated
 CK1    R6's placement, SRAM clock      clock tree     -0.013     --         +0.081   --         --    skew 0.521 ns estimated (lead
        pins 0.25 ns ahead                                                                             0.4 ns: 0.680 ns)
 E4     second ECO round on E3's        ECO route      --         --         --       --         stop  DRT-0206 on 128 nets, 124 of
@@ -108,6 +111,7 @@ R8     the same                        GDS, timing    -0.439     -2.77      +0.1
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
+CI4    commit 4a5cd82 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global

@@ -47,4 +47,17 @@ main session reads that SPEF, so its own wires are never rewritten by
 extraction. The second pass then repairs on the routed parasitics. A smoke
 test of the new script with detailed routing cut to two iterations (run X2,
 stopped in its antenna rounds) and one with routing left out (X3) exercised
-the passes; the full ECO first runs on R8.
+the passes.
+
+The first full run of the passes, on G1's routed database (six threads),
+repaired 99 cells to an estimate of -0.183 ns (the rest being bank read
+captures, which G1 has without the SRAM clock lead), routed 531 nets to 0
+violations in 38 minutes, and then stopped in its antenna repair::
+
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net clknet_1_0_0_u_ring\/shift_clk
+
+The passes held the clock nets until the end of the last one, while the
+single pass had released them before routing. The hold now ends after each
+pass's legalization again, as before; X4 ran the passes with routing left
+out after that change. The ECO of R8 runs the version with the fault and
+was stopped before it reached its antenna repair.
