@@ -44,9 +44,10 @@ source $::env(PROJECT_DIR)/flow/global_route_pre.tcl
 # The platform's rules are nominal only. As in the hand-off extraction, every capacitance is
 # scaled through the unit line, up 12% for the slow corner and down 12% for the fast one.
 # Extraction rewrites the wires of every net in its own order, and the detailed router reads
-# wires in that order back with false segments that short whole rows of tracks. The block is
-# therefore timed on the flow's own SPEF until it is routed and written, and extracted only then.
-define_process_corner -ext_model_index 0 X
+# wires in that order back with false segments that short whole rows of tracks, or break the
+# connectivity of nets that it never touched (128 in a second ECO on an extracted database,
+# DRT-0206, run E4). The routed block is therefore extracted in a session of its own, from a copy
+# of the database, so the wires of this session are never rewritten.
 proc read_scaled {nominal name} {
     global spef_dir
     set channel [open $nominal r]
@@ -64,11 +65,19 @@ proc read_scaled {nominal name} {
 
 proc extract {name} {
     global spef_dir
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set copy $spef_dir/$name.odb
     set nominal $spef_dir/${name}_nominal.spef
-    write_spef $nominal
+    write_db $copy
+    set script $spef_dir/$name.tcl
+    set channel [open $script w]
+    puts $channel "read_db $copy"
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+    puts $channel "write_spef $nominal"
+    close $channel
+    exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $script > $spef_dir/$name.log 2>@1
     read_scaled $nominal $name
-    file delete $nominal
+    file delete $nominal $copy
 }
 
 # Figures
@@ -394,28 +403,6 @@ proc route {} {
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 
-# Extraction of a copy
-# Extraction writes every net's wire back in its own order, and the router reads wires in that
-# order back with false segments, which broke the connectivity of 128 untouched clock nets in a
-# second ECO on an extracted database (DRT-0206, run E4). Between passes the routed block is
-# therefore extracted in a session of its own, from a copy of the database.
-proc extract_copy {name} {
-    global spef_dir
-    set copy $spef_dir/$name.odb
-    set nominal $spef_dir/${name}_nominal.spef
-    write_db $copy
-    set script $spef_dir/$name.tcl
-    set channel [open $script w]
-    puts $channel "read_db $copy"
-    puts $channel "define_process_corner -ext_model_index 0 X"
-    puts $channel "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
-    puts $channel "write_spef $nominal"
-    close $channel
-    exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $script > $spef_dir/$name.log 2>@1
-    read_scaled $nominal $name
-    file delete $nominal $copy
-}
-
 # Passes
 # Each pass repairs, legalizes only what it changed and routes that again. The first times the
 # nets that it changes on placement estimates, which take the straight Steiner length, while the
@@ -479,7 +466,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         break
     }
 
-    extract_copy pass$pass
+    extract pass$pass
     set routed [measure]
     append line [format ", routed setup %.3f ns at %d endpoints, hold %.3f ns, %d data slew pins" \
         [dict get $routed setup_wns] [llength [dict get $routed setup_paths]] [dict get $routed hold_wns] \

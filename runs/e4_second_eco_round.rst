@@ -59,5 +59,7 @@ violations in 38 minutes, and then stopped in its antenna repair::
 The passes held the clock nets until the end of the last one, while the
 single pass had released them before routing. The hold now ends after each
 pass's legalization again, as before; X4 ran the passes with routing left
-out after that change. The ECO of R8 runs the version with the fault and
+out after that change, and X5 likewise after the final extraction was
+moved to the same separate session (same figures as X4: -0.122 ns, hold
++0.020 ns). The ECO of R8 runs the version with the fault and
 was stopped before it reached its antenna repair.
