@@ -112,6 +112,7 @@ CI1    commit 81c17ac (CI)             global place   --         --         --  
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
 CI4    commit 4a5cd82 (CI)             global place   --         --         --       --         --    every CI step passed
+CI5    commit c6080db (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
