@@ -108,6 +108,10 @@ R8     the same                        global route   -0.006     --         +0.0
 R8     the same                        GDS, timing    -0.439     -2.77      +0.105   0          0     20 endpoints, 249 slew pins,
                                        sign-off                                                       no antenna net; stopped in
                                                                                                       its ECO (estimate +0.023)
+S5     select register per word        detail place   -1.779     -271.2     --       0          --    57,830 placed (unlanded)
+       (patch on commit 6ed2a34)
+S5     the same                        clock tree     -0.080     --         --       --         --    1,516 hold buffers
+S5     the same                        global route   -0.034     --         --       0          --    stopped
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
