@@ -395,12 +395,52 @@ proc neighbour_nets {changed_cells rerouted} {
 
 # Detailed routing
 # The settings of the flow's own run. The layers (Metal2 to Metal5) come from the global route
-# settings above, and the clock nets keep the non-default rule that the database carries.
+# settings above.
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 file delete $drc_report
+
+# The router reads the clock nets' double-width wires back with their non-default rule as 456
+# spacing violations on Metal4 and Metal5 in the flow's clean database (3 without the rule, run
+# D1), and rips those nets up. The wires it writes back for them lose segments: 123 clock nets
+# had no wire capacitance after R8's ECO. The rules are therefore taken off the nets while the
+# router runs and put back after it. The wires keep their width, which their path rules carry.
+# Even so the router rewrites a few clock nets. In run E5 it broke the two clock port nets
+# (core_clk lost its Metal4 run from the port to the root buffers), and with those kept it broke
+# three nets that it had rerouted for the rule-free violations (run E6). The ECO changes no clock
+# net, so the wire of every clock net is copied before routing, the copies are kept detached
+# from any net, and they replace the router's wires afterwards. A net that gained a pin since
+# the start, such as an antenna diode, is left to the router.
+set clock_pins [dict create]
+foreach net [$block getNets] {
+    if {[clock_net $net]} { dict set clock_pins $net [llength [$net getITerms]] }
+}
+
 proc route {} {
-    global drc_report
+    global drc_report block clock_pins
+    set ruled {}
+    set kept {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend ruled $net $rule
+            $net setNonDefaultRule NULL
+        }
+        if {[dict exists $clock_pins $net] && [dict get $clock_pins $net] == [llength [$net getITerms]]
+            && [$net getWire] ne "NULL"} {
+            set holder [odb::dbNet_create $block [$net getName]_kept_wire]
+            set copy [odb::dbWire_create $holder]
+            $copy append [$net getWire]
+            $copy detach
+            odb::dbNet_destroy $holder
+            lappend kept $net $copy
+        }
+    }
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    foreach {net rule} $ruled { $net setNonDefaultRule $rule }
+    foreach {net copy} $kept {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        $copy attach $net
+    }
 }
 
 # Passes

@@ -105,9 +105,23 @@ R8     make signoff, clean clone of    detail place   -1.321     -153.9     --  
 R8     the same                        clock tree     -0.013     --         +0.081   --         --    699 hold buffers
 R8     the same                        global route   -0.006     --         +0.098   0          --    3 rounds of repair after
                                                                                                       the antennas
-R8     the same                        GDS, timing    -0.439     -2.77      +0.105   0          0     20 endpoints, 249 slew pins,
-                                       sign-off                                                       no antenna net; stopped in
-                                                                                                      its ECO (estimate +0.023)
+R8     the same                        GDS, sign-off  -0.439     -2.77      +0.105   0          0     release 1.1: sign-off run on
+                                                                                                      the flow database
+                                                                                                      (SIGNOFF_VARIANT = base); 249
+                                                                                                      slew pins, no antenna net,
+                                                                                                      DRC and LVS pass
+R8E    R8's ECO (commit 6ed2a34)       ECO, GDS       -0.408     -2.19      +0.052   --         0     own extraction; 123 clock
+                                                                                                      nets without wire capacitance
+D1     R8's flow database, ECO route   ECO route      --         --         --       --         456   Metal4/5 spacing within 196
+       with nothing changed (five                                                                     clock nets; 3 with the rules
+       threads, first iteration)                                                                      off; stopped
+E5     ECO with the rules off for the  ECO, GDS       -0.237     -1.70      +0.067   --         0     6 clock nets changed, core_clk
+       router, on R8's database                                                                       broken; own extraction
+E6     E5 with the clock port nets'    ECO, GDS       -0.247     -2.32      +0.072   --         0     3 rerouted clock nets broken;
+       wires kept                                                                                     own extraction
+E7     E5 with every clock net's wire  ECO, GDS       -0.248     -2.39      +0.075   --         0     1 clock net with one via
+       kept (the landed ECO script)                                                                   fewer; own extraction; not
+                                                                                                      signed off
 S5     select register per word        detail place   -1.779     -271.2     --       0          --    57,830 placed (unlanded)
        (patch on commit 6ed2a34)
 S5     the same                        clock tree     -0.080     --         --       --         --    1,516 hold buffers
