@@ -9,9 +9,9 @@ A square at the northeast corner is left empty for the chip's aging monitor.
 What the ports do is given in the interface document, and the design in the
 specification.
 
-The figures come from run R5, ``make signoff`` from a clean checkout of
-release 1.0 (commit f26cc97), where the table names it, and otherwise from
-run R2c, whose floorplan, pin bands and grid R5 shares. The block is not
+The figures come from run R8, ``make signoff SIGNOFF_VARIANT=base`` from a
+clean checkout of commit 6ed2a34 (release 1.1), where the table names it, and
+otherwise from run R2c, whose floorplan, pin bands and grid R8 shares. The block is not
 signed off (see Status), so each table names its run. A figure marked *fast*
 rests on the kit's SRAM fast view, which is characterized at -55 C (see
 Status).
@@ -217,7 +217,7 @@ latches. The chains are stitched by placement after global placement.
 
 =========  ========  ==================  ===================
 Chains     Clock     Registers each      Falling-edge
-                     (R5)                registers each (R2c)
+                     (R8)                registers each (R2c)
 =========  ========  ==================  ===================
 0 to 14    core_clk  472 to 474          17 or 18
 15         ring_clk  105                 0
@@ -268,12 +268,12 @@ down to the crossings and the drop of the block's grid below them add, so the
 two share that limit. We take 0.5% of the supply (6 mV) for the block, which
 leaves 1.5% (18 mV) to the chip's grid from its pads to the crossings. The
 drop of the block alone, fed at all crossings with the workload power at the
-typical corner, was 1.41 mV (0.12%) on VDD and 1.89 mV (0.16%) on VSS in run
-R5, under a third of its share. This is an estimate, because the SRAMs enter the
+typical corner, was 1.49 mV (0.12%) on VDD and 1.21 mV (0.10%) on VSS in run
+R8, under a third of its share. This is an estimate, because the SRAMs enter the
 analysis as abstracts without their internal grid. The sign-off command
 holds the block to the whole 2%, so the 0.5% share rests on this figure.
 
-Nothing of the block is on TopMetal2. In R5 the TopMetal2 check finds no
+Nothing of the block is on TopMetal2. In R8 the TopMetal2 check finds no
 shape and no pair under the kit's rule TM2.bR, which the chip's straps must
 keep among themselves. Two TopMetal2 lines must be at least 5 um apart where
 one of them is wider than 5 um and they run side by side for more than
@@ -282,9 +282,9 @@ one of them is wider than 5 um and they run side by side for more than
 ================================  ===============================  ====
 Figure                            Value                            Run
 ================================  ===============================  ====
-power on the workload, typical    34.7 mW, estimate                R5
-static IR drop, VDD / VSS         1.41 mV / 1.89 mV, estimate      R5
-TopMetal2 shapes                  0                                R5
+power on the workload, typical    35.4 mW, estimate                R8
+static IR drop, VDD / VSS         1.49 mV / 1.21 mV, estimate      R8
+TopMetal2 shapes                  0                                R8
 ================================  ===============================  ====
 
 SRAM pins
@@ -310,40 +310,38 @@ be exercised through the streams and the hit port.
 Status
 ------
 
-The block is not signed off. Release 1.0 is commit f26cc97, on which run R5
-ran ``make signoff`` from a clean checkout. The sign-off command's verdict
-was SIGNOFF FAIL: 24 groups passed, the antenna group failed on one net, and
-slack, electrical and goals stayed open. These are its results:
+The block is not signed off. Release 1.1 is run R8, ``make signoff
+SIGNOFF_VARIANT=base`` from a clean checkout of commit 6ed2a34, which signed
+off the flow's routed database; that commit's ECO stage broke clock wires
+and was not used. The sign-off command's verdict was SIGNOFF FAIL: 24 groups
+passed, slack, electrical and goals stayed open, and the antenna group
+failed only because its open-item row was still listed with no net left
+under it. These are its results:
 
 =================================================  ========================================================
-Check                                              R5 result
+Check                                              R8 result
 =================================================  ========================================================
-detailed route                                     0 violations; one net over the antenna ratio (Metal2,
-                                                   307 against 200) after five repair rounds
-sign-off timing (slack, clocks, electrical,        setup -1.669 ns at slow, aged (460 endpoints). Hold
-corners, parasitics, exceptions, constraints)      +0.102 ns, *fast*. 744 data pins over the 1 ns slew
-                                                   limit at slow and 6 at typical. Clock group passes,
-                                                   every port buffered
+detailed route                                     0 violations; no net over the antenna ratio
+sign-off timing (slack, clocks, electrical,        setup -0.439 ns at slow, aged (20 endpoints, all at the
+corners, parasitics, exceptions, constraints)      merger's beat registers). Hold +0.105 ns, *fast*. 249
+                                                   data pins over the 1 ns slew limit at slow, none at
+                                                   typical. Clock group passes, every port buffered
 clock check, both modes                            insertion, skew and slew within their limits. Trunk
                                                    wire on Metal2 and Metal3 (specification, section
                                                    Clock tree)
-power and static IR drop                           34.7 mW on the workload at typical, estimate;
-                                                   0.12% on VDD and 0.16% on VSS
+power and static IR drop                           35.4 mW on the workload at typical, estimate;
+                                                   0.12% on VDD and 0.10% on VSS
 DRC and LVS                                        DRC passes; LVS passes with the SRAMs as black boxes
-function (bench, coverage, mutants, equivalence,   pass; 24 of 23,643 equivalence points rest on random
+function (bench, coverage, mutants, equivalence,   pass; 24 of 23,655 equivalence points rest on random
 gate simulation, crossings)                        cycles rather than a proof
 scan shift simulation on the final netlist         passes on all 16 chains
 TopMetal2 check                                    no shape, TM2.bR met
-hand-off abstract check                            keep-out open and nothing of the layout in it,
-                                                   606 pins as built, supply pins on TopMetal1 only
 =================================================  ========================================================
 
-The failing setup paths run mostly from the prefetch readers in the channels
-to the merger at the east edge, and the slew misses are on the same long
-nets. Since the release the flow estimates wire load with a table fitted to
-the sign-off extraction, and an ECO stage routes clean, but no sign-off run
-holds them yet. The LVS compares the SRAMs as black boxes, so it does not
-cover them.
+The failing setup paths run from the prefetch readers in the channels to
+the merger at the east edge, and the slew misses are on the same long nets.
+The ECO stage that is meant to close them is not in a sign-off run yet. The
+LVS compares the SRAMs as black boxes, so it does not cover them.
 
 The kit gives the SRAM fast view at 1.32 V and -55 C only, while the
 standard cells' fast corner is at 1.32 V and -40 C. The flow, the clock check

@@ -56,9 +56,52 @@ minimum-size gates on long wires (``sg13g2_a22oi_1`` driving 32 fF at
 extraction read as met. The flow's final report and sign-off differ by
 0.48 ns here, and by 0.18 ns on G1.
 
-The ECO stage of R8 started on this database. Its first pass estimated
-+0.023 ns at no failing endpoint and 26 slew pins after 105 cells were
-added or changed (558 nets to route again), and was routing when the
-session ended. Not run on R8: the ECO's route and second pass, the own
-checks, the rest of sign-off (DRC, LVS, power, IR and the functional
-groups) and the hand-off.
+The ECO stage of R8 was stopped in its route at the end of that session,
+since it carried a fault that was fixed in commit c6080db.
+
+ECO and sign-off of the flow database
+-------------------------------------
+
+In the next session the clone was moved to commit 6ed2a34, which changes
+only ``flow/eco.tcl`` and records, and ``make signoff`` reran only the ECO
+(75 minutes, eight threads). By its own extraction it ended at -0.408 ns at
+26 endpoints with 25 slew pins, but ``make check-clock`` on its layout found
+123 clock nets without wire capacitance and 8,565.6 um of trunk wire off
+Metal4 and Metal5: the ECO's router had broken clock wires that it never
+meant to touch (run E5). That run was stopped in its own checks, and
+``make signoff SIGNOFF_VARIANT=base`` was run instead in the same clone. It
+reused the ECO stage as built, ran the own checks and the sign-off command
+on the flow's routed database, and wrote the hand-off views from it::
+
+    PASS  drc          3 of 3 items passed, 11376 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    SIGNOFF FAIL colyton_cpe (not signed off): 24 passed; failed: antenna;
+        open: slack, electrical, goals; not applicable: lock, frozen, rebuilt,
+        levels, faults, record
+
+The antenna group failed on one item only, ``pending/*``: no net breaks the
+rule, and the open-item row for the antenna, which still carried R5's net,
+had to go. The timing groups gave the figures above. Own checks on the flow
+database: ``check-clock`` passes everything but the trunk layers (insertion
+2.440 ns and skew 0.517 ns at slow, 1.078 ns and 0.232 ns at fast, worst tree
+slew 0.295 ns, 3,905.6 um of trunk wire on Metal2 and Metal3 on 624 nets, no
+net without wire capacitance), and its self-test, ``check-topmetal2``,
+``xcheck``, their self-tests and ``scan-shift-final`` (16 chains of at most
+474 flops and the ring chain of 105) pass. The ECO stage itself fails, as
+its report lists violations, so ``make signoff`` failed as a whole.
+
+===================================  ==================  ==================
+Sign-off figure                      R5 (release 1.0)    R8 (release 1.1)
+===================================  ==================  ==================
+setup WNS, slow, aged                -1.669 ns           -0.439 ns
+setup endpoints failing              460                 20
+hold WNS, fast                       +0.102 ns           +0.105 ns
+data pins over 1 ns slew             744                 249
+antenna nets                         1                   0
+static IR drop, VDD and VSS          0.12%, 0.16%        0.12%, 0.10%
+power on the workload, typical       34.7 mW             35.4 mW
+DRC run time                         8,858 s             11,376 s
+===================================  ==================  ==================
+
+DRC shared the machine with the ECO runs E5 to E7, so its run time does
+not compare with R5's.

@@ -9,21 +9,26 @@ puts the hits back in event order, and a merger sends up to four hits a cycle
 on a 128-bit port. The block runs at 120 MHz on IHP SG13G2 with eight kit SRAMs
 and is configured over the chip's register ring at 20 MHz.
 
-![Routed block (run R5, release 1.0): SRAM rows with the lane back ends and prefetch buffers in the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_routed.png)
+![Routed block (run R8, release 1.1): SRAM rows with the lane back ends and prefetch buffers in the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_routed.png)
 
-The block is **not signed off**. Release 1.0 is commit f26cc97: run R5 ran
-`make signoff` on it from a clean checkout, and its hand-off views were built
-by the same run (`runs/r5_release_signoff.rst`). The sign-off command's
-verdict on it was
+The block is **not signed off**. Release 1.1 is run R8: `make signoff
+SIGNOFF_VARIANT=base` on a clean clone of commit 6ed2a34 (whose flow inputs
+are those of commit d2bed1f, where R8's flow stages ran). It signs off the
+flow's routed database rather than the ECO stage's, because that commit's
+ECO broke clock wires (`runs/e5_eco_clock_wires.rst`). The hand-off views
+were built by the same run (`runs/r8_flow_signoff.rst`). The sign-off
+command's verdict was
 
     SIGNOFF FAIL colyton_cpe (not signed off): 24 passed; failed: antenna; open: slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Closed in R5: function, coverage, mutants, equivalence, crossings,
+The antenna group failed only on its open-item row: no net breaks the
+antenna rule, and the command asked for the row to be removed, which it
+now is. Closed in R8: function, coverage, mutants, equivalence, crossings,
 constraints, clocks (insertion, skew, slew), hold, capacitance, fanout,
-placement, grid, routing, power, IR drop, DRC and LVS. Open: setup, data
-slew, one antenna net, trunk wire below Metal4 and the latency bound.
+antennas, placement, grid, routing, power, IR drop, DRC and LVS. Open:
+setup, data slew, trunk wire below Metal4 and the latency bound.
 
-Every figure in the table below comes from R5 unless the row says otherwise.
+Every figure in the table below comes from R8 unless the row says otherwise.
 What is open is listed item by item in the release notes and in
 `signoff/pending`.
 
@@ -31,78 +36,64 @@ What is open is listed item by item in the release notes and in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | R5, bench `test=workload` |
-| Rate with independent lane counts | reported | 3.873 | R5, bench `test=independent` |
-| Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: worst 188 after `hit_ready` was low, 37 in the directed cases | R5, bench, every event measured |
-| Bench runs, RTL and gate level | all pass | 12 of 12 on the RTL; gate-level runs pass | R5, `signoff` bench and gatesim |
-| Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | R5, `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control (survivors: the reset of `u_config.decode`, which no check drawn from the specification can catch, and the slot table's pair compare, caught since commit 535a290 by the case `pair_new_tags`) | R5, `signoff` mutants |
-| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 57,128 after placement, 61,724 instances in the final netlist (without fill) with the clock tree, padding, hold and repair buffers and diodes | R5 |
-| Starting utilization | 52% | 52% set in the floorplan, 53.9% placed (cells and macros over the core less the keep-out) | R5 |
-| Routed setup slack, slow corner, aged | 0 | -1.669 ns, 460 of 14,935 endpoints, 147.4 ns in all (readers to merger 190, lanes to slot table 92) | R5, `signoff` slack |
-| Routed hold slack | 0 | +0.102 ns at fast, every corner and mode passes | R5, `signoff` slack |
-| Clock insertion delay | at most 2.7 ns | 2.527 ns (slow, aged), 1.130 ns (fast) | R5, `make check-clock` (func) |
-| Clock skew | at most 0.6 ns | 0.488 ns (slow), 0.195 ns (fast) | R5, `make check-clock` (func) |
-| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,603 tree pins over 0.4 ns (worst 0.286 ns); sign-off's clock group passes | R5, `make check-clock` (func and shift) and `signoff` clocks |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk wire | 4,387.5 um of trunk wire on Metal2 and Metal3 beyond pin access on 684 nets; no narrow trunk wire | R5, trunk report of `make check-clock` |
-| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | 744 pins over 1 ns at slow (worst 1.865 ns) and 6 at typical (1.086 ns), all on long reader-to-merger nets; capacitance and fanout pass; every port buffered | R5, `signoff` electrical |
-| Antenna ratio | kit rules | 1 net over (Metal2, 307 against 200) after five repair rounds; the only failure of the verdict | R5, `signoff` antenna |
-| Nothing on TopMetal2, TM2.bR | none | 0 shapes | R5, `make check-topmetal2` |
-| Static IR drop | at most 2% per rail | 1.41 mV (0.12%) on VDD, 1.89 mV (0.16%) on VSS, fed at the TopMetal1 crossings | R5, `signoff` ir |
-| Power on the workload | reported | 34.7 mW at typical | R5, `signoff` power |
-| Routing | clean | no global-route overflow, 0 detailed-route violations, 209 diodes | R5 |
-| DRC and LVS | clean | DRC passes (3 of 3 items, 8,858 s), no waiver; LVS passes with the SRAMs as black boxes | R5, `signoff` drc and lvs |
-| Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 474 core flops and a ring chain of 105, shifted on the final netlist | R5, `make scan-shift-final` |
-| No unknown control output after reset | none | passes | R5, `make xcheck` |
+| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | R8, bench `test=workload` |
+| Rate with independent lane counts | reported | 3.873 | R8, bench `test=independent` |
+| Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: worst 188 after `hit_ready` was low, 37 in the directed cases | R8, bench, every event measured |
+| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items | R8, `signoff` bench and gatesim |
+| Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | R8, `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: the reset of `u_config.decode`, which no check drawn from the specification can catch) | R8, `signoff` mutants |
+| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 45,624 after synthesis, 57,142 after placement, before the clock tree, padding, hold and repair buffers and diodes | R8 |
+| Starting utilization | 52% | 52% set in the floorplan, 53.9% placed (cells and macros over the core less the keep-out) | R8 |
+| Routed setup slack, slow corner, aged | 0 | -0.439 ns, 20 of 14,942 endpoints, 2.77 ns in all, every one at the merger's beat registers (R5: -1.669 ns at 460) | R8, `signoff` slack |
+| Routed hold slack | 0 | +0.105 ns at fast, every corner and mode passes | R8, `signoff` slack |
+| Clock insertion delay | at most 2.7 ns | 2.440 ns (slow, aged), 1.078 ns (fast) | R8, `make check-clock` (func) |
+| Clock skew | at most 0.6 ns | 0.517 ns (slow), 0.232 ns (fast) | R8, `make check-clock` (func) |
+| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,511 tree pins over 0.4 ns (worst 0.295 ns); sign-off's clock group passes | R8, `make check-clock` (func and shift) and `signoff` clocks |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets; no narrow trunk wire | R8, trunk report of `make check-clock` |
+| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | 249 pins over 1 ns at slow (worst 1.304 ns), none at typical, on the long reader-to-merger nets (R5: 744); capacitance and fanout pass; every port buffered | R8, `signoff` electrical |
+| Antenna ratio | kit rules | no net over the ratio | R8, `signoff` antenna |
+| Nothing on TopMetal2, TM2.bR | none | 0 shapes | R8, `make check-topmetal2` |
+| Static IR drop | at most 2% per rail | 1.49 mV (0.12%) on VDD, 1.21 mV (0.10%) on VSS, fed at the TopMetal1 crossings | R8, `signoff` ir |
+| Power on the workload | reported | 35.4 mW at typical | R8, `signoff` power |
+| Routing | clean | no global-route overflow, 0 detailed-route violations | R8 |
+| DRC and LVS | clean | DRC passes (3 of 3 items, 11,376 s), no waiver; LVS passes with the SRAMs as black boxes | R8, `signoff` drc and lvs |
+| Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 474 core flops and a ring chain of 105, shifted on the final netlist | R8, `make scan-shift-final` |
+| No unknown control output after reset | none | passes | R8, `make xcheck` |
 
 The timing figures rest on the kit's SRAM Liberty views as given, whose fast
 view is characterized at -55 C while the fast corner is at -40 C.
 
-## Release notes, 1.0
+## Release notes, 1.1
 
-Release 1.0 hands over the routed database of R5 with the views of
+Release 1.1 hands over the routed flow database of R8 with the views of
 `make handoff` (GDS, netlists, SPEF, Liberty, SDC, LEF, long-life set-up,
 summaries and a manifest; see `doc/integration.rst`). It is not signed off.
-Open at the release, each with its figure in R5:
+Against release 1.0 (run R5, commit f26cc97) it has a lane copy of the table
+access request (study S4), a wire table for the flow's estimates fitted to
+sign-off's extraction (run RC1), a second timing repair at global route
+after the antenna repair (runs R6 and G1), and SRAM clock pins aimed
+0.25 ns ahead of the registers (run CK1). Open at the release, each with its
+figure in R8:
 
-- Setup at the slow corner, aged: -1.669 ns at 460 endpoints, mostly the
-  wire of about 700 um from the prefetch readers in the channels to the
-  merger at the east edge.
-- Data slew: 744 pins over 1 ns at slow and 6 at typical, on the same long
-  nets.
-- Antenna: one net, lane 2's table access request, over the Metal2 ratio.
-- Clock trunk wire below Metal4: 4,387.5 um on 684 nets, from the detailed
+- Setup at the slow corner, aged: -0.439 ns at 20 endpoints, all at the
+  merger's beat registers, from the prefetch readers' select and count
+  registers through minimum-size gates on long wires.
+- Data slew: 249 pins over 1 ns at slow, on the same long nets.
+- Clock trunk wire below Metal4: 3,905.6 um on 624 nets, from the detailed
   router (three attempts recorded in `runs/`).
 - Latency bound: not guaranteed for every stream at 4.0 words a cycle
   (worst 188 cycles in the bench after `hit_ready` was low; three attempts
   recorded in `runs/`).
 
-Since the release, on main and not yet in a sign-off run:
+The ECO stage, which is meant to close the first two, ran on R8's database
+but broke 123 clock nets' wires (its router rewrites clock wires that it
+reads back, run E5), so its result was not signed off.
 
-- a lane copy of the table access request (study S4);
-- a wire table for the flow's estimates fitted to sign-off's extraction (run
-  RC1, which found Metal5's capacitance underestimated by more than half on
-  the nets that miss slew);
-- a second timing repair at global route after the antenna repair, whose
-  diodes and jumpers had taken the block from -0.163 to -1.826 ns unrepaired
-  (runs R6 and G1);
-- SRAM clock pins aimed 0.25 ns ahead of the registers by the clock balance,
-  since balanced like any other sink they came 0.6 ns after their capture
-  registers (run CK1: -0.188 to -0.013 ns after the tree);
-- the ECO stage in `make signoff`, in two passes, the second on an
-  extraction of the first pass's routed block (run E3 on R5's database with
-  one pass: -1.669 to -1.074 ns, 744 to 116 slew pins, no antenna net; run E4
-  showed why the passes share one session);
-- the directed case `pair_new_tags`, and `make signoff` running the abstract
-  check's self-test after the hand-off.
-
-Run R8, a clean `make signoff` of this state, was stopped in its ECO stage.
-Sign-off's timing groups on its routed flow database (`runs/r8_flow_signoff.rst`)
-gave setup -0.439 ns at 20 endpoints (2.77 ns in all, against R5's 460 and
-147.4 ns), hold +0.105 ns, 249 slew pins, clocks passing and no antenna net.
-Every failing path ends at the merger's beat registers, and the ECO's first
-pass estimated +0.023 ns before it was stopped. These figures are not in the
-table above, which holds the last complete sign-off run.
+Since the release, on main and not yet in a sign-off run: the ECO's router
+runs with the nets' non-default rules taken off, and the wire of every
+clock net is copied before it runs and put back after. On R8's database
+(run E7) that left the clock tree whole and gave -0.248 ns at 23 endpoints
+and 23 slew pins by the ECO's own extraction (`runs/e5_eco_clock_wires.rst`).
 
 ## Layout of the repository
 
@@ -180,5 +171,9 @@ added or changed, and routes again the changed nets and the nets whose wire
 lies over a changed cell, then repairs antennas. The first pass times the
 nets that it changes on placement estimates; the second repairs on an
 extraction of the first pass's routed block, so it sees those nets as
-routed. The stage fails while its own report lists violations, and
-`make signoff` signs off its variant.
+routed. The router runs with the nets' non-default rules taken off, and the
+wire of every clock net is copied before it runs and put back after, since
+the router breaks clock wires that it reads back (run E5). The stage fails
+while its own report lists violations, and `make signoff` signs off its
+variant (`SIGNOFF_VARIANT=base` signs off the flow's routed database
+instead, as in run R8).
