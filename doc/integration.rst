@@ -336,6 +336,8 @@ function (bench, coverage, mutants, equivalence,   pass; 24 of 23,655 equivalenc
 gate simulation, crossings)                        cycles rather than a proof
 scan shift simulation on the final netlist         passes on all 16 chains
 TopMetal2 check                                    no shape, TM2.bR met
+hand-off abstract check                            keep-out open and nothing of the layout in it,
+                                                   606 pins as built, supply pins on TopMetal1 only
 =================================================  ========================================================
 
 The failing setup paths run from the prefetch readers in the channels to

@@ -119,9 +119,9 @@ E5     ECO with the rules off for the  ECO, GDS       -0.237     -1.70      +0.0
        router, on R8's database                                                                       broken; own extraction
 E6     E5 with the clock port nets'    ECO, GDS       -0.247     -2.32      +0.072   --         0     3 rerouted clock nets broken;
        wires kept                                                                                     own extraction
-E7     E5 with every clock net's wire  ECO, GDS       -0.248     -2.39      +0.075   --         0     1 clock net with one via
-       kept (the landed ECO script)                                                                   fewer; own extraction; not
-                                                                                                      signed off
+E7     E5 with every clock net's wire  ECO, GDS       -0.248     -2.39      +0.075   --         0     own extraction; check-clock:
+       kept (the landed ECO script)                                                                   1 clock net rewritten narrow
+                                                                                                      (20.2 um); not signed off
 S5     select register per word        detail place   -1.779     -271.2     --       0          --    57,830 placed (unlanded)
        (patch on commit 6ed2a34)
 S5     the same                        clock tree     -0.080     --         --       --         --    1,516 hold buffers

@@ -76,15 +76,33 @@ after, setup WNS (endpoints)   -0.408 (26)  -0.237 (14)  -0.247 (23)  -0.248 (23
 after, setup TNS               -2.186 ns    -1.695 ns    -2.315 ns    -2.386 ns
 after, hold WNS                +0.052 ns    +0.067 ns    +0.072 ns    +0.075 ns
 after, data slew pins          25           23           23           23
-clock nets changed             196          6            4            1
+clock nets changed (length,    196          6            4            1
+vias)
 run time, eight threads        75 min       59 min       39 min       39 min
 =============================  ===========  ===========  ===========  ===========
 
 The figures after each ECO are its own extraction, scaled as in the
-hand-off. E5's still rest on the broken ``core_clk``. In E7 the one clock
-net that differs from R8's is a leaf net with one via fewer and the same
-wire length (not inspected further), and no extraction warned of a net that
-starts at no pin. Of E7's 23 failing endpoints its report lists 20: the
-merger's beat registers, two count registers of reader 1 and a front clock
-gate enable of reader 2.
+hand-off. E5's still rest on the broken ``core_clk``. Of E7's 23 failing
+endpoints its report lists 20: the merger's beat registers, two count
+registers of reader 1 and a front clock gate enable of reader 2.
+
+``make check-clock VARIANT=base_eco`` on E7's layout::
+
+    PASS parasitics: ... 0 routed clock nets without wire capacitance
+    PASS sinks: 7209 sinks, ... 0 other pins on clock nets
+    PASS insertion core_clk slow: 2.444 ns (limit 2.7)
+    PASS skew core_clk slow: 0.521 ns (limit 0.6)
+    FAIL trunk layers: 3905.6 um of trunk wire off Metal4/Metal5 beyond pin access on 624 nets
+    FAIL trunk width: 20.2 um of trunk wire on Metal4/Metal5 narrower than 0.4 um beyond pin access on 1 nets
+
+Insertion and skew pass at both corners, and slew in both modes. The trunk
+layers are R8's to the tenth of a micron. The narrow wire is one clock net,
+``clock_pad_net_14320448``, which the router moved by 0.48 um and wrote
+back at the default width, and which the ECO did not put back. Its wire
+length and via count are R8's, so the comparison of clock nets above, which
+rests on those two figures, missed it, and it may have missed others. Why
+its copy was not put back was not found. The ECO's clock fix is therefore
+not complete: a full comparison of every clock wire with the source's, and
+sign-off's DRC and LVS of an ECO layout, are still to come.
+
 

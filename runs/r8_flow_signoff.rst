@@ -87,8 +87,12 @@ database: ``check-clock`` passes everything but the trunk layers (insertion
 slew 0.295 ns, 3,905.6 um of trunk wire on Metal2 and Metal3 on 624 nets, no
 net without wire capacitance), and its self-test, ``check-topmetal2``,
 ``xcheck``, their self-tests and ``scan-shift-final`` (16 chains of at most
-474 flops and the ring chain of 105) pass. The ECO stage itself fails, as
-its report lists violations, so ``make signoff`` failed as a whole.
+474 flops and the ring chain of 105) pass. The run ended with
+``make signoff: failed: eco check-clock signoff``: the ECO stage fails while
+its report lists violations, ``check-clock`` fails on the trunk layers, and
+the sign-off command did not pass. The hand-off views were written, and the
+abstract check passed every item (606 pins as built, keep-out open, supply
+pins on TopMetal1 only), as did its self-test on all five planted faults.
 
 ===================================  ==================  ==================
 Sign-off figure                      R5 (release 1.0)    R8 (release 1.1)

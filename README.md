@@ -92,8 +92,10 @@ reads back, run E5), so its result was not signed off.
 Since the release, on main and not yet in a sign-off run: the ECO's router
 runs with the nets' non-default rules taken off, and the wire of every
 clock net is copied before it runs and put back after. On R8's database
-(run E7) that left the clock tree whole and gave -0.248 ns at 23 endpoints
-and 23 slew pins by the ECO's own extraction (`runs/e5_eco_clock_wires.rst`).
+(run E7) the ECO then gave -0.248 ns at 23 endpoints and 23 slew pins by its
+own extraction, and its clock tree passed `make check-clock` except for one
+clock net that the router rewrote at the default width (20.2 um) and the
+trunk layers as in R8 (`runs/e5_eco_clock_wires.rst`).
 
 ## Layout of the repository
 
