@@ -131,6 +131,7 @@ CI2    commit aaaa343 (CI)             global place   --         --         --  
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
 CI4    commit 4a5cd82 (CI)             global place   --         --         --       --         --    every CI step passed
 CI5    commit c6080db (CI)             global place   --         --         --       --         --    every CI step passed
+CI6    commit b73d9ce (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
