@@ -231,6 +231,7 @@ foreach net [$block getNets] {
 set register_masters [lsort -unique [lmap register [all_registers -cells] { get_property $register ref_name }]]
 set_dont_use $register_masters
 note "[llength $released] clock nets held, registers barred from resizing: $register_masters"
+set size_barred [concat $::env(ECO_DONT_USE) $register_masters]
 
 # Edits
 # Nets that the edits change get placement estimates, and the others keep their extracted
@@ -278,6 +279,101 @@ proc repair_block {} {
     note "setup repaired"
     repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
     note "hold repaired"
+}
+
+# Sizing on the routed extraction
+# The repairs above time the nets that they make on Steiner estimates, and those read worse once
+# routed: pass 1 of run E7 estimated +0.023 ns and routed -0.254, and a second repair of the same
+# kind, on pass 1's extraction, estimated -0.060 and routed -0.248. A resized cell keeps its
+# wires, so a resize reads off the extraction as it will route, but for its own pin access. On
+# E7's layout one inverter of the worst path, sized up from 1 to 4, took that path from -0.248 to
+# +0.163 ns, and resizing and pin swaps alone reached +0.021 ns at every endpoint (22 cells, run
+# X1). The last pass therefore only resizes and swaps pins, and keeps the extracted parasitics of
+# the nets that it changes. Data slew misses go first: each round puts the driver of every net
+# over the limit one size up in its family.
+proc stronger_cell {master} {
+    global size_barred
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} { return "" }
+    set best ""
+    foreach cell [get_lib_cells */${family}_*] {
+        set name [get_name $cell]
+        if {![regexp {_([0-9]+)$} $name -> other] || "${family}_$other" ne $name} continue
+        if {$other <= $size || $name in $size_barred} continue
+        if {$best eq "" || $other < [lindex $best 1]} { set best [list $name $other] }
+    }
+    return [lindex $best 0]
+}
+
+proc size_for_slew {} {
+    global register_masters
+    set resized 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set drivers {}
+        foreach entry [dict get [limit_violators -max_slew] data] {
+            set net [pin_net [lindex $entry 0]]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+            }
+        }
+        set changed 0
+        foreach inst [lsort -unique $drivers] {
+            set master [[$inst getMaster] getName]
+            if {[$inst isDoNotTouch] || $master in $register_masters} continue
+            set stronger [stronger_cell $master]
+            set cell [sta::find_instance [$inst getName]]
+            if {$stronger eq "" || $cell eq "NULL"} continue
+            replace_cell $cell $stronger
+            incr changed
+        }
+        incr resized $changed
+        note "slew sizing round $round: $changed drivers one size up"
+        if {!$changed} break
+    }
+    return $resized
+}
+
+# A driver with no stronger size, such as the readers' a22oi_1 on their long single-load nets
+# to the merger, or a register, gets a buffer at its output pin instead. The repair's own drive
+# check leaves those nets: on E7's layout it found 12 of them over the limit and changed one
+# (run X1). The buffer's two nets are estimated, which for a net of two pins is near its route.
+proc buffer_for_slew {} {
+    global block
+    set micron [$block getDbUnitsPerMicron]
+    set nets {}
+    foreach entry [dict get [limit_violators -max_slew] data] {
+        set net [pin_net [lindex $entry 0]]
+        if {$net ne "NULL" && $net ni $nets} { lappend nets $net }
+    }
+    set buffered 0
+    foreach net $nets {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL" || [$net isDoNotTouch]} continue
+        lassign [$driver getAvgXY] found x y
+        if {!$found} continue
+        incr buffered
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered
+    }
+    note "slew buffers: $buffered nets"
+    return $buffered
+}
+
+proc repair_sizes {} {
+    global setup_margin
+    est::set_parasitics_src detailed_routing
+    set resized [size_for_slew]
+    est::set_parasitics_src placement
+    set buffered [buffer_for_slew]
+    est::set_parasitics_src detailed_routing
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -verbose
+    est::set_parasitics_src placement
+    note "sizes repaired: $resized drivers up and $buffered buffers for slew, then setup by resizing and pin swaps"
 }
 
 # Legalization
@@ -407,47 +503,95 @@ file delete $drc_report
 # Even so the router rewrites a few clock nets. In run E5 it broke the two clock port nets
 # (core_clk lost its Metal4 run from the port to the root buffers), and with those kept it broke
 # three nets that it had rerouted for the rule-free violations (run E6). The ECO changes no clock
-# net, so the wire of every clock net is copied before routing, the copies are kept detached
-# from any net, and they replace the router's wires afterwards. A net that gained a pin since
-# the start, such as an antenna diode, is left to the router.
-set clock_pins [dict create]
-foreach net [$block getNets] {
-    if {[clock_net $net]} { dict set clock_pins $net [llength [$net getITerms]] }
+# net, so the wire of every clock net is copied once, before the first pass, and each routing
+# puts these copies back in place of the router's wires. In run E7 the copies were taken at each
+# routing instead, and three clock nets in one spot came back rerouted at the default width;
+# a copy taken before anything has run cannot carry such a change. A net that gained a pin
+# since the start, such as an antenna diode, is left to the router. Each put-back wire is
+# compared with the net's encoding from the start, and the report fails on any difference.
+proc wire_encoding {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return NONE }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    while 1 {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        set extra {}
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set extra [$decoder getPoint]
+        } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+                  || $op == $odb::dbWireDecoder_SHORT} {
+            set extra [[$decoder getLayer] getName]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set extra [[$decoder getTechVia] getName]
+        } elseif {$op == $odb::dbWireDecoder_RULE} {
+            set rule [$decoder getRule]
+            set extra [expr {$rule eq "NULL" ? "none" : "[[$rule getLayer] getName] [$rule getWidth]"}]
+        }
+        lappend ops "$op $extra"
+    }
+    return [join $ops |]
 }
 
+set clock_wires [dict create]
+foreach net [$block getNets] {
+    if {![clock_net $net] || [$net getWire] eq "NULL"} continue
+    set holder [odb::dbNet_create $block [$net getName]_kept_wire]
+    set copy [odb::dbWire_create $holder]
+    $copy append [$net getWire]
+    $copy detach
+    odb::dbNet_destroy $holder
+    dict set clock_wires $net [list [llength [$net getITerms]] [wire_encoding $net] $copy]
+}
+note "[dict size $clock_wires] clock net wires kept"
+set clock_wires_changed {}
+set clock_wires_differ {}
+
 proc route {} {
-    global drc_report block clock_pins
+    global drc_report block clock_wires clock_wires_changed clock_wires_differ
     set ruled {}
-    set kept {}
     foreach net [$block getNets] {
         set rule [$net getNonDefaultRule]
         if {$rule ne "NULL"} {
             lappend ruled $net $rule
             $net setNonDefaultRule NULL
         }
-        if {[dict exists $clock_pins $net] && [dict get $clock_pins $net] == [llength [$net getITerms]]
-            && [$net getWire] ne "NULL"} {
-            set holder [odb::dbNet_create $block [$net getName]_kept_wire]
-            set copy [odb::dbWire_create $holder]
-            $copy append [$net getWire]
-            $copy detach
-            odb::dbNet_destroy $holder
-            lappend kept $net $copy
+    }
+    # Clock wires that differ from the start before the router runs: none should.
+    set changed {}
+    dict for {net entry} $clock_wires {
+        lassign $entry pins encoding
+        if {$pins == [llength [$net getITerms]] && [wire_encoding $net] ne $encoding} {
+            lappend changed [$net getName]
         }
     }
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     foreach {net rule} $ruled { $net setNonDefaultRule $rule }
-    foreach {net copy} $kept {
+    set restored 0
+    set differ {}
+    dict for {net entry} $clock_wires {
+        lassign $entry pins encoding copy
+        if {$pins != [llength [$net getITerms]]} continue
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        $copy attach $net
+        set wire [odb::dbWire_create $net]
+        $wire append $copy
+        incr restored
+        if {[wire_encoding $net] ne $encoding} { lappend differ [$net getName] }
     }
+    lappend clock_wires_changed {*}$changed
+    lappend clock_wires_differ {*}$differ
+    note "clock wires put back: $restored; changed before routing: [llength $changed][listing $changed];\
+        different after: [llength $differ][listing $differ]"
 }
 
 # Passes
 # Each pass repairs, legalizes only what it changed and routes that again. The first times the
 # nets that it changes on placement estimates, which take the straight Steiner length, while the
 # merger nets around the SRAM rows were routed up to 2.6 times their half perimeter (run E3). The
-# next pass repairs on the extraction of the routed block, so it sees those nets as routed.
+# last pass works on the extraction of the routed block, so it sees those nets as routed, and
+# only resizes (see Sizing on the routed extraction).
 set passes 2
 set rerouted_all [dict create]
 set neighbours 0
@@ -459,7 +603,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     foreach object $released { $object setDoNotTouch 1 }
     global_route -start_incremental
     if {$pass == 1} { buffer_ports }
-    repair_block
+    if {$pass < $passes} { repair_block } else { repair_sizes }
     legalize $cells_pass
 
     # The hold ends before routing, since the antenna repair must be free to put a diode on any
@@ -525,6 +669,18 @@ filler_placement $fill_cells
 global_connect
 set placement_errors [catch { check_placement } placement_message]
 
+# Clock wires as written: each clock net whose pins are those of the start keeps its wire.
+set clock_wires_final {}
+set clock_wires_left 0
+dict for {net entry} $clock_wires {
+    lassign $entry pins encoding
+    if {$pins != [llength [$net getITerms]]} {
+        incr clock_wires_left
+    } elseif {[wire_encoding $net] ne $encoding} {
+        lappend clock_wires_final [$net getName]
+    }
+}
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # After
@@ -570,6 +726,8 @@ foreach kind {slew cap fanout} {
 set ports [dict get $after ports]
 check [expr {[llength $ports] == 0}] "port buffers" "[llength $ports] output ports without a buffer[listing $ports]"
 check [expr {[llength $touched_clock] == 0}] "clock nets" "[llength $touched_clock] clock nets rerouted[listing $touched_clock]"
+check [expr {[llength $clock_wires_final] == 0}] "clock wires" \
+    "[llength $clock_wires_final] clock nets with a wire other than at the start[listing $clock_wires_final]"
 check [expr {$drc_count == 0}] "routing" "$drc_count violations of the detailed router, see [file tail $drc_report]"
 check [expr {$antenna_nets == 0}] "antennas" "$antenna_nets nets over the antenna ratio"
 check [expr {!$unrouted}] "unrouted" "nets left unrouted"
@@ -599,6 +757,9 @@ puts $channel ""
 puts $channel "cells added [tcl::mathop::+ 0 {*}[dict values $added]], resized $resized, removed [llength $removed_cells]"
 dict for {master count} [lsort -stride 2 -index 0 $added] { puts $channel "    $master $count" }
 puts $channel "nets routed again [dict size $rerouted_all], neighbours among them $neighbours, clock nets among them [llength $touched_clock]"
+puts $channel "clock net wires kept [dict size $clock_wires], left to the router for a new pin $clock_wires_left,\
+    changed before routing [llength [lsort -unique $clock_wires_changed]], different after routing\
+    [llength [lsort -unique $clock_wires_differ]], different as written [llength $clock_wires_final]"
 foreach line $pass_lines { puts $channel $line }
 puts $channel "detailed router violations $drc_count, antenna repair rounds $antenna_rounds, antenna nets $antenna_nets"
 puts $channel "worst setup paths after the ECO in [file tail $setup_report]"
