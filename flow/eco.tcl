@@ -288,9 +288,11 @@ proc repair_block {} {
 # wires, so a resize reads off the extraction as it will route, but for its own pin access. On
 # E7's layout one inverter of the worst path, sized up from 1 to 4, took that path from -0.248 to
 # +0.163 ns, and resizing and pin swaps alone reached +0.021 ns at every endpoint (22 cells, run
-# X1). The last pass therefore only resizes and swaps pins, and keeps the extracted parasitics of
-# the nets that it changes. Data slew misses go first: each round puts the driver of every net
-# over the limit one size up in its family.
+# X1, the same with placement estimates for the changed nets as with the routing source, which
+# stops the session once the router has run: it asks the router for pin access on a buffer
+# still on top of its driver, DRT-0073 in run E8's first try). The last pass therefore only
+# resizes and swaps pins. Data slew misses go first: each round puts the driver of every net over
+# the limit one size up in its family.
 proc stronger_cell {master} {
     global size_barred
     if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} { return "" }
@@ -365,14 +367,10 @@ proc buffer_for_slew {} {
 
 proc repair_sizes {} {
     global setup_margin
-    est::set_parasitics_src detailed_routing
     set resized [size_for_slew]
-    est::set_parasitics_src placement
     set buffered [buffer_for_slew]
-    est::set_parasitics_src detailed_routing
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal -verbose
-    est::set_parasitics_src placement
     note "sizes repaired: $resized drivers up and $buffered buffers for slew, then setup by resizing and pin swaps"
 }
 
