@@ -286,13 +286,10 @@ proc repair_block {} {
 # routed: pass 1 of run E7 estimated +0.023 ns and routed -0.254, and a second repair of the same
 # kind, on pass 1's extraction, estimated -0.060 and routed -0.248. A resized cell keeps its
 # wires, so a resize reads off the extraction as it will route, but for its own pin access. On
-# E7's layout one inverter of the worst path, sized up from 1 to 4, took that path from -0.248 to
-# +0.163 ns, and resizing and pin swaps alone reached +0.021 ns at every endpoint (22 cells, run
-# X1, the same with placement estimates for the changed nets as with the routing source, which
-# stops the session once the router has run: it asks the router for pin access on a buffer
-# still on top of its driver, DRT-0073 in run E8's first try). The last pass therefore only
-# resizes and swaps pins. Data slew misses go first: each round puts the driver of every net over
-# the limit one size up in its family.
+# E7's layout one inverter of the worst path, sized up from 1 to 4 in the timer, took that path
+# from -0.248 to +0.163 ns (run X1). The last pass therefore only resizes, but for buffers at
+# drivers that have no stronger size. Data slew misses go first: each round puts the driver of every net over the limit one
+# size up in its family.
 proc stronger_cell {master} {
     global size_barred
     if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} { return "" }
@@ -365,13 +362,63 @@ proc buffer_for_slew {} {
     return $buffered
 }
 
+# Setup is then taken by resizing alone, one cell at a time in the timer, which keeps the
+# extracted parasitics of the resized cell's nets. The resizer's own repair, with resizing and
+# pin swaps only, estimated +0.023 ns in run E8 and routed -0.251: it times the nets that it
+# touches on placement estimates, and a pin swap sends nets to other pins. This loop offers each
+# cell on a failing path the next size up in its family, and keeps it only where the total
+# negative slack improves, the worst slack gets no worse and hold at fast stays at its margin or
+# where it was. On E8's layout it took setup from -0.251 to +0.035 ns with 13 cells (run X2).
+proc size_paths {rounds} {
+    global register_masters hold_margin
+    set kept 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max 0 -corner slow]
+        if {![llength $paths]} break
+        # The paths go stale with the first resize, so their cells are collected first.
+        set cells [dict create]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set cell [get_cells -of_objects $pin]
+                dict set cells [get_full_name $cell] $cell
+            }
+        }
+        set tried 0
+        set changed 0
+        foreach cell [dict values $cells] {
+            set master [get_property $cell ref_name]
+            if {$master in $register_masters || [[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+            set stronger [stronger_cell $master]
+            if {$stronger eq ""} continue
+            set wns [sta::worst_slack -corner slow -max]
+            set tns [sta::total_negative_slack -corner slow -max]
+            set hold [sta::worst_slack -corner fast -min]
+            replace_cell $cell $stronger
+            incr tried
+            if {[sta::worst_slack -corner slow -max] >= $wns
+                && [sta::total_negative_slack -corner slow -max] > $tns + 1e-4
+                && [sta::worst_slack -corner fast -min] >= min($hold, $hold_margin)} {
+                incr changed
+            } else {
+                replace_cell $cell $master
+            }
+        }
+        incr kept $changed
+        note "path sizing round $round: $tried cells tried, $changed kept,\
+            setup [format %.3f [sta::worst_slack -corner slow -max]] ns"
+        if {!$changed} break
+    }
+    return $kept
+}
+
 proc repair_sizes {} {
-    global setup_margin
     set resized [size_for_slew]
     set buffered [buffer_for_slew]
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
-        -skip_buffer_removal -verbose
-    note "sizes repaired: $resized drivers up and $buffered buffers for slew, then setup by resizing and pin swaps"
+    set sized [size_paths 6]
+    note "sizes repaired: $resized drivers up and $buffered buffers for slew, $sized cells up for setup"
 }
 
 # Legalization
