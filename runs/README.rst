@@ -126,6 +126,17 @@ S5     select register per word        detail place   -1.779     -271.2     --  
        (patch on commit 6ed2a34)
 S5     the same                        clock tree     -0.080     --         --       --         --    1,516 hold buffers
 S5     the same                        global route   -0.034     --         --       0          --    stopped
+T2     R8's flow database, ECO route   ECO route      --         --         --       --         0     1,024 clock nets rewritten
+       with nothing changed, clock                                                                    by the router, all 2,774
+       wires kept (test)                                                                              put back as before
+X1     E7's layout, resizing and slew  ECO estimate   +0.021     --         +0.075   --         --    one inverter up: worst path
+       buffers in the timer (study)                                                                   -0.248 to +0.163 ns; no slew
+                                                                                                      pin by estimate
+E8     ECO, clock wires kept from the  ECO, GDS       -0.251     -0.58      +0.075   --         0     own extraction; 4 slew pins;
+       start, last pass resizes                                                                       no clock net changed;
+       (commit d1b7a80)                                                                               check-clock as R8
+X2     E8's layout, own path sizing    ECO estimate   +0.035     0          +0.075   --         --    13 cells one size up; 4 slew
+       in the timer (study)                                                                           pins
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
@@ -150,7 +161,7 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``r3_clean_signoff.rst``, ``r4_front_and_leaves.rst``, ``r5_release_signoff.rst``, ``e1_eco_routed.rst``,
 ``e2_eco_neighbours.rst``, ``e3_eco_release.rst``, ``rc1_wire_parasitics.rst``,
 ``r6_antenna_repair_order.rst``, ``ck1_sram_clock_lead.rst``, ``e4_second_eco_round.rst``,
-``r8_flow_signoff.rst``, and
+``r8_flow_signoff.rst``, ``e5_eco_clock_wires.rst``, ``e8_eco_sizing.rst``, and
 the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``

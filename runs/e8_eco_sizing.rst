@@ -1,0 +1,133 @@
+E8 and E9: clock wires kept from the start, and a last pass that only resizes
+=============================================================================
+
+Both runs are the ECO stage on R8's routed flow database, at eight threads,
+in a clone with R8's flow results. Their figures after the ECO are the ECO's
+own extraction, scaled as in the hand-off.
+
+E7's three clock nets
+---------------------
+
+Run E7 (``e5_eco_clock_wires.rst``) left one clock net narrow, and its
+comparison of clock nets by wire length and via count had missed it. A
+script decoded the whole wire of each of the 2,774 clock nets (every path,
+point, via and rule) in R8's database and in E7's, and compared the two.
+Three nets differed, all within about 45 by 35 um at (1,255-1,299,
+368-402) um:
+
+- ``clock_pad_net_14320448``: its Metal4 run moved by 0.48 um and lost its
+  path rules, the narrow wire of E7's trunk width check;
+- ``clock_pad_net_14420449``: lost its path rules and two Metal2 jogs;
+- ``clknet_3_2__leaf_u_prefetch0/g_front[0].column_clk``: Metal2 and Metal3
+  stubs moved from x = 1,273.92 to 1,282.08 um.
+
+E7's final database and the one that its ECO wrote are the same for every
+clock net, so the change came inside the ECO.
+
+Test T2 read R8's database, ran the ECO's incremental global route with
+nothing changed and then the ECO's route with its copies. The router rewrote
+the encoding of 1,024 of the 2,774 clock nets (three of them for its
+rule-free violations, which it routed to 0), and after the copies were put
+back all 2,774 matched the decoding taken before. Putting a copy back works;
+E7 took its copies at each routing, so a wire that had already changed by
+then was kept as changed.
+
+The ECO now copies every clock net's wire once, before the first pass
+(commit 6d3cf74), and each routing puts those copies back. Before each
+routing it also compares every clock net with its decoding from the start,
+after each it compares again, and the report fails on any clock net whose
+written wire differs. In E8 the first routing found no clock net changed
+before it ran and none different after. Before the second routing three
+clock nets differed from the start:
+
+- ``clknet_3_0__leaf_u_lane0/u_back/s6_clock``
+- ``clknet_2_3_0_u_prefetch0/g_front[2].column_clk``
+- ``clknet_3_6__leaf_u_prefetch0/g_front[2].column_clk``
+
+Something between the first routing and the second changed them: the
+second pass's incremental global route, its repairs, its legalization and
+the removal of the wires that it routes again all come in that span, and
+which of them changed the wires was not found. All three were put back, as
+was every clock net after the antenna round's routing, and the report reads
+``clock net wires kept 2774, left to the router for a new pin 0, changed
+before routing 3, different after routing 0, different as written 0``.
+
+Estimates and routes
+--------------------
+
+E7's first pass estimated +0.023 ns and routed -0.254 ns; its second pass,
+the same repair on the first pass's extraction, estimated -0.060 and routed
+-0.248. The repair times each net that it changes on a Steiner estimate, and
+the nets around the merger route longer than that.
+
+Study X1 read E7's layout with its own extraction (``after`` parasitics)
+and changed it in the timer only:
+
+- ``u_merger/_07928_``, an ``sg13g2_inv_1`` on the worst path driving
+  367 um of wire and five loads, sized to 2, 4 and 8 took that path
+  (``hit_data[123]``) from -0.248 to +0.021, +0.163 and +0.259 ns, with
+  the extracted wires kept;
+- ``repair_timing -setup`` with buffering, cloning and buffer removal
+  skipped (resizing and pin swaps) estimated +0.021 ns with 22 cells
+  resized, the same with the routing source as with placement estimates;
+- ``repair_design`` found 12 nets over the slew limit and inserted one
+  buffer (23 slew pins to 21); most of the drivers are ``sg13g2_a22oi_1``
+  cells of the readers on single-load nets of 300 to 650 um to the merger,
+  which have no stronger size. One size up for the drivers that have one
+  (one cell) and a ``sg13g2_buf_4`` at each other driver's pin (11 nets)
+  gave no slew pin by estimate.
+
+E8 (commit d1b7a80) made the second pass such a pass: drivers one size up
+and buffers for slew, then the resizer's setup repair with resizing and pin
+swaps only. Its first try, with the routing source for parasitics, stopped
+when the resizer asked the router for pin access on a slew buffer still on
+top of its driver (DRT-0073); placement estimates served. The second pass
+began at -0.218 ns after the slew step (five drivers up, 11 buffers), and
+the repair (one cell resized, seven pin swaps) estimated +0.023 ns. Routed:
+-0.251 ns at ``hit_data[116]``, 5 endpoints, 4 slew pins.
+
+Study X2 read E8's layout with E8's extraction and offered each cell on the
+failing paths the next size up, one cell at a time in the timer, keeping a
+size where the total negative slack improved while the worst slack and hold
+at fast did not get worse. 59 cells were tried and 13 kept: setup -0.251 to
++0.035 ns, TNS 0, hold +0.075 ns unchanged, slew pins 4 unchanged. This loop
+replaces the resizer's repair in the last pass of E9 (commit 65ee8cd). In
+E9 it kept 12 of 71 cells, the second pass estimated -0.000 ns, and routed
+it read -0.058 ns at 3 endpoints: the estimate now stands within 0.06 ns of
+the route, against 0.27 ns in E8.
+
+=============================  ===========  ===========  ===========
+ECO on R8's database           E7           E8           E9
+=============================  ===========  ===========  ===========
+pass 1 estimated setup         +0.023 ns    +0.023 ns    +0.023 ns
+pass 1 routed setup            -0.254 ns    -0.254 ns    -0.254 ns
+pass 2 estimated setup         -0.060 ns    +0.023 ns    -0.000 ns
+after, setup WNS (endpoints)   -0.248 (23)  -0.251 (5)   -0.058 (3)
+after, setup TNS               -2.386 ns    -0.575 ns    -0.093 ns
+after, hold WNS                +0.075 ns    +0.075 ns    +0.075 ns
+after, data slew pins          23           4            4
+cells added, resized           72, 52       74, 49       74, 59
+clock nets as written that     3            0            0
+differ from R8's
+run time, eight threads        39 min       40 min       51 min
+=============================  ===========  ===========  ===========
+
+E8's 74 added cells include one antenna diode from the second pass's
+antenna round, after which the router ran once more.
+
+Clock check of E8
+-----------------
+
+``make check-clock VARIANT=base_eco`` on E8's layout, as ``make signoff``
+ran it::
+
+    PASS parasitics: ... 0 routed clock nets without wire capacitance
+    PASS sinks: 7209 sinks, 0 not reached from a clock port, ...
+    PASS insertion core_clk slow: 2.444 ns (limit 2.7)
+    PASS skew core_clk slow: 0.521 ns (limit 0.6)
+    PASS slew func slow: 13511 pins, 0 over 0.4 ns, worst 0.295 ns
+    PASS trunk routed: 0 clock nets without a wire
+    FAIL trunk layers: 3905.6 um of trunk wire off Metal4/Metal5 beyond pin access on 624 nets
+    PASS trunk width: 0.0 um of trunk wire on Metal4/Metal5 narrower than 0.4 um beyond pin access on 0 nets
+
+The trunk layers are R8's, and no trunk wire is narrow.
