@@ -342,8 +342,11 @@ hand-off abstract check                            keep-out open and nothing of 
 
 The failing setup paths run from the prefetch readers in the channels to
 the merger at the east edge, and the slew misses are on the same long nets.
-The ECO stage that is meant to close them is not in a sign-off run yet. The
-LVS compares the SRAMs as black boxes, so it does not cover them.
+The ECO stage that is meant to close them was signed off once since the
+release, on its layout of run E8 (run R9, commit d1b7a80): setup -0.251 ns
+at 5 endpoints, 4 slew pins, hold +0.105 ns, but routing and LVS fail, with
+309 Metal4 and Metal5 spacing violations beside clock wires and one short,
+so that layout is not handed over. The LVS compares the SRAMs as black boxes, so it does not cover them.
 
 The kit gives the SRAM fast view at 1.32 V and -55 C only, while the
 standard cells' fast corner is at 1.32 V and -40 C. The flow, the clock check

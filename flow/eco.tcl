@@ -545,7 +545,7 @@ file delete $drc_report
 # D1), and rips those nets up. The wires it writes back for them lose segments: 123 clock nets
 # had no wire capacitance after R8's ECO. The rules are therefore taken off the nets while the
 # router runs and put back after it. The wires keep their width in the database, which their path
-# rules carry, but the router reads every segment at the layer's default width (see route below).
+# rules carry, but the router reads every segment at the layer's default width.
 # Even so the router rewrites a few clock nets. In run E5 it broke the two clock port nets
 # (core_clk lost its Metal4 run from the port to the root buffers), and with those kept it broke
 # three nets that it had rerouted for the rule-free violations (run E6). The ECO changes no clock
@@ -555,6 +555,12 @@ file delete $drc_report
 # a copy taken before anything has run cannot carry such a change. A net that gained a pin
 # since the start, such as an antenna diode, is left to the router. Each put-back wire is
 # compared with the net's encoding from the start, and the report fails on any difference.
+# The layout is still not clean: since the router saw the trunks' 0.4 um segments as 0.2 um ones,
+# it routed other nets beside them at the default spacing, and a clock net that it had moved came
+# back over two nets laid in its place. Sign-off of E8's layout (run R9) found 309 Metal4 and
+# Metal5 spacing violations beside clock wires and one short. Routing with the clock nets as
+# special wiring at their drawn widths (run E10, runs/e10_clock_special_wiring.patch) began
+# at 6,091 violations and stood at 39 after eight iterations, and is not applied.
 proc wire_encoding {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return NONE }
@@ -595,38 +601,6 @@ note "[dict size $clock_wires] clock net wires kept"
 set clock_wires_changed {}
 set clock_wires_differ {}
 
-# The router reads a wire's segments at the layer's default width and skips their path rules,
-# so with the kept clock wires in place it saw the trunks' 0.4 um segments as 0.2 um, routed
-# other nets beside them at the default spacing, and its own clock nets it could move, which
-# put the kept copies over other nets' new wires: sign-off's routing check of E8's layout
-# found 309 Metal4 and Metal5 spacing violations between rerouted nets and clock wires, and one
-# short on Metal3 (run R9). During each routing the clock nets are therefore special nets whose
-# wiring is the kept copy, drawn box by box at its own width: the router neither routes them
-# nor moves them, and keeps its spacing from them as they are. After it, each gets its copy
-# back as its wire.
-proc special_wiring {net copy} {
-    set swire [odb::dbSWire_create $net ROUTED]
-    set path_iterator [odb::dbWirePathItr]
-    set wire_path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $path_iterator begin $copy
-    while {[$path_iterator getNextPath $wire_path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set point [$path_shape cget -point]
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-            } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
-                    [$shape yMax] NONE
-            }
-        }
-    }
-    return $swire
-}
-
 proc route {} {
     global drc_report block clock_wires clock_wires_changed clock_wires_differ
     set ruled {}
@@ -639,40 +613,28 @@ proc route {} {
     }
     # Clock wires that differ from the start before the router runs: none should.
     set changed {}
-    set specials {}
     dict for {net entry} $clock_wires {
-        lassign $entry pins encoding copy
-        if {$pins != [llength [$net getITerms]]} continue
-        if {[wire_encoding $net] ne $encoding} { lappend changed [$net getName] }
-        set swire [special_wiring $net $copy]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        # The router stops on a special net's global route guides (DRT-0218, run D5).
-        $net clearGuides
-        $net setSpecial
-        lappend specials $net $swire
+        lassign $entry pins encoding
+        if {$pins == [llength [$net getITerms]] && [wire_encoding $net] ne $encoding} {
+            lappend changed [$net getName]
+        }
     }
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     foreach {net rule} $ruled { $net setNonDefaultRule $rule }
     set restored 0
-    set written {}
     set differ {}
-    foreach {net swire} $specials {
-        odb::dbSWire_destroy $swire
-        $net clearSpecial
-        if {[$net getWire] ne "NULL"} {
-            lappend written [$net getName]
-            odb::dbWire_destroy [$net getWire]
-        }
-        lassign [dict get $clock_wires $net] pins encoding copy
+    dict for {net entry} $clock_wires {
+        lassign $entry pins encoding copy
+        if {$pins != [llength [$net getITerms]]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         set wire [odb::dbWire_create $net]
         $wire append $copy
         incr restored
         if {[wire_encoding $net] ne $encoding} { lappend differ [$net getName] }
     }
     lappend clock_wires_changed {*}$changed
-    lappend clock_wires_differ {*}$differ {*}$written
-    note "clock wires as special wiring and put back: $restored; changed before routing:\
-        [llength $changed][listing $changed]; written by the router: [llength $written][listing $written];\
+    lappend clock_wires_differ {*}$differ
+    note "clock wires put back: $restored; changed before routing: [llength $changed][listing $changed];\
         different after: [llength $differ][listing $differ]"
 }
 

@@ -137,6 +137,19 @@ E8     ECO, clock wires kept from the  ECO, GDS       -0.251     -0.58      +0.0
        (commit d1b7a80)                                                                               check-clock as R8
 X2     E8's layout, own path sizing    ECO estimate   +0.035     0          +0.075   --         --    13 cells one size up; 4 slew
        in the timer (study)                                                                           pins
+R9     make signoff of commit d1b7a80  GDS, sign-off  -0.251     -0.575     +0.105   --         --    4 slew pins; routing: 309
+       on E8's layout (R8's clone)                                                                    Metal4/5 spacing beside clock
+                                                                                                      wires, 1 short; LVS fails
+E9     E8 with its own path sizing     ECO, GDS       -0.058     -0.093     +0.075   --         0     own extraction; 4 slew pins;
+       (commit 65ee8cd)                                                                               estimate -0.000 ns
+D2     R8's flow database, ECO route,  ECO route      --         --         --       --         0     3 first-iteration violations;
+       trunk rule at the layers'                                                                      core_clk lost its Metal4 run;
+       spacing (test)                                                                                 not used
+D5     clock nets as special wiring    ECO route      --         --         --       --         --    stopped (DRT-0218, guides of
+       for the router (test)                                                                          special nets)
+E10    E9 with the clock nets as       ECO route      --         --         --       --         39    6,091 violations at the first
+       special wiring for the router                                                                  iteration; stopped in pass 1;
+       (commit b1595df)                                                                               not applied
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed

@@ -1,7 +1,7 @@
-E8 and E9: clock wires kept from the start, and a last pass that only resizes
-=============================================================================
+E8 to E10: clock wires kept from the start, and a last pass that only resizes
+==============================================================================
 
-Both runs are the ECO stage on R8's routed flow database, at eight threads,
+The ECO runs are the ECO stage on R8's routed flow database, at eight threads,
 in a clone with R8's flow results. Their figures after the ECO are the ECO's
 own extraction, scaled as in the hand-off.
 
@@ -131,3 +131,81 @@ ran it::
     PASS trunk width: 0.0 um of trunk wire on Metal4/Metal5 narrower than 0.4 um beyond pin access on 0 nets
 
 The trunk layers are R8's, and no trunk wire is narrow.
+
+R9: sign-off of E8's layout
+---------------------------
+
+R9 is ``make signoff`` in the clone of R8, checked out at commit d1b7a80, the
+ECO script of E8. Its flow stages are R8's (their input sums match), and its
+ECO stage is E8's, copied from the clone where E8 ran, whose inputs have the
+same sums, so ``make`` ran neither again. Sign-off (``SIGNOFF_VARIANT`` =
+``base_eco``)::
+
+    OPEN  slack        35 of 36 items passed (hold +0.105 ns at fast, as in R8)
+        fail setup/func/slow_1p08V_125C: -0.25095 ns (at least 0), u_prefetch0/g_words[0].rotation[1]$_DFF_PN0_/Q
+             to u_merger/hit_data[116]$_DFF_P_/D; 5 of 14942 endpoints miss, by 0.5749 ns in all
+    OPEN  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 4 pins over; worst u_merger/place15217/A 1.187 ns (at most 1)
+    FAIL  routing      4 of 8 items passed
+        fail rules/Metal_Spacing/Metal4: 135 ... bank_read_data[77] and clknet_0_u_bank3/clock_capture_net ...
+        fail rules/Metal_Spacing/Metal5: 174 ... access_write_data[21] and clknet_1_1_0_u_ring/read_clk ...
+        fail rules/Short/Metal3: 3 ... clknet_2_3_0_u_prefetch0/g_front[2].column_clk and u_prefetch0/_1299_ ...
+        fail shorts: 2 shorts: clknet_2_3_0_u_prefetch0/g_front[2].column_clk to u_prefetch0/_1299_ on Metal3 ...
+    FAIL  lvs          10 of 11 items passed
+        fail shorts: 1 shorts: u_prefetch0/front[15] ... with u_prefetch0/_1299_ ... with clknet_2_3_0_u_prefetch0/g_front[2].column_clk
+
+Setup and slew are the ECO's own figures to the picosecond, so its
+extraction and scaling stand for sign-off's. Hold, antenna, clocks, power
+and IR pass. The layout is not releasable: every spacing violation lies
+between a net that the ECO routed again and a clock wire, and the short is
+the clock net that had changed before the second routing, put back over two
+nets that the router had laid where it had moved it.
+
+The router and the clock wires
+------------------------------
+
+The router's reader (``io::Parser::updateNetRouting`` in OpenROAD's
+``drt``) takes a wire's path segments at the layer's default width and skips
+their rule opcodes. It saw the trunks' 0.4 um Metal4 and Metal5 segments as
+0.2 um ones and put the nets that it routed beside them at the default
+spacing from that narrower wire, and it could move clock nets, whose kept
+copies then came back over what it had laid. Putting the copies back made
+the clock tree whole, but not the layout.
+
+Test D2 read R8's database, ran the ECO's incremental global route with
+nothing changed, left the rules on with the trunk rule's Metal4 and Metal5
+spacing set to the layers' own (0.21 um), and routed: 3 violations in the
+first iteration (D1, with the rule's spacing: 456), 0 at the end, and five
+clock nets with other geometry. ``core_clk`` lost its 259 um Metal4 run from
+the port, as in E5, ``ring_clk`` lost 25 um of Metal4, and three nets were
+rerouted, one of them with 154 um on Metal3 where it had 10. Not used.
+
+Test D5 turned every clock net into a special net for the router, drawn box
+by box at its own width from its kept wire, and destroyed the wires of the
+65 signal nets of R9's spacing violations. The router stopped at once on
+each clock net's global route guides (DRT-0218, "Guide is not connected to
+design"). E10 (commit b1595df) cleared those guides and ran the ECO with
+this routing. Its first routing began at 6,091 violations (shorts and
+spacing on Metal2 to Metal5) where R8's clean layout had none, and the
+router's iterations took them to 3,194, 3,065, 142, 59, 43, 39 and 39
+(Metal2 spacing), 25 minutes in. The run was stopped there, before its
+report: the router met conflicts between the clock nets drawn as special
+wiring and wires that sign-off had passed in R8, which were not looked at
+further, and could not clear the last 39. The change is kept as
+``e10_clock_special_wiring.patch`` (the difference of ``flow/eco.tcl``
+between commits 65ee8cd and b1595df) and is not applied; ``flow/eco.tcl``
+is E9's again.
+
+Open
+----
+
+The ECO's repairs now close setup to -0.058 ns by its own extraction (E9),
+and sign-off reads the ECO's figures to the picosecond (R9), but no ECO
+layout routes clean beside the kept clock wires. What remains untried: the
+router in a session of its own for each routing, so that its memory of the
+clock nets from the previous routing cannot reach the next (which may be
+why three and eleven clock nets had changed before the second routing in E8
+and E9; not shown); clock nets marked with the ``FIXED`` wire type, which the
+router's reader takes as fixed, together with routing blockages at the
+trunks' drawn width; and a flow whose own router closes the paths, so that
+no ECO routing is needed.

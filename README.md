@@ -28,6 +28,15 @@ constraints, clocks (insertion, skew, slew), hold, capacitance, fanout,
 antennas, placement, grid, routing, power, IR drop, DRC and LVS. Open:
 setup, data slew, trunk wire below Metal4 and the latency bound.
 
+Since the release, run R9 (`make signoff` of commit d1b7a80 in R8's clone,
+on the ECO stage's layout, run E8) read setup -0.251 ns at 5 endpoints and 4
+slew pins, the ECO's own figures, but the ECO's routing fails sign-off beside
+the clock wires that it keeps: routing and LVS fail on a short, and DRC
+finds the spacing violations (`runs/e8_eco_sizing.rst`). The ECO's layout is
+therefore not released. `make signoff` signs off the ECO's layout by
+default; `SIGNOFF_VARIANT=base` signs off the flow's database, as release
+1.1 does.
+
 Every figure in the table below comes from R8 unless the row says otherwise.
 What is open is listed item by item in the release notes and in
 `signoff/pending`.
@@ -44,18 +53,18 @@ What is open is listed item by item in the release notes and in
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: the reset of `u_config.decode`, which no check drawn from the specification can catch) | R8, `signoff` mutants |
 | Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 45,624 after synthesis, 57,142 after placement, before the clock tree, padding, hold and repair buffers and diodes | R8 |
 | Starting utilization | 52% | 52% set in the floorplan, 53.9% placed (cells and macros over the core less the keep-out) | R8 |
-| Routed setup slack, slow corner, aged | 0 | -0.439 ns, 20 of 14,942 endpoints, 2.77 ns in all, every one at the merger's beat registers (R5: -1.669 ns at 460) | R8, `signoff` slack |
+| Routed setup slack, slow corner, aged | 0 | -0.439 ns, 20 of 14,942 endpoints, 2.77 ns in all, every one at the merger's beat registers (R5: -1.669 ns at 460); the ECO's layout, not released: -0.251 ns at 5 endpoints (R9, `signoff` slack), -0.058 ns at 3 with the ECO's own path sizing (E9, the ECO's extraction) | R8, `signoff` slack |
 | Routed hold slack | 0 | +0.105 ns at fast, every corner and mode passes | R8, `signoff` slack |
 | Clock insertion delay | at most 2.7 ns | 2.440 ns (slow, aged), 1.078 ns (fast) | R8, `make check-clock` (func) |
 | Clock skew | at most 0.6 ns | 0.517 ns (slow), 0.232 ns (fast) | R8, `make check-clock` (func) |
 | Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,511 tree pins over 0.4 ns (worst 0.295 ns); sign-off's clock group passes | R8, `make check-clock` (func and shift) and `signoff` clocks |
 | Clock trunks on Metal4 and Metal5 at double width | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets; no narrow trunk wire | R8, trunk report of `make check-clock` |
-| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | 249 pins over 1 ns at slow (worst 1.304 ns), none at typical, on the long reader-to-merger nets (R5: 744); capacitance and fanout pass; every port buffered | R8, `signoff` electrical |
+| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | 249 pins over 1 ns at slow (worst 1.304 ns), none at typical, on the long reader-to-merger nets (R5: 744); capacitance and fanout pass; every port buffered; the ECO's layout, not released: 4 pins (worst 1.187 ns, R9) | R8, `signoff` electrical |
 | Antenna ratio | kit rules | no net over the ratio | R8, `signoff` antenna |
 | Nothing on TopMetal2, TM2.bR | none | 0 shapes | R8, `make check-topmetal2` |
 | Static IR drop | at most 2% per rail | 1.49 mV (0.12%) on VDD, 1.21 mV (0.10%) on VSS, fed at the TopMetal1 crossings | R8, `signoff` ir |
 | Power on the workload | reported | 35.4 mW at typical | R8, `signoff` power |
-| Routing | clean | no global-route overflow, 0 detailed-route violations | R8 |
+| Routing | clean | no global-route overflow, 0 detailed-route violations; the ECO's layout fails sign-off's routing check: 309 Metal4 and Metal5 spacing violations beside clock wires and one short (R9) | R8; R9, `signoff` routing |
 | DRC and LVS | clean | DRC passes (3 of 3 items, 11,376 s), no waiver; LVS passes with the SRAMs as black boxes | R8, `signoff` drc and lvs |
 | Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 474 core flops and a ring chain of 105, shifted on the final netlist | R8, `make scan-shift-final` |
 | No unknown control output after reset | none | passes | R8, `make xcheck` |
@@ -89,13 +98,20 @@ The ECO stage, which is meant to close the first two, ran on R8's database
 but broke 123 clock nets' wires (its router rewrites clock wires that it
 reads back, run E5), so its result was not signed off.
 
-Since the release, on main and not yet in a sign-off run: the ECO's router
-runs with the nets' non-default rules taken off, and the wire of every
-clock net is copied before it runs and put back after. On R8's database
-(run E7) the ECO then gave -0.248 ns at 23 endpoints and 23 slew pins by its
-own extraction, and its clock tree passed `make check-clock` except for one
-clock net that the router rewrote at the default width (20.2 um) and the
-trunk layers as in R8 (`runs/e5_eco_clock_wires.rst`).
+Since the release, on main: the ECO copies every clock net's wire before its
+first pass and puts the copies back after each routing, and its last pass
+only resizes cells, buffers slew drivers that have no stronger size, and
+takes setup by its own sizing loop on the routed extraction. On R8's
+database the ECO then gave -0.251 ns at 5 endpoints and 4 slew pins with the
+resizer's sizing (run E8, signed off as R9 with the same figures) and
+-0.058 ns at 3 endpoints and 4 slew pins with its own loop (run E9, the
+ECO's extraction). Its clock tree passes `make check-clock` but for the
+trunk layers, as in R8. Its routing does not pass sign-off: the router reads
+the kept clock trunks at the default width and routes other nets too close
+to them (309 Metal4 and Metal5 spacing violations in R9), and a clock net
+that it had moved came back over two nets (one short; LVS fails). Routing
+with the clock nets as special wiring (run E10) did not converge and is not
+applied (`runs/e8_eco_sizing.rst`).
 
 ## Layout of the repository
 
