@@ -288,8 +288,8 @@ proc repair_block {} {
 # wires, so a resize reads off the extraction as it will route, but for its own pin access. On
 # E7's layout one inverter of the worst path, sized up from 1 to 4 in the timer, took that path
 # from -0.248 to +0.163 ns (run X1). The last pass therefore only resizes, but for buffers at
-# drivers that have no stronger size. Data slew misses go first: each round puts the driver of every net over the limit one
-# size up in its family.
+# drivers that have no stronger size. Data slew misses go first: each round puts the driver of
+# every net over the limit one size up in its family.
 proc stronger_cell {master} {
     global size_barred
     if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} { return "" }
@@ -364,8 +364,8 @@ proc buffer_for_slew {} {
 
 # Setup is then taken by resizing alone, one cell at a time in the timer, which keeps the
 # extracted parasitics of the resized cell's nets. The resizer's own repair, with resizing and
-# pin swaps only, estimated +0.023 ns in run E8 and routed -0.251: it times the nets that it
-# touches on placement estimates, and a pin swap sends nets to other pins. This loop offers each
+# pin swaps only, estimated +0.023 ns in run E8 and routed -0.251 (the cause was not isolated; a
+# pin swap sends nets to other pins, which the router then lays anew). This loop offers each
 # cell on a failing path the next size up in its family, and keeps it only where the total
 # negative slack improves, the worst slack gets no worse and hold at fast stays at its margin or
 # where it was. On E8's layout it took setup from -0.251 to +0.035 ns with 13 cells (run X2).
