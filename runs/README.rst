@@ -150,12 +150,16 @@ D5     clock nets as special wiring    ECO route      --         --         --  
 E10    E9 with the clock nets as       ECO route      --         --         --       --         39    6,091 violations at the first
        special wiring for the router                                                                  iteration; stopped in pass 1;
        (commit b1595df)                                                                               not applied
+T7     T2, then the second pass's      ECO route      --         --         --       --         --    689 clock nets with other
+       steps without edits (test)                                                                     geometry after the router;
+                                                                                                      none after the other steps
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
 CI4    commit 4a5cd82 (CI)             global place   --         --         --       --         --    every CI step passed
 CI5    commit c6080db (CI)             global place   --         --         --       --         --    every CI step passed
 CI6    commit b73d9ce (CI)             global place   --         --         --       --         --    every CI step passed
+CI7    commit bc20c0e (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global

@@ -44,10 +44,16 @@ clock nets differed from the start:
 - ``clknet_2_3_0_u_prefetch0/g_front[2].column_clk``
 - ``clknet_3_6__leaf_u_prefetch0/g_front[2].column_clk``
 
-Something between the first routing and the second changed them: the
-second pass's incremental global route, its repairs, its legalization and
-the removal of the wires that it routes again all come in that span, and
-which of them changed the wires was not found. All three were put back, as
+Something between the first routing and the second changed them. Test T7
+repeated T2 and then the second pass's steps without its edits, comparing
+the geometry of every clock net (each box and via) with R8's after each
+step: after the router, 689 clock nets had other geometry, so it rewrites
+many of the clock nets that it reads, not only the three that it reroutes;
+after the copies went back, none differed, and none after the incremental
+global route's start, the removal of 200 signal nets' wires and the
+incremental global route's end. The change therefore comes from the second
+pass's repairs or legalization, or from the router's update of pin access
+that they set off; which one was not isolated. All three were put back, as
 was every clock net after the antenna round's routing, and the report reads
 ``clock net wires kept 2774, left to the router for a new pin 0, changed
 before routing 3, different after routing 0, different as written 0``.
