@@ -344,8 +344,9 @@ The failing setup paths run from the prefetch readers in the channels to
 the merger at the east edge, and the slew misses are on the same long nets.
 The ECO stage that is meant to close them was signed off once since the
 release, on its layout of run E8 (run R9, commit d1b7a80): setup -0.251 ns
-at 5 endpoints, 4 slew pins, hold +0.105 ns, but routing and LVS fail, with
-309 Metal4 and Metal5 spacing violations beside clock wires and one short,
+at 5 endpoints, 4 slew pins, hold +0.105 ns, but routing, DRC and LVS fail,
+with 309 Metal4 and Metal5 spacing violations beside clock wires and one
+short in the routing check and 398 Metal4 and Metal5 spacing misses in DRC,
 so that layout is not handed over. The LVS compares the SRAMs as black boxes, so it does not cover them.
 
 The kit gives the SRAM fast view at 1.32 V and -55 C only, while the

@@ -137,9 +137,10 @@ E8     ECO, clock wires kept from the  ECO, GDS       -0.251     -0.58      +0.0
        (commit d1b7a80)                                                                               check-clock as R8
 X2     E8's layout, own path sizing    ECO estimate   +0.035     0          +0.075   --         --    13 cells one size up; 4 slew
        in the timer (study)                                                                           pins
-R9     make signoff of commit d1b7a80  GDS, sign-off  -0.251     -0.575     +0.105   --         --    4 slew pins; routing: 309
+R9     make signoff of commit d1b7a80  GDS, sign-off  -0.251     -0.575     +0.105   --         0     4 slew pins; routing: 309
        on E8's layout (R8's clone)                                                                    Metal4/5 spacing beside clock
-                                                                                                      wires, 1 short; LVS fails
+                                                                                                      wires, 1 short; DRC 398
+                                                                                                      (M4/M5 .b and .e); LVS fails
 E9     E8 with its own path sizing     ECO, GDS       -0.058     -0.093     +0.075   --         0     own extraction; 4 slew pins;
        (commit 65ee8cd)                                                                               estimate -0.000 ns
 D2     R8's flow database, ECO route,  ECO route      --         --         --       --         0     3 first-iteration violations;

@@ -51,9 +51,14 @@ step: after the router, 689 clock nets had other geometry, so it rewrites
 many of the clock nets that it reads, not only the three that it reroutes;
 after the copies went back, none differed, and none after the incremental
 global route's start, the removal of 200 signal nets' wires and the
-incremental global route's end. The change therefore comes from the second
-pass's repairs or legalization, or from the router's update of pin access
-that they set off; which one was not isolated. All three were put back, as
+incremental global route's end. After a second routing, with nothing
+changed, five clock nets differed again, ``core_clk``, ``ring_clk`` and the
+three that D2 (below) saw rerouted, although their copies had been put back:
+the router, which keeps its design between routings of one session, wrote
+its own earlier versions of them back. The change before E8's second
+routing comes from the second pass's repairs or legalization, or from the
+router's update of pin access that they set off; which one was not
+isolated. All three were put back, as
 was every clock net after the antenna round's routing, and the report reads
 ``clock net wires kept 2774, left to the router for a new pin 0, changed
 before routing 3, different after routing 0, different as written 0``.
@@ -159,13 +164,21 @@ same sums, so ``make`` ran neither again. Sign-off (``SIGNOFF_VARIANT`` =
         fail shorts: 2 shorts: clknet_2_3_0_u_prefetch0/g_front[2].column_clk to u_prefetch0/_1299_ on Metal3 ...
     FAIL  lvs          10 of 11 items passed
         fail shorts: 1 shorts: u_prefetch0/front[15] ... with u_prefetch0/_1299_ ... with clknet_2_3_0_u_prefetch0/g_front[2].column_clk
+    FAIL  drc          3 of 7 items passed, 8805 s
+        fail rule/M4.b: 119 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 μm.' ...
+        fail rule/M4.e: 61 of '5.17. M4.e Min. space of Metal4 lines if, at least one line is wider than 0.195 µm ...
+        fail rule/M5.b: 112 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 μm.' ...
+        fail rule/M5.e: 106 of '5.17. M5.e Min. space of Metal5 lines if, at least one line is wider than 0.195 µm ...
+    SIGNOFF FAIL colyton_cpe (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, electrical, goals; ...
 
 Setup and slew are the ECO's own figures to the picosecond, so its
 extraction and scaling stand for sign-off's. Hold, antenna, clocks, power
-and IR pass. The layout is not releasable: every spacing violation lies
-between a net that the ECO routed again and a clock wire, and the short is
-the clock net that had changed before the second routing, put back over two
-nets that the router had laid where it had moved it.
+and IR pass. The layout is not releasable. Each of the routing check's 312
+violations pairs one clock net with one other net (81 other nets in all),
+and the short is the clock net that had changed before the second routing,
+put back over two nets that the router had laid where it had moved it. The
+DRC deck finds Metal4 and Metal5 spacing misses too (398; none in R8), so
+they are not an artefact of the routing check.
 
 The router and the clock wires
 ------------------------------

@@ -31,9 +31,14 @@ setup, data slew, trunk wire below Metal4 and the latency bound.
 Since the release, run R9 (`make signoff` of commit d1b7a80 in R8's clone,
 on the ECO stage's layout, run E8) read setup -0.251 ns at 5 endpoints and 4
 slew pins, the ECO's own figures, but the ECO's routing fails sign-off beside
-the clock wires that it keeps: routing and LVS fail on a short, and DRC
-finds the spacing violations (`runs/e8_eco_sizing.rst`). The ECO's layout is
-therefore not released. `make signoff` signs off the ECO's layout by
+the clock wires that it keeps. Its verdict:
+
+    SIGNOFF FAIL colyton_cpe (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Routing shows 309 Metal4 and Metal5 spacing violations beside clock wires
+and a short, LVS fails on that short, and DRC finds 398 Metal4 and Metal5
+spacing misses (`runs/e8_eco_sizing.rst`). The ECO's layout is therefore
+not released. `make signoff` signs off the ECO's layout by
 default; `SIGNOFF_VARIANT=base` signs off the flow's database, as release
 1.1 does.
 
@@ -65,7 +70,7 @@ What is open is listed item by item in the release notes and in
 | Static IR drop | at most 2% per rail | 1.49 mV (0.12%) on VDD, 1.21 mV (0.10%) on VSS, fed at the TopMetal1 crossings | R8, `signoff` ir |
 | Power on the workload | reported | 35.4 mW at typical | R8, `signoff` power |
 | Routing | clean | no global-route overflow, 0 detailed-route violations; the ECO's layout fails sign-off's routing check: 309 Metal4 and Metal5 spacing violations beside clock wires and one short (R9) | R8; R9, `signoff` routing |
-| DRC and LVS | clean | DRC passes (3 of 3 items, 11,376 s), no waiver; LVS passes with the SRAMs as black boxes | R8, `signoff` drc and lvs |
+| DRC and LVS | clean | DRC passes (3 of 3 items, 11,376 s), no waiver; LVS passes with the SRAMs as black boxes; the ECO's layout: DRC fails (398 Metal4 and Metal5 spacing misses), LVS fails on one short (R9) | R8; R9, `signoff` drc and lvs |
 | Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 474 core flops and a ring chain of 105, shifted on the final netlist | R8, `make scan-shift-final` |
 | No unknown control output after reset | none | passes | R8, `make xcheck` |
 
@@ -109,7 +114,7 @@ ECO's extraction). Its clock tree passes `make check-clock` but for the
 trunk layers, as in R8. Its routing does not pass sign-off: the router reads
 the kept clock trunks at the default width and routes other nets too close
 to them (309 Metal4 and Metal5 spacing violations in R9), and a clock net
-that it had moved came back over two nets (one short; LVS fails). Routing
+that it had moved came back over two nets (one short; DRC and LVS fail). Routing
 with the clock nets as special wiring (run E10) did not converge and is not
 applied (`runs/e8_eco_sizing.rst`).
 
