@@ -303,14 +303,22 @@ proc stronger_cell {master} {
     return [lindex $best 0]
 }
 
+# The data nets over the slew limit, each once.
+proc slew_nets {} {
+    set nets {}
+    foreach entry [dict get [limit_violators -max_slew] data] {
+        set net [pin_net [lindex $entry 0]]
+        if {$net ne "NULL" && $net ni $nets} { lappend nets $net }
+    }
+    return $nets
+}
+
 proc size_for_slew {} {
     global register_masters
     set resized 0
     for {set round 1} {$round <= 4} {incr round} {
         set drivers {}
-        foreach entry [dict get [limit_violators -max_slew] data] {
-            set net [pin_net [lindex $entry 0]]
-            if {$net eq "NULL"} continue
+        foreach net [slew_nets] {
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
             }
@@ -339,13 +347,8 @@ proc size_for_slew {} {
 proc buffer_for_slew {} {
     global block
     set micron [$block getDbUnitsPerMicron]
-    set nets {}
-    foreach entry [dict get [limit_violators -max_slew] data] {
-        set net [pin_net [lindex $entry 0]]
-        if {$net ne "NULL" && $net ni $nets} { lappend nets $net }
-    }
     set buffered 0
-    foreach net $nets {
+    foreach net [slew_nets] {
         set driver NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm }
