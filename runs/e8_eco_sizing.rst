@@ -220,7 +220,12 @@ Open
 
 The ECO's repairs now close setup to -0.058 ns by its own extraction (E9),
 and sign-off reads the ECO's figures to the picosecond (R9), but no ECO
-layout routes clean beside the kept clock wires. What remains untried: the
+layout routes clean beside the kept clock wires. The four slew pins that
+E8 and E9 leave are two nets that the slew buffers of the second pass did
+not meet, most likely because they were not over the limit when it began
+(the list at that point was not kept); on E8's layout
+the same step buffers both and leaves no slew pin by estimate (a check of
+the slew step in the timer, after its procedures were merged). What remains untried: the
 router in a session of its own for each routing, so that its memory of the
 clock nets from the previous routing cannot reach the next (which may be
 why three and eleven clock nets had changed before the second routing in E8
