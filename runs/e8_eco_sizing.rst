@@ -171,6 +171,11 @@ same sums, so ``make`` ran neither again. Sign-off (``SIGNOFF_VARIANT`` =
         fail rule/M5.e: 106 of '5.17. M5.e Min. space of Metal5 lines if, at least one line is wider than 0.195 µm ...
     SIGNOFF FAIL colyton_cpe (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, electrical, goals; ...
 
+``make signoff`` ended with ``make signoff: failed: eco check-clock signoff``:
+the ECO stage because setup and slew misses remain, the clock check on the
+trunk layers alone (below), and sign-off as above; the other own checks,
+the hand-off and the abstract self-test passed.
+
 Setup and slew are the ECO's own figures to the picosecond, so its
 extraction and scaling stand for sign-off's. Hold, antenna, clocks, power
 and IR pass. The layout is not releasable. Each of the routing check's 312
