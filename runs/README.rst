@@ -161,6 +161,7 @@ CI4    commit 4a5cd82 (CI)             global place   --         --         --  
 CI5    commit c6080db (CI)             global place   --         --         --       --         --    every CI step passed
 CI6    commit b73d9ce (CI)             global place   --         --         --       --         --    every CI step passed
 CI7    commit bc20c0e (CI)             global place   --         --         --       --         --    every CI step passed
+CI8    commit 02cca9a (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
