@@ -558,12 +558,18 @@ file delete $drc_report
 # a copy taken before anything has run cannot carry such a change. A net that gained a pin
 # since the start, such as an antenna diode, is left to the router. Each put-back wire is
 # compared with the net's encoding from the start, and the report fails on any difference.
-# The layout is still not clean: since the router saw the trunks' 0.4 um segments as 0.2 um ones,
+# The layout was still not clean: since the router saw the trunks' 0.4 um segments as 0.2 um ones,
 # it routed other nets beside them at the default spacing, and a clock net that it had moved came
 # back over two nets laid in its place. Sign-off of E8's layout (run R9) found 309 Metal4 and
 # Metal5 spacing violations beside clock wires and one short. Routing with the clock nets as
 # special wiring at their drawn widths (run E10, runs/e10_clock_special_wiring.patch) began
 # at 6,091 violations and stood at 39 after eight iterations, and is not applied.
+# The router does read a wire's patch rectangles at their size, and it leaves a net alone whose
+# first path is of type FIXED. While it runs, each kept clock wire is therefore given to it as
+# FIXED, with a patch over every segment wider than the layer's default. The patch is widened by
+# 0.18 um on each side, the trunk rule's spacing of 0.42 um less the kit's 0.24 um beside a wide
+# wire, so new neighbours keep the rule's spacing. On R8's database the router read this with no
+# violation and changed none of the 2,774 clock wires (run T8).
 proc wire_encoding {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return NONE }
@@ -590,6 +596,48 @@ proc wire_encoding {net} {
     return [join $ops |]
 }
 
+# A net with no wide segment gets its first segment as a patch, since the first path carries
+# the type.
+set trunk_bloat [expr {round(0.18 * [$block getDbUnitsPerMicron])}]
+
+proc fixed_clock_wire {net copy} {
+    global trunk_bloat
+    set patches {}
+    set first {}
+    set path_iterator [odb::dbWirePathItr]
+    set wire_path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $path_iterator begin $copy
+    while {[$path_iterator getNextPath $wire_path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} continue
+            set layer [$shape getTechLayer]
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {$first eq ""} { set first [list $layer $box 0] }
+            set width [expr {min([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+            if {$width > [$layer getWidth]} { lappend patches [list $layer $box $trunk_bloat] }
+        }
+    }
+    if {![llength $patches] && $first ne ""} { lappend patches $first }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach patch $patches {
+        lassign $patch layer box bloat
+        lassign $box x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        $encoder newPath $layer FIXED
+        $encoder addPoint $x $y
+        $encoder addRect [expr {$x0 - $bloat - $x}] [expr {$y0 - $bloat - $y}] \
+            [expr {$x1 + $bloat - $x}] [expr {$y1 + $bloat - $y}]
+    }
+    $encoder end
+    $wire append $copy
+}
+
 set clock_wires [dict create]
 foreach net [$block getNets] {
     if {![clock_net $net] || [$net getWire] eq "NULL"} continue
@@ -602,10 +650,11 @@ foreach net [$block getNets] {
 }
 note "[dict size $clock_wires] clock net wires kept"
 set clock_wires_changed {}
+set clock_wires_moved {}
 set clock_wires_differ {}
 
 proc route {} {
-    global drc_report block clock_wires clock_wires_changed clock_wires_differ
+    global drc_report block clock_wires clock_wires_changed clock_wires_moved clock_wires_differ
     set ruled {}
     foreach net [$block getNets] {
         set rule [$net getNonDefaultRule]
@@ -616,14 +665,20 @@ proc route {} {
     }
     # Clock wires that differ from the start before the router runs: none should.
     set changed {}
+    set fixed [dict create]
     dict for {net entry} $clock_wires {
-        lassign $entry pins encoding
-        if {$pins == [llength [$net getITerms]] && [wire_encoding $net] ne $encoding} {
-            lappend changed [$net getName]
-        }
+        lassign $entry pins encoding copy
+        if {$pins != [llength [$net getITerms]]} continue
+        if {[wire_encoding $net] ne $encoding} { lappend changed [$net getName] }
+        fixed_clock_wire $net $copy
+        dict set fixed $net [wire_encoding $net]
     }
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     foreach {net rule} $ruled { $net setNonDefaultRule $rule }
+    set moved {}
+    dict for {net encoding} $fixed {
+        if {[wire_encoding $net] ne $encoding} { lappend moved [$net getName] }
+    }
     set restored 0
     set differ {}
     dict for {net entry} $clock_wires {
@@ -636,18 +691,20 @@ proc route {} {
         if {[wire_encoding $net] ne $encoding} { lappend differ [$net getName] }
     }
     lappend clock_wires_changed {*}$changed
+    lappend clock_wires_moved {*}$moved
     lappend clock_wires_differ {*}$differ
     note "clock wires put back: $restored; changed before routing: [llength $changed][listing $changed];\
-        different after: [llength $differ][listing $differ]"
+        rewritten by the router: [llength $moved][listing $moved]; different after: [llength $differ][listing $differ]"
 }
 
 # Passes
 # Each pass repairs, legalizes only what it changed and routes that again. The first times the
 # nets that it changes on placement estimates, which take the straight Steiner length, while the
 # merger nets around the SRAM rows were routed up to 2.6 times their half perimeter (run E3). The
-# last pass works on the extraction of the routed block, so it sees those nets as routed, and
-# only resizes (see Sizing on the routed extraction).
-set passes 2
+# later passes work on the extraction of the routed block, so they see those nets as routed, and
+# only resize (see Sizing on the routed extraction). There are two of them, since E9's one sizing
+# pass routed at -0.058 ns with four slew pins on two nets, which only an extraction after it shows.
+set passes 3
 set rerouted_all [dict create]
 set neighbours 0
 set touched_clock {}
@@ -658,7 +715,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     foreach object $released { $object setDoNotTouch 1 }
     global_route -start_incremental
     if {$pass == 1} { buffer_ports }
-    if {$pass < $passes} { repair_block } else { repair_sizes }
+    if {$pass == 1} { repair_block } else { repair_sizes }
     legalize $cells_pass
 
     # The hold ends before routing, since the antenna repair must be free to put a diode on any
@@ -781,6 +838,9 @@ foreach kind {slew cap fanout} {
 set ports [dict get $after ports]
 check [expr {[llength $ports] == 0}] "port buffers" "[llength $ports] output ports without a buffer[listing $ports]"
 check [expr {[llength $touched_clock] == 0}] "clock nets" "[llength $touched_clock] clock nets rerouted[listing $touched_clock]"
+set moved [lsort -unique $clock_wires_moved]
+check [expr {[llength $moved] == 0}] "clock wires rewritten" \
+    "[llength $moved] fixed clock wires rewritten by the router, which then holds other wires than the database[listing $moved]"
 check [expr {[llength $clock_wires_final] == 0}] "clock wires" \
     "[llength $clock_wires_final] clock nets with a wire other than at the start[listing $clock_wires_final]"
 check [expr {$drc_count == 0}] "routing" "$drc_count violations of the detailed router, see [file tail $drc_report]"
@@ -813,8 +873,9 @@ puts $channel "cells added [tcl::mathop::+ 0 {*}[dict values $added]], resized $
 dict for {master count} [lsort -stride 2 -index 0 $added] { puts $channel "    $master $count" }
 puts $channel "nets routed again [dict size $rerouted_all], neighbours among them $neighbours, clock nets among them [llength $touched_clock]"
 puts $channel "clock net wires kept [dict size $clock_wires], left to the router for a new pin $clock_wires_left,\
-    changed before routing [llength [lsort -unique $clock_wires_changed]], different after routing\
-    [llength [lsort -unique $clock_wires_differ]], different as written [llength $clock_wires_final]"
+    changed before routing [llength [lsort -unique $clock_wires_changed]], rewritten by the router\
+    [llength [lsort -unique $clock_wires_moved]], different after routing [llength [lsort -unique $clock_wires_differ]],\
+    different as written [llength $clock_wires_final]"
 foreach line $pass_lines { puts $channel $line }
 puts $channel "detailed router violations $drc_count, antenna repair rounds $antenna_rounds, antenna nets $antenna_nets"
 puts $channel "worst setup paths after the ECO in [file tail $setup_report]"
