@@ -154,6 +154,14 @@ E10    E9 with the clock nets as       ECO route      --         --         --  
 T7     T2, then the second pass's      ECO route      --         --         --       --         --    689 clock nets with other
        steps without edits (test)                                                                     geometry after the router;
                                                                                                       none after the other steps
+T8     R8's flow database, ECO route   ECO route      --         --         --       --         0     no violation at the first
+       with the clock wires as FIXED                                                                  iteration; no clock wire
+       wiring, wide patches (test)                                                                    rewritten by the router
+E11    ECO with the clock wires as     ECO, GDS       +0.039     0          +0.074   --         0     own extraction; no slew pin;
+       FIXED wiring, three passes                                                                     no clock wire rewritten;
+       (commit 642de7c, 7 threads)                                                                    make eco passes
+E12    E11 with two passes (local      ECO, GDS       -0.032     -0.039     +0.074   --         0     own extraction; 4 slew pins
+       change, 7 threads)
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
@@ -180,7 +188,8 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``r3_clean_signoff.rst``, ``r4_front_and_leaves.rst``, ``r5_release_signoff.rst``, ``e1_eco_routed.rst``,
 ``e2_eco_neighbours.rst``, ``e3_eco_release.rst``, ``rc1_wire_parasitics.rst``,
 ``r6_antenna_repair_order.rst``, ``ck1_sram_clock_lead.rst``, ``e4_second_eco_round.rst``,
-``r8_flow_signoff.rst``, ``e5_eco_clock_wires.rst``, ``e8_eco_sizing.rst``, and
+``r8_flow_signoff.rst``, ``e5_eco_clock_wires.rst``, ``e8_eco_sizing.rst``,
+``e11_fixed_clock_wires.rst``, and
 the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``
