@@ -115,10 +115,17 @@ the third 13 (the 7 and 6 more), although each routing had put every copy
 back. They are leaf and lower nets of ``u_prefetch0``'s column clocks,
 ``u_merger``'s output and skid clocks and one channel tap, and in E12 a
 probe found new slew buffers and resized buffers of the ECO inside the
-wire boxes of four of them, none on their pins. Which step changes them
-(the sizing, the legalization, or a tool's response to them) was not
-isolated. Each routing starts from the copies, so the router sees and the
-database keeps the wires from the start.
+wire boxes of four of them, none on their pins. A probe then ran the third
+pass's steps on E12's final database in a session of its own, with no
+routing before them, and compared every clock wire with the start after each
+step (incremental global route start, the sizing with its two slew buffers
+and two resized cells, legalization, the wire removal of 16 nets, the
+incremental global route end and the timing): none differed after any step.
+The change therefore needs a routing earlier in the same session, in which
+the router keeps its design, and is not made by the steps alone. How the
+router's copy reaches the database between routings was not traced. Each
+routing starts from the kept copies, so the router sees and the database
+keeps the wires from the start.
 
 Not run here
 ------------
