@@ -170,6 +170,7 @@ CI5    commit c6080db (CI)             global place   --         --         --  
 CI6    commit b73d9ce (CI)             global place   --         --         --       --         --    every CI step passed
 CI7    commit bc20c0e (CI)             global place   --         --         --       --         --    every CI step passed
 CI8    commit 02cca9a (CI)             global place   --         --         --       --         --    every CI step passed
+CI9    commit 44dcfb4 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
