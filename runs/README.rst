@@ -162,6 +162,8 @@ E11    ECO with the clock wires as     ECO, GDS       +0.039     0          +0.0
        (commit 642de7c, 7 threads)                                                                    make eco passes
 E12    E11 with two passes (local      ECO, GDS       -0.032     -0.039     +0.074   --         0     own extraction; 4 slew pins
        change, 7 threads)
+E13    E11 at eight threads, as make   ECO, GDS       +0.031     0          +0.074   --         0     own extraction; no slew pin;
+       signoff runs it (7d769d8)                                                                      make eco passes
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed

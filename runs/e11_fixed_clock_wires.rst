@@ -127,9 +127,13 @@ router's copy reaches the database between routings was not traced. Each
 routing starts from the kept copies, so the router sees and the database
 keeps the wires from the start.
 
-Not run here
-------------
+E13
+---
 
 E11 ran at seven threads, while ``make signoff`` runs the ECO at
-``NUM_CORES`` (eight), which gives a layout of its own. The sign-off run of
-E11's layout is in the runs table.
+``NUM_CORES`` (eight), which gives a layout of its own. E13 ran the same
+script at eight threads (commit 7d769d8, whose ECO inputs are those of
+642de7c). It took the same passes with the same edits (105, 29 and 4 cells),
+routed each to 0 violations, rewrote no clock wire and passed, with setup
++0.031 ns, hold +0.074 ns and no slew pin by its own extraction, in 81.1
+minutes. E13's layout was not signed off.
