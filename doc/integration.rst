@@ -9,9 +9,10 @@ A square at the northeast corner is left empty for the chip's aging monitor.
 What the ports do is given in the interface document, and the design in the
 specification.
 
-The figures come from run R8, ``make signoff SIGNOFF_VARIANT=base`` from a
-clean checkout of commit 6ed2a34 (release 1.1), where the table names it, and
-otherwise from run R2c, whose floorplan, pin bands and grid R8 shares. The block is not
+The figures come from run R10, ``make signoff`` of commit ad1c3de on the ECO
+stage's layout of run E11, which was made on the routed database of run R8
+(release 1.2), or from R8 itself, where the table names it, and otherwise
+from run R2c, whose floorplan, pin bands and grid R8 shares. The block is not
 signed off (see Status), so each table names its run. A figure marked *fast*
 rests on the kit's SRAM fast view, which is characterized at -55 C (see
 Status).
@@ -268,12 +269,12 @@ down to the crossings and the drop of the block's grid below them add, so the
 two share that limit. We take 0.5% of the supply (6 mV) for the block, which
 leaves 1.5% (18 mV) to the chip's grid from its pads to the crossings. The
 drop of the block alone, fed at all crossings with the workload power at the
-typical corner, was 1.49 mV (0.12%) on VDD and 1.21 mV (0.10%) on VSS in run
-R8, under a third of its share. This is an estimate, because the SRAMs enter the
+typical corner, was 1.49 mV (0.12%) on VDD and 1.21 mV (0.10%) on VSS in runs
+R8 and R10, under a third of its share. This is an estimate, because the SRAMs enter the
 analysis as abstracts without their internal grid. The sign-off command
 holds the block to the whole 2%, so the 0.5% share rests on this figure.
 
-Nothing of the block is on TopMetal2. In R8 the TopMetal2 check finds no
+Nothing of the block is on TopMetal2. In R10 the TopMetal2 check finds no
 shape and no pair under the kit's rule TM2.bR, which the chip's straps must
 keep among themselves. Two TopMetal2 lines must be at least 5 um apart where
 one of them is wider than 5 um and they run side by side for more than
@@ -282,9 +283,9 @@ one of them is wider than 5 um and they run side by side for more than
 ================================  ===============================  ====
 Figure                            Value                            Run
 ================================  ===============================  ====
-power on the workload, typical    35.4 mW, estimate                R8
-static IR drop, VDD / VSS         1.49 mV / 1.21 mV, estimate      R8
-TopMetal2 shapes                  0                                R8
+power on the workload, typical    35.4 mW, estimate                R10
+static IR drop, VDD / VSS         1.49 mV / 1.21 mV, estimate      R10
+TopMetal2 shapes                  0                                R10
 ================================  ===============================  ====
 
 SRAM pins
@@ -310,22 +311,23 @@ be exercised through the streams and the hit port.
 Status
 ------
 
-The block is not signed off. Release 1.1 is run R8, ``make signoff
-SIGNOFF_VARIANT=base`` from a clean checkout of commit 6ed2a34, which signed
-off the flow's routed database; that commit's ECO stage broke clock wires
-and was not used. The sign-off command's verdict was SIGNOFF FAIL: 24 groups
-passed, slack, electrical and goals stayed open, and the antenna group
-failed only because its open-item row was still listed with no net left
-under it. These are its results:
+The block is not signed off. Release 1.2 is run R10, ``make signoff`` of
+commit ad1c3de in a clone that holds R8's flow results, on the ECO stage's
+layout of run E11. The ECO added 77 cells and resized 60 on R8's routed
+database and left every clock wire as the flow drew it. The sign-off
+command's verdict was SIGNOFF OPEN: 27 groups passed, and goals stayed open
+on the latency bound of the bench, an open item. The own clock check failed
+only on its trunk layer item. These are its results:
 
 =================================================  ========================================================
-Check                                              R8 result
+Check                                              R10 result
 =================================================  ========================================================
-detailed route                                     0 violations; no net over the antenna ratio
-sign-off timing (slack, clocks, electrical,        setup -0.439 ns at slow, aged (20 endpoints, all at the
-corners, parasitics, exceptions, constraints)      merger's beat registers). Hold +0.105 ns, *fast*. 249
-                                                   data pins over the 1 ns slew limit at slow, none at
-                                                   typical. Clock group passes, every port buffered
+routing                                            0 violations, opens or shorts; no net over the antenna
+                                                   ratio
+sign-off timing (slack, clocks, electrical,        setup +0.039 ns at slow, aged (a bank's read data to
+corners, parasitics, exceptions, constraints)      its capture register). Hold +0.105 ns, *fast*. No data
+                                                   pin over the slew limit (worst 0.998 ns at slow).
+                                                   Clock group passes, every port buffered
 clock check, both modes                            insertion, skew and slew within their limits. Trunk
                                                    wire on Metal2 and Metal3 (specification, section
                                                    Clock tree)
@@ -340,14 +342,12 @@ hand-off abstract check                            keep-out open and nothing of 
                                                    606 pins as built, supply pins on TopMetal1 only
 =================================================  ========================================================
 
-The failing setup paths run from the prefetch readers in the channels to
-the merger at the east edge, and the slew misses are on the same long nets.
-The ECO stage that is meant to close them was signed off once since the
-release, on its layout of run E8 (run R9, commit d1b7a80): setup -0.251 ns
-at 5 endpoints, 4 slew pins, hold +0.105 ns, but routing, DRC and LVS fail,
-with 309 Metal4 and Metal5 spacing violations beside clock wires and one
-short in the routing check and 398 Metal4 and Metal5 spacing misses in DRC,
-so that layout is not handed over. The LVS compares the SRAMs as black boxes, so it does not cover them.
+R10 did not start from a clean checkout. Its flow stages are R8's, whose
+inputs are unchanged since, and E11 ran the ECO at seven threads, where a
+clean ``make signoff`` runs it at eight (run E13 did, and passed the ECO,
+but was not signed off). The LVS compares the SRAMs as black boxes, so it
+does not cover them. Release 1.1 (run R8) handed over the flow's database
+itself, with setup at -0.439 ns and 249 slew pins.
 
 The kit gives the SRAM fast view at 1.32 V and -55 C only, while the
 standard cells' fast corner is at 1.32 V and -40 C. The flow, the clock check

@@ -164,6 +164,10 @@ E12    E11 with two passes (local      ECO, GDS       -0.032     -0.039     +0.0
        change, 7 threads)
 E13    E11 at eight threads, as make   ECO, GDS       +0.031     0          +0.074   --         0     own extraction; no slew pin;
        signoff runs it (7d769d8)                                                                      make eco passes
+R10    make signoff of commit ad1c3de  GDS, sign-off  +0.039     0          +0.105   --         0     release 1.2: SIGNOFF OPEN
+       on E11's layout (R8's clone)                                                                   (goals); no slew pin; routing,
+                                                                                                      DRC and LVS pass; check-clock
+                                                                                                      fails on trunk layers only
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed

@@ -1,5 +1,5 @@
-T8, E11 and E12: clock wires given to the router as fixed wiring
-================================================================
+T8 and E11 to E13: clock wires given to the router as fixed wiring, and sign-off R10
+=====================================================================================
 
 The ECO runs are the ECO stage on R8's routed flow database, in a clone with
 R8's flow results, at seven threads so that two could run side by side.
@@ -137,3 +137,53 @@ script at eight threads (commit 7d769d8, whose ECO inputs are those of
 routed each to 0 violations, rewrote no clock wire and passed, with setup
 +0.031 ns, hold +0.074 ns and no slew pin by its own extraction, in 81.1
 minutes. E13's layout was not signed off.
+
+R10
+---
+
+R10 is ``make signoff`` of commit ad1c3de in R8's clone, whose flow results
+are R8's and whose flow inputs are unchanged since, with E11's ECO results
+copied in (``make`` found the sums of the ECO's inputs unchanged and took
+them as built). Commit ad1c3de also took the slack and electrical rows off
+the open items, on E11's own figures. The verdict:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 309 s
+    PASS  slack        36 of 36 items passed, 317 s
+    PASS  routing      6 of 6 items passed, 836 s
+    PASS  lvs          11 of 11 items passed, 1497 s
+    PASS  drc          3 of 3 items passed, 8741 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    SIGNOFF OPEN colyton_cpe (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+=======================================  ==================  ==================  ==================
+Figure                                   R8 (release 1.1)    R9 (E8's layout)    R10 (E11's layout)
+=======================================  ==================  ==================  ==================
+setup slack, slow, aged (ns)             -0.439              -0.251              +0.039
+failing setup endpoints                  20                  5                   0
+hold slack, fast (ns)                    +0.105              +0.105              +0.105
+data pins over the slew limit            249                 4                   0
+routing check                            pass                309 spacing, 1      pass
+                                                             short
+DRC                                      pass                398 misses          pass
+LVS                                      pass                1 short             pass
+verdict                                  FAIL (antenna row)  FAIL                OPEN (goals)
+=======================================  ==================  ==================  ==================
+
+Setup matches E11's own extraction to the picosecond (0.038634 ns against
++0.039). The worst setup path is now a bank's read data to its falling-edge
+capture register (``u_bank1/u_sram/B_DOUT[14]``), the window that the
+specification's section Clocks derives, and no longer the merger. The worst
+data slew is 0.998 ns at ``u_merger/wire18496/A``. The own clock check gave
+insertion 2.441 ns and skew 0.518 ns at slow (R8: 2.440 and 0.517) and
+failed only on the trunk layers, 3,905.6 um on 624 nets as in R8, so
+``make signoff`` ended with ``failed: check-clock``. The other own checks,
+the hand-off views (31, none missing), their abstract check and its
+self-test passed.
+
+The routing check notes that nets with a non-default rule were held to the
+kit's spacing, not the rule's. No check measured whether the nets that the
+ECO laid beside the trunks keep the rule's 0.42 um. The patches ask the
+router for at least 0.39 um beside a short run and 0.42 um beside a run of
+more than 1 um.

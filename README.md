@@ -9,114 +9,91 @@ puts the hits back in event order, and a merger sends up to four hits a cycle
 on a 128-bit port. The block runs at 120 MHz on IHP SG13G2 with eight kit SRAMs
 and is configured over the chip's register ring at 20 MHz.
 
-![Routed block (run R8, release 1.1): SRAM rows with the lane back ends and prefetch buffers in the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_routed.png)
+![Routed block (run E11, signed off as R10, release 1.2): SRAM rows with the lane back ends and prefetch buffers in the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_routed.png)
 
-The block is **not signed off**. Release 1.1 is run R8: `make signoff
-SIGNOFF_VARIANT=base` on a clean clone of commit 6ed2a34 (whose flow inputs
-are those of commit d2bed1f, where R8's flow stages ran). It signs off the
-flow's routed database rather than the ECO stage's, because that commit's
-ECO broke clock wires (`runs/e5_eco_clock_wires.rst`). The hand-off views
-were built by the same run (`runs/r8_flow_signoff.rst`). The sign-off
-command's verdict was
+The block is **not signed off**. Release 1.2 is run R10: `make signoff` of
+commit ad1c3de in a clone that holds R8's flow results, on the ECO stage's
+layout of run E11 (`runs/e11_fixed_clock_wires.rst`). The sign-off command's
+verdict was
 
-    SIGNOFF FAIL colyton_cpe (not signed off): 24 passed; failed: antenna; open: slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN colyton_cpe (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The antenna group failed only on its open-item row: no net breaks the
-antenna rule, and the command asked for the row to be removed, which it
-now is. Closed in R8: function, coverage, mutants, equivalence, crossings,
-constraints, clocks (insertion, skew, slew), hold, capacitance, fanout,
-antennas, placement, grid, routing, power, IR drop, DRC and LVS. Open:
-setup, data slew, trunk wire below Metal4 and the latency bound.
+Every group passed but goals, whose one failing item is the latency bound in
+the bench (188 cycles against 14), an open item. `make signoff` itself ended
+with `failed: check-clock`: the own clock check passed every item but the
+trunk layers, 3,905.6 um of trunk wire on Metal2 and Metal3, as in R8. Open
+items are therefore the latency bound and the trunk wire below Metal4
+(`signoff/pending`). Setup, data slew, and the routing, DRC and LVS of the
+ECO's layout, all open or failing before, pass in R10.
 
-Since the release, run R9 (`make signoff` of commit d1b7a80 in R8's clone,
-on the ECO stage's layout, run E8) read setup -0.251 ns at 5 endpoints and 4
-slew pins, the ECO's own figures, but the ECO's routing fails sign-off beside
-the clock wires that it keeps. Its verdict:
+R10 is not a run from a clean checkout. Its flow stages are R8's, whose
+inputs are unchanged since, and make took E11's ECO result as built, since
+the sums of its inputs matched. E11 ran the ECO at seven threads, while a
+clean `make signoff` runs it at eight. Run E13 did that and passed the ECO
+(setup +0.031 ns, no slew pin, by the ECO's own extraction), but was not
+signed off. `make signoff` signs off the ECO's layout by default;
+`SIGNOFF_VARIANT=base` signs off the flow's database, as release 1.1 did.
 
-    SIGNOFF FAIL colyton_cpe (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-Routing shows 309 Metal4 and Metal5 spacing violations beside clock wires
-and a short, LVS fails on that short, and DRC finds 398 Metal4 and Metal5
-spacing misses (`runs/e8_eco_sizing.rst`). The ECO's layout is therefore
-not released. `make signoff` signs off the ECO's layout by
-default; `SIGNOFF_VARIANT=base` signs off the flow's database, as release
-1.1 does.
-
-Every figure in the table below comes from R8 unless the row says otherwise.
-What is open is listed item by item in the release notes and in
+Every figure in the table below comes from R10 unless the row says
+otherwise. What is open is listed in the release notes and in
 `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | R8, bench `test=workload` |
-| Rate with independent lane counts | reported | 3.873 | R8, bench `test=independent` |
-| Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: worst 188 after `hit_ready` was low, 37 in the directed cases | R8, bench, every event measured |
-| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items | R8, `signoff` bench and gatesim |
-| Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | R8, `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: the reset of `u_config.decode`, which no check drawn from the specification can catch) | R8, `signoff` mutants |
-| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 45,624 after synthesis, 57,142 after placement, before the clock tree, padding, hold and repair buffers and diodes | R8 |
-| Starting utilization | 52% | 52% set in the floorplan, 53.9% placed (cells and macros over the core less the keep-out) | R8 |
-| Routed setup slack, slow corner, aged | 0 | -0.439 ns, 20 of 14,942 endpoints, 2.77 ns in all, every one at the merger's beat registers (R5: -1.669 ns at 460); the ECO's layout, not released: -0.251 ns at 5 endpoints (R9, `signoff` slack), -0.058 ns at 3 with the ECO's own path sizing (E9, the ECO's extraction) | R8, `signoff` slack |
-| Routed hold slack | 0 | +0.105 ns at fast, every corner and mode passes | R8, `signoff` slack |
-| Clock insertion delay | at most 2.7 ns | 2.440 ns (slow, aged), 1.078 ns (fast) | R8, `make check-clock` (func) |
-| Clock skew | at most 0.6 ns | 0.517 ns (slow), 0.232 ns (fast) | R8, `make check-clock` (func) |
-| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,511 tree pins over 0.4 ns (worst 0.295 ns); sign-off's clock group passes | R8, `make check-clock` (func and shift) and `signoff` clocks |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets; no narrow trunk wire | R8, trunk report of `make check-clock` |
-| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | 249 pins over 1 ns at slow (worst 1.304 ns), none at typical, on the long reader-to-merger nets (R5: 744); capacitance and fanout pass; every port buffered; the ECO's layout, not released: 4 pins (worst 1.187 ns, R9) | R8, `signoff` electrical |
-| Antenna ratio | kit rules | no net over the ratio | R8, `signoff` antenna |
-| Nothing on TopMetal2, TM2.bR | none | 0 shapes | R8, `make check-topmetal2` |
-| Static IR drop | at most 2% per rail | 1.49 mV (0.12%) on VDD, 1.21 mV (0.10%) on VSS, fed at the TopMetal1 crossings | R8, `signoff` ir |
-| Power on the workload | reported | 35.4 mW at typical | R8, `signoff` power |
-| Routing | clean | no global-route overflow, 0 detailed-route violations; the ECO's layout fails sign-off's routing check: 309 Metal4 and Metal5 spacing violations beside clock wires and one short (R9) | R8; R9, `signoff` routing |
-| DRC and LVS | clean | DRC passes (3 of 3 items, 11,376 s), no waiver; LVS passes with the SRAMs as black boxes; the ECO's layout: DRC fails (398 Metal4 and Metal5 spacing misses), LVS fails on one short (R9) | R8; R9, `signoff` drc and lvs |
-| Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 474 core flops and a ring chain of 105, shifted on the final netlist | R8, `make scan-shift-final` |
-| No unknown control output after reset | none | passes | R8, `make xcheck` |
+| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | R10, bench `test=workload` |
+| Rate with independent lane counts | reported | 3.873 | R10, bench `test=independent` |
+| Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: worst 188 after `hit_ready` was low, 37 in the directed cases | R10, bench, every event measured |
+| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items | R10, `signoff` bench and gatesim |
+| Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | R10, `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: the reset of `u_config.decode`, which no check drawn from the specification can catch) | R10, `signoff` mutants |
+| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 45,624 after synthesis, 57,142 after placement, before the clock tree, padding, hold and repair buffers and diodes; the ECO added 77 cells and resized 60 | R8 flow stages; E11 |
+| Starting utilization | 52% | 52% set in the floorplan, 53.9% placed (cells and macros over the core less the keep-out) | R8 flow stages |
+| Routed setup slack, slow corner, aged | 0 | +0.039 ns in `func` (worst path a bank's read data to its falling-edge capture register), +6.729 ns in `shift`; no failing endpoint (R8, the flow's database: -0.439 ns at 20) | R10, `signoff` slack |
+| Routed hold slack | 0 | +0.105 ns at fast, +0.281 ns at slow unaged, every mode passes | R10, `signoff` slack |
+| Clock insertion delay | at most 2.7 ns | 2.441 ns (slow, aged), 1.078 ns (fast) | R10, `make check-clock` (func) |
+| Clock skew | at most 0.6 ns | 0.518 ns (slow), 0.232 ns (fast) | R10, `make check-clock` (func) |
+| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,511 tree pins over 0.4 ns (worst 0.296 ns); 59.5 ps at typical; sign-off's clock group passes | R10, `make check-clock` (func and shift) and `signoff` clocks |
+| Clock trunks on Metal4 and Metal5 at double width | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets, as in R8; no narrow trunk wire | R10, trunk report of `make check-clock` |
+| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | no pin over 1 ns (worst 0.998 ns at slow; R8: 249 pins); capacitance and fanout pass; every port buffered | R10, `signoff` electrical |
+| Antenna ratio | kit rules | no net over the ratio | R10, `signoff` antenna |
+| Nothing on TopMetal2, TM2.bR | none | 0 shapes | R10, `make check-topmetal2` |
+| Static IR drop | at most 2% per rail | 1.49 mV (0.12%) on VDD, 1.21 mV (0.10%) on VSS, fed at the TopMetal1 crossings | R10, `signoff` ir |
+| Power on the workload | reported | 35.4 mW at typical, 20.1 mW of it in the clock network | R10, `signoff` power |
+| Routing | clean | 0 violations, opens or shorts in sign-off's routing check; the ECO's routings each ended at 0 violations (R9, on E8's layout: 309 spacing violations beside clock wires and one short) | R10, `signoff` routing |
+| DRC and LVS | clean | DRC passes (3 of 3 items, 862 rules, 8,741 s), no waiver; LVS passes with the SRAMs as black boxes (R9: both failed) | R10, `signoff` drc and lvs |
+| Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 474 core flops and a ring chain of 105, shifted on the final netlist | R10, `make scan-shift-final` |
+| No unknown control output after reset | none | passes | R10, `make xcheck` |
 
 The timing figures rest on the kit's SRAM Liberty views as given, whose fast
 view is characterized at -55 C while the fast corner is at -40 C.
 
-## Release notes, 1.1
+## Release notes, 1.2
 
-Release 1.1 hands over the routed flow database of R8 with the views of
-`make handoff` (GDS, netlists, SPEF, Liberty, SDC, LEF, long-life set-up,
-summaries and a manifest; see `doc/integration.rst`). It is not signed off.
-Against release 1.0 (run R5, commit f26cc97) it has a lane copy of the table
-access request (study S4), a wire table for the flow's estimates fitted to
-sign-off's extraction (run RC1), a second timing repair at global route
-after the antenna repair (runs R6 and G1), and SRAM clock pins aimed
-0.25 ns ahead of the registers (run CK1). Open at the release, each with its
-figure in R8:
+Release 1.2 hands over the ECO stage's layout of run E11 with the views of
+`make handoff` from run R10 (GDS, netlists, SPEF, Liberty, SDC, LEF,
+long-life set-up, summaries and a manifest; see `doc/integration.rst`). It is
+not signed off. Against release 1.1 (run R8, the flow's database) it adds the
+ECO stage on that database: 77 cells added and 60 resized in three passes,
+which take setup from -0.439 ns to +0.039 ns and data slew from 249 pins to
+none. The ECO's router gets the clock wires as fixed wiring at their drawn
+width and rule spacing and leaves every one of the 2,774 as the flow drew
+it, so the clock tree is R8's (its insertion and skew figures moved by 1 ps). Open at the release, each
+with its figure in R10:
 
-- Setup at the slow corner, aged: -0.439 ns at 20 endpoints, all at the
-  merger's beat registers, from the prefetch readers' select and count
-  registers through minimum-size gates on long wires.
-- Data slew: 249 pins over 1 ns at slow, on the same long nets.
-- Clock trunk wire below Metal4: 3,905.6 um on 624 nets, from the detailed
-  router (three attempts recorded in `runs/`).
+- Clock trunk wire below Metal4: 3,905.6 um on 624 nets, from the flow's
+  detailed router (three attempts recorded in `runs/`).
 - Latency bound: not guaranteed for every stream at 4.0 words a cycle
   (worst 188 cycles in the bench after `hit_ready` was low; three attempts
   recorded in `runs/`).
 
-The ECO stage, which is meant to close the first two, ran on R8's database
-but broke 123 clock nets' wires (its router rewrites clock wires that it
-reads back, run E5), so its result was not signed off.
-
-Since the release, on main: the ECO copies every clock net's wire before its
-first pass and puts the copies back after each routing, and its last pass
-only resizes cells, buffers slew drivers that have no stronger size, and
-takes setup by its own sizing loop on the routed extraction. On R8's
-database the ECO then gave -0.251 ns at 5 endpoints and 4 slew pins with the
-resizer's sizing (run E8, signed off as R9 with the same figures) and
--0.058 ns at 3 endpoints and 4 slew pins with its own loop (run E9, the
-ECO's extraction). Its clock tree passes `make check-clock` but for the
-trunk layers, as in R8. Its routing does not pass sign-off: the router reads
-the kept clock trunks at the default width and routes other nets too close
-to them (309 Metal4 and Metal5 spacing violations in R9), and a clock net
-that it had moved came back over two nets (one short; DRC and LVS fail). Routing
-with the clock nets as special wiring (run E10) did not converge and is not
-applied (`runs/e8_eco_sizing.rst`).
+Release 1.1 (run R8, commit 6ed2a34) handed over the flow's routed database
+with setup at -0.439 ns and 249 slew pins open, because the ECO of its day
+broke clock wires (run E5). Runs E7 to E10 and R9 then kept the clock wires
+but routed other nets too close to them, which R9's sign-off found as
+Metal4 and Metal5 spacing violations, DRC misses and one short
+(`runs/e8_eco_sizing.rst`).
 
 ## Layout of the repository
 
