@@ -568,8 +568,9 @@ file delete $drc_report
 # first path is of type FIXED. While it runs, each kept clock wire is therefore given to it as
 # FIXED, with a patch over every segment wider than the layer's default. The patch is widened by
 # 0.18 um on each side, the trunk rule's spacing of 0.42 um less the kit's 0.24 um beside a wide
-# wire, so new neighbours keep the rule's spacing. On R8's database the router read this with no
-# violation and changed none of the 2,774 clock wires (run T8).
+# wire, so a new neighbour keeps the rule's spacing along a run of more than 1 um. Beside a
+# shorter run the kit asks only 0.21 um, which leaves 0.39 um to the trunk. On R8's database the
+# router read this with no violation and changed none of the 2,774 clock wires (run T8).
 proc wire_encoding {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return NONE }
