@@ -34,8 +34,8 @@ clean `make signoff` runs it at eight. Run E13 did that and passed the ECO
 signed off. `make signoff` signs off the ECO's layout by default;
 `SIGNOFF_VARIANT=base` signs off the flow's database, as release 1.1 did.
 
-Every figure in the table below comes from R10 unless the row says
-otherwise. What is open is listed in the release notes and in
+Every figure in the table below comes from R10 (commit ad1c3de, on the flow
+stages of R8, commit d2bed1f) unless the row says otherwise. What is open is listed in the release notes and in
 `signoff/pending`.
 
 ## Targets and results
@@ -79,8 +79,8 @@ ECO stage on that database: 77 cells added and 60 resized in three passes,
 which take setup from -0.439 ns to +0.039 ns and data slew from 249 pins to
 none. The ECO's router gets the clock wires as fixed wiring at their drawn
 width and rule spacing and leaves every one of the 2,774 as the flow drew
-it, so the clock tree is R8's (its insertion and skew figures moved by 1 ps). Open at the release, each
-with its figure in R10:
+it, so the clock tree is R8's (its insertion and skew figures moved by
+1 ps). Open at the release, each with its figure in R10:
 
 - Clock trunk wire below Metal4: 3,905.6 um on 624 nets, from the flow's
   detailed router (three attempts recorded in `runs/`).
