@@ -178,6 +178,7 @@ CI7    commit bc20c0e (CI)             global place   --         --         --  
 CI8    commit 02cca9a (CI)             global place   --         --         --       --         --    every CI step passed
 CI9    commit 44dcfb4 (CI)             global place   --         --         --       --         --    every CI step passed
 CI10   commit 3ab5396 (CI)             global place   --         --         --       --         --    every CI step passed
+CI11   commit e2fafbc (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
