@@ -247,6 +247,52 @@ switch -- $fault {
         $encoder end
         puts "FAULT trunk_wire $fault_target: rerouted on Metal3 and on Metal4 at the default width"
     }
+    trunk_spacing {
+        # A new signal wire runs on Metal4 beside the longest wide Metal4 segment of core_clk's
+        # trunk, 0.3 um from its edge.
+        set layer [$tech findLayer Metal4]
+        set longest 0
+        set fault_path [odb::dbWirePath]
+        set fault_shape [odb::dbWirePathShape]
+        foreach name [trunk_nets_of core_clk] {
+            set wire [[sta::sta_to_db_net [dict get $network_nets $name net]] getWire]
+            if {$wire eq "NULL"} continue
+            set paths [odb::dbWirePathItr]
+            $paths begin $wire
+            while {[$paths getNextPath $fault_path]} {
+                while {[$paths getNextShape $fault_shape]} {
+                    set shape [odb::dbWirePathShape_shape_get $fault_shape]
+                    if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
+                    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    lassign $box x0 y0 x1 y1
+                    if {min($x1 - $x0, $y1 - $y0) < 2 * [$layer getWidth]} continue
+                    if {max($x1 - $x0, $y1 - $y0) > $longest} {
+                        set longest [expr {max($x1 - $x0, $y1 - $y0)}]
+                        set chosen $box
+                        set fault_target $name
+                    }
+                }
+            }
+        }
+        if {$longest == 0} {
+            puts "FAIL fault: no wide Metal4 trunk segment to run beside"
+            exit 1
+        }
+        lassign $chosen x0 y0 x1 y1
+        set offset [expr {round(0.3 * $dbu) + [$layer getWidth] / 2}]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create [odb::dbNet_create $block clockcheck_spacing_net]]
+        $encoder newPath $layer ROUTED
+        if {$x1 - $x0 >= $y1 - $y0} {
+            $encoder addPoint $x0 [expr {$y1 + $offset}]
+            $encoder addPoint $x1 [expr {$y1 + $offset}]
+        } else {
+            $encoder addPoint [expr {$x1 + $offset}] $y0
+            $encoder addPoint [expr {$x1 + $offset}] $y1
+        }
+        $encoder end
+        puts "FAULT trunk_spacing $fault_target: a Metal4 wire of clockcheck_spacing_net runs 0.3 um from its edge"
+    }
     default {
         puts "FAIL fault: unknown fault $fault"
         exit 1
@@ -421,7 +467,8 @@ foreach corner $corners {
 # Metal4, or narrower than twice the minimum width on Metal4 and Metal5, counts as pin access
 # where its centre line lies within access_reach of one of the net's pins (the via stack and the
 # router's jog to the access point); everywhere else it breaks the trunk rule. Clipping the
-# centre line keeps the figures the same however the wire is split into segments.
+# centre line keeps the figures the same however the wire is split into segments. Every other
+# shape on Metal4 and Metal5 must keep the rule's spacing from a trunk's wide wire.
 if {$mode eq "func"} {
     # A planted fault writes its own report, so the self-test leaves the real one alone.
     set report_name [expr {$fault eq "" ? "clock_trunk.txt" : "selftest_${fault}_trunk.txt"}]
@@ -440,10 +487,15 @@ if {$mode eq "func"} {
     set access_reach 2.0
     set reach [expr {round($access_reach * $dbu)}]
     set trunk_width [dict create]
+    set trunk_spacing [dict create]
     foreach name $trunk_layers {
         set layer [$tech findLayer $name]
         dict set trunk_width $name [expr {2.0 * [$layer getWidth] / $dbu}]
+        dict set trunk_spacing $name [expr {2 * [$layer getSpacing]}]
     }
+    # Wide trunk segments in bins of 20 um, for the spacing search
+    set bin [expr {20 * $dbu}]
+    set wide_bins [dict create]
 
     # length: {kind layer width} -> um
     set length [dict create]
@@ -492,7 +544,14 @@ if {$mode eq "func"} {
                 dict set length $key [expr {([dict exists $length $key] ? [dict get $length $key] : 0.0) + $run}]
                 if {$kind ne "trunk" || $run == 0} continue
                 set on_layer [dict exists $trunk_width $layer]
-                if {$on_layer && $width >= [dict get $trunk_width $layer] - 0.001} continue
+                if {$on_layer && $width >= [dict get $trunk_width $layer] - 0.001} {
+                    for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
+                        for {set row [expr {$y0 / $bin}]} {$row <= $y1 / $bin} {incr row} {
+                            dict lappend wide_bins [list $layer $column $row] [list $x0 $y0 $x1 $y1 [$net getName]]
+                        }
+                    }
+                    continue
+                }
 
                 # Centre line of the segment, and the part of it near a pin
                 set half [expr {min($x1 - $x0, $y1 - $y0) / 2}]
@@ -535,6 +594,90 @@ if {$mode eq "func"} {
         }
     }
 
+    # Shapes of other nets beside the wide trunk wire: routed and special wiring, segments and the
+    # vias' metal. Cell pins and obstructions are not read.
+    proc near_trunk {layer x0 y0 x1 y1 owner} {
+        global wide_bins bin trunk_spacing close_shapes
+        set space [dict get $trunk_spacing $layer]
+        set seen {}
+        set found 0
+        for {set column [expr {($x0 - $space) / $bin}]} {$column <= ($x1 + $space) / $bin} {incr column} {
+            for {set row [expr {($y0 - $space) / $bin}]} {$row <= ($y1 + $space) / $bin} {incr row} {
+                set key [list $layer $column $row]
+                if {![dict exists $wide_bins $key]} continue
+                foreach rect [dict get $wide_bins $key] {
+                    lassign $rect left bottom right top trunk
+                    if {$trunk eq $owner || $rect in $seen} continue
+                    lappend seen $rect
+                    set dx [expr {max(0, $left - $x1, $x0 - $right)}]
+                    set dy [expr {max(0, $bottom - $y1, $y0 - $top)}]
+                    if {$dx * $dx + $dy * $dy >= $space * $space} continue
+                    set distance [expr {sqrt($dx * $dx + $dy * $dy)}]
+                    if {![dict exists $close_shapes $trunk] || $distance < [dict get $close_shapes $trunk]} {
+                        dict set close_shapes $trunk $distance
+                    }
+                    set found 1
+                }
+            }
+        }
+        return $found
+    }
+    proc via_metal {via x y} {
+        # A via's bounding box is the union of its boxes about its origin.
+        set boxes [$via getBoxes]
+        set left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+        set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+        set found {}
+        foreach box $boxes {
+            lappend found [list [[$box getTechLayer] getName] [expr {$x - $left + [$box xMin]}] \
+                [expr {$y - $bottom + [$box yMin]}] [expr {$x - $left + [$box xMax]}] [expr {$y - $bottom + [$box yMax]}]]
+        }
+        return $found
+    }
+    set close_shapes [dict create]
+    set close_count 0
+    set neighbour_count 0
+    foreach net [$block getNets] {
+        set owner [$net getName]
+        set shapes {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    lappend shapes {*}[via_metal $via [$box xMin] [$box yMin]]
+                } else {
+                    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set paths [odb::dbWirePathItr]
+            $paths begin $wire
+            while {[$paths getNextPath $path]} {
+                while {[$paths getNextShape $path_shape]} {
+                    set shape [odb::dbWirePathShape_shape_get $path_shape]
+                    if {[$shape isVia]} {
+                        set via [$shape getTechVia]
+                        if {$via eq "NULL"} { set via [$shape getVia] }
+                        lappend shapes {*}[via_metal $via [$shape xMin] [$shape yMin]]
+                    } else {
+                        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    }
+                }
+            }
+        }
+        set on_layers 0
+        foreach entry $shapes {
+            lassign $entry layer x0 y0 x1 y1
+            if {![dict exists $trunk_spacing $layer]} continue
+            set on_layers 1
+            incr close_count [near_trunk $layer $x0 $y0 $x1 $y1 $owner]
+        }
+        incr neighbour_count $on_layers
+    }
+
     note "Clock wire of $database"
     note "$trunk_count trunk nets ($without_rule without a non-default rule), $leaf_count leaf nets ($mixed_count of them also drive tree cells)"
     note [format "%-6s %-10s %9s %12s" net layer "width um" "length um"]
@@ -546,20 +689,21 @@ if {$mode eq "func"} {
         }
     }
     note [format "trunk pin access (below Metal4 or narrow, within %.1f um of a pin): %.1f um" $access_reach $access]
+    note "trunk spacing: the shapes of $neighbour_count nets on [join $trunk_layers /] read against the wide trunk wire"
 
     set off_total 0.0
     dict for {name value} $off_layer { set off_total [expr {$off_total + $value}] }
     set narrow_total 0.0
     dict for {name value} $narrow { set narrow_total [expr {$narrow_total + $value}] }
     # The nets with the most wire off the rule, and a planted fault's net
-    proc trunk_result {passed item text {values {}}} {
+    proc trunk_result {passed item text {values {}} {order -decreasing} {value_format "%.1f um"}} {
         global report fault_target
         result $passed $item $text
         puts $report "[expr {$passed ? "PASS" : "FAIL"}] $item: $text"
         set rank 0
-        foreach {name value} [lsort -real -decreasing -stride 2 -index 1 $values] {
+        foreach {name value} [lsort -real $order -stride 2 -index 1 $values] {
             incr rank
-            if {$rank <= 8 || $name eq $fault_target} { note [format "  %.1f um %s" $value $name] }
+            if {$rank <= 8 || $name eq $fault_target} { note [format "  $value_format %s" $value $name] }
         }
     }
     if {!$routed} {
@@ -573,6 +717,17 @@ if {$mode eq "func"} {
         trunk_result [expr {[dict size $narrow] == 0}] "trunk width" \
             [format "%.1f um of trunk wire on %s narrower than %s um beyond pin access on %d nets" $narrow_total \
                  [join $trunk_layers /] [join [lsort -unique [dict values $trunk_width]] /] [dict size $narrow]] $narrow
+        # Database names back to the timer's, as the other items give them
+        set timer_names [dict create]
+        dict for {net_name entry} $network_nets {
+            dict set timer_names [[sta::sta_to_db_net [dict get $entry net]] getName] $net_name
+        }
+        set closest [dict create]
+        dict for {name value} $close_shapes { dict set closest [dict get $timer_names $name] [um $value] }
+        set spacing_text [join [lsort -unique [lmap value [dict values $trunk_spacing] {format %.2f [um $value]}]] /]
+        trunk_result [expr {$close_count == 0}] "trunk spacing" \
+            [format "%d shapes of other nets closer than %s um to wide trunk wire on %s, beside %d trunk nets" \
+                 $close_count $spacing_text [join $trunk_layers /] [dict size $closest]] $closest -increasing "%.3f um"
     }
     close $report
 }
