@@ -742,6 +742,12 @@ Metal5 away from its pins' routing cells, so the wire on Metal2 and Metal3
 comes from the detailed router, which joins nearby pins on the lower layers
 and steps down where a Metal5 power strap blocks its way.
 
+The trunk report measures the rule's spacing as well. Every shape of another
+net on Metal4 and Metal5 (routed or special wiring, wire or the metal of a
+via) must stand at least 0.42 um from a trunk's double-width wire. Cell pins
+and obstructions are not read. R8's routed database and the ECO layout of
+run E13 have no shape closer (run R11).
+
 Resets
 ------
 
