@@ -343,10 +343,14 @@ hand-off abstract check                            keep-out open and nothing of 
 =================================================  ========================================================
 
 R10 did not start from a clean checkout. Its flow stages are R8's, whose
-inputs are unchanged since, and E11 ran the ECO at seven threads, where a
-clean ``make signoff`` runs it at eight (run E13 did, and passed the ECO,
-but was not signed off). The LVS compares the SRAMs as black boxes, so it
-does not cover them. Release 1.1 (run R8) handed over the flow's database
+inputs are unchanged since, and its layout is that of ECO run E11. Run R12,
+``make signoff`` from a clean checkout, built the flow's databases and the
+ECO's layout byte for byte as R8 and E11 did, so the layout handed over is
+the one that the committed scripts build. R12's sign-off run had not
+finished when this was written. The clock check's trunk report now also
+measures the rule's spacing, and R12 found no shape of another net within
+0.42 um of the double-width trunk wire. The LVS compares the SRAMs as black
+boxes, so it does not cover them. Release 1.1 (run R8) handed over the flow's database
 itself, with setup at -0.439 ns and 249 slew pins.
 
 The kit gives the SRAM fast view at 1.32 V and -55 C only, while the

@@ -745,8 +745,8 @@ and steps down where a Metal5 power strap blocks its way.
 The trunk report measures the rule's spacing as well. Every shape of another
 net on Metal4 and Metal5 (routed or special wiring, wire or the metal of a
 via) must stand at least 0.42 um from a trunk's double-width wire. Cell pins
-and obstructions are not read. R8's routed database and the ECO layout of
-run E13 have no shape closer (run R11).
+and obstructions are not read. R8's routed database and the ECO layouts of
+runs E11 and E13 have no shape closer (runs R12 and R11).
 
 Resets
 ------

@@ -168,6 +168,12 @@ R10    make signoff of commit ad1c3de  GDS, sign-off  +0.039     0          +0.1
        on E11's layout (R8's clone)                                                                   (goals); no slew pin; routing,
                                                                                                       DRC and LVS pass; check-clock
                                                                                                       fails on trunk layers only
+R11    signoff run on E13's layout     sign-off       +0.031     0          +0.105   --         0     SIGNOFF OPEN (goals); routing,
+       (E13's clone, commit 135b7e8;                                                                  DRC, LVS pass; check-clock
+       own checks at 9cf4c77)                                                                         fails on trunk layers only
+R12    make signoff from a clean       ECO, checks    +0.039     0          +0.074   --         0     flow stages as R8's and ECO
+       checkout of 135b7e8, moved to                                                                  layout as E11's, byte for
+       9cf4c77 in detailed routing                                                                    byte; sign-off run unfinished
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
@@ -198,7 +204,7 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``e2_eco_neighbours.rst``, ``e3_eco_release.rst``, ``rc1_wire_parasitics.rst``,
 ``r6_antenna_repair_order.rst``, ``ck1_sram_clock_lead.rst``, ``e4_second_eco_round.rst``,
 ``r8_flow_signoff.rst``, ``e5_eco_clock_wires.rst``, ``e8_eco_sizing.rst``,
-``e11_fixed_clock_wires.rst``, and
+``e11_fixed_clock_wires.rst``, ``r11_r12_clean_checkout.rst``, and
 the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``

@@ -28,11 +28,16 @@ ECO's layout, all open or failing before, pass in R10.
 
 R10 is not a run from a clean checkout. Its flow stages are R8's, whose
 inputs are unchanged since, and make took E11's ECO result as built, since
-the sums of its inputs matched. E11 ran the ECO at seven threads, while a
-clean `make signoff` runs it at eight. Run E13 did that and passed the ECO
-(setup +0.031 ns, no slew pin, by the ECO's own extraction), but was not
-signed off. `make signoff` signs off the ECO's layout by default;
-`SIGNOFF_VARIANT=base` signs off the flow's database, as release 1.1 did.
+the sums of its inputs matched. Run R12, `make signoff` from a clean
+checkout, then built every flow stage byte for byte as R8 did and the ECO's
+layout byte for byte as E11, so R10 signed off the layout that a clean
+checkout builds. R12's own sign-off run had not finished when this was
+written, so the done-condition of a clean `make signoff` is not yet met. A
+second ECO run at eight threads (E13) came out with other wiring from its
+second pass on (setup +0.031 ns), and the sign-off command gave it R10's
+verdict (run R11, `runs/r11_r12_clean_checkout.rst`). `make signoff` signs
+off the ECO's layout by default; `SIGNOFF_VARIANT=base` signs off the flow's
+database, as release 1.1 did.
 
 Every figure in the table below comes from R10 (commit ad1c3de, on the flow
 stages of R8, commit d2bed1f) unless the row says otherwise. What is open is listed in the release notes and in
@@ -55,7 +60,7 @@ stages of R8, commit d2bed1f) unless the row says otherwise. What is open is lis
 | Clock insertion delay | at most 2.7 ns | 2.441 ns (slow, aged), 1.078 ns (fast) | R10, `make check-clock` (func) |
 | Clock skew | at most 0.6 ns | 0.518 ns (slow), 0.232 ns (fast) | R10, `make check-clock` (func) |
 | Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,511 tree pins over 0.4 ns (worst 0.296 ns); 59.5 ps at typical; sign-off's clock group passes | R10, `make check-clock` (func and shift) and `signoff` clocks |
-| Clock trunks on Metal4 and Metal5 at double width | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets, as in R8; no narrow trunk wire | R10, trunk report of `make check-clock` |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets, as in R8; no narrow trunk wire; no shape of another net within 0.42 um of the double-width trunk wire (R12 and R11; cell pins and obstructions not read) | R10, trunk report of `make check-clock` |
 | Data slew, capacitance, fanout | 1 ns, kit limits, 8 | no pin over 1 ns (worst 0.998 ns at slow; R8: 249 pins); capacitance and fanout pass; every port buffered | R10, `signoff` electrical |
 | Antenna ratio | kit rules | no net over the ratio | R10, `signoff` antenna |
 | Nothing on TopMetal2, TM2.bR | none | 0 shapes | R10, `make check-topmetal2` |
