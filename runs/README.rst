@@ -185,6 +185,7 @@ CI8    commit 02cca9a (CI)             global place   --         --         --  
 CI9    commit 44dcfb4 (CI)             global place   --         --         --       --         --    every CI step passed
 CI10   commit 3ab5396 (CI)             global place   --         --         --       --         --    every CI step passed
 CI11   commit e2fafbc (CI)             global place   --         --         --       --         --    every CI step passed
+CI12   commit 40ad4e8 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global

@@ -102,6 +102,24 @@ E11 did. The ECO is therefore not exactly repeatable, although two of three
 runs agreed. Since R12's layout is E11's, R10 signed off the same layout as
 a clean checkout builds.
 
+The own checks ran next on the ECO's layout. ``check-clock`` gave R10's
+figures (insertion 2.441 ns and skew 0.518 ns at slow, 1.078 and 0.232 ns at
+fast, no tree pin over 0.4 ns) and failed on the trunk layers only:
+
+::
+
+    FAIL trunk layers: 3905.6 um of trunk wire off Metal4/Metal5 beyond pin access on 624 nets
+    PASS trunk width: 0.0 um of trunk wire on Metal4/Metal5 narrower than 0.4 um beyond pin access on 0 nets
+    PASS trunk spacing: 0 shapes of other nets closer than 0.42 um to wide trunk wire on Metal4/Metal5, beside 0 trunk nets
+
+Its self-test caught all four faults. ``check-topmetal2``, ``xcheck``,
+``scan-shift-final`` and their self-tests passed. The sign-off run began at
+06:36, 4 h 9 min after the start. At 07:09 its log showed 26 groups passed
+(among them slack, electrical, clocks, routing, IR drop and LVS), three not
+applicable and none failed, with DRC still running and goals not yet
+judged. The log gives only each group's verdict until the run ends, so no
+R12 figure is quoted here.
+
 What failed or went unchecked
 -----------------------------
 

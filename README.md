@@ -32,7 +32,8 @@ the sums of its inputs matched. Run R12, `make signoff` from a clean
 checkout, then built every flow stage byte for byte as R8 did and the ECO's
 layout byte for byte as E11, so R10 signed off the layout that a clean
 checkout builds. R12's own sign-off run had not finished when this was
-written, so the done-condition of a clean `make signoff` is not yet met. A
+written (26 groups passed and none failed by then, with DRC still running),
+so no clean `make signoff` has given a verdict yet. A
 second ECO run at eight threads (E13) came out with other wiring from its
 second pass on (setup +0.031 ns), and the sign-off command gave it R10's
 verdict (run R11, `runs/r11_r12_clean_checkout.rst`). `make signoff` signs
