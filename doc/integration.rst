@@ -350,8 +350,8 @@ the one that the committed scripts build. R12's sign-off run had not
 finished when this was written. The clock check's trunk report now also
 measures the rule's spacing, and R12 found no shape of another net within
 0.42 um of the double-width trunk wire. The LVS compares the SRAMs as black
-boxes, so it does not cover them. Release 1.1 (run R8) handed over the flow's database
-itself, with setup at -0.439 ns and 249 slew pins.
+boxes, so it does not cover them. Release 1.1 (run R8) handed over the
+flow's database itself, with setup at -0.439 ns and 249 slew pins.
 
 The kit gives the SRAM fast view at 1.32 V and -55 C only, while the
 standard cells' fast corner is at 1.32 V and -40 C. The flow, the clock check
