@@ -19,11 +19,11 @@ check-clock:
 
 # Each planted fault must fail the check on its own item, naming the object it altered: an SRAM
 # clock pin behind three delay cells, the busiest core_clk trunk buffer made the weakest one, a
-# long trunk net rerouted on Metal3 and at the default width on Metal4, and a new wire 0.3 um from
-# a wide trunk segment. A fault run writes its trunk report to selftest_<fault>_trunk.txt, and the
+# long trunk net rerouted on Metal3 and at the default width on Metal4, a new wire 0.3 um from a
+# wide trunk segment, and an SRAM moved to 0.3 um from one. A fault run writes its trunk report to selftest_<fault>_trunk.txt, and the
 # real run's clock_trunk.txt must come out unchanged.
 CLOCK_FAULTS = sram_delay:insertion.core_clk.slow,skew.core_clk.slow slew_buffer:slew.func.slow \
-               trunk_wire:trunk.layers,trunk.width trunk_spacing:trunk.spacing
+               trunk_wire:trunk.layers,trunk.width trunk_spacing:trunk.spacing trunk_macro:trunk.spacing
 check-clock-selftest:
 	@mkdir -p $(CLOCK_OUT); real=$(CLOCK_OUT)/clock_trunk.txt; \
 	before=$$(sha256sum $$real 2>/dev/null | cut -d' ' -f1); \

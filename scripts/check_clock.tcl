@@ -176,6 +176,37 @@ proc trunk_nets_of {clock_name} {
     return [lsort $found]
 }
 
+# The longest segment of a clock's trunk on a layer at the trunk width or wider
+proc longest_wide_segment {layer clock_name} {
+    global network_nets
+    set longest 0
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach name [trunk_nets_of $clock_name] {
+        set wire [[sta::sta_to_db_net [dict get $network_nets $name net]] getWire]
+        if {$wire eq "NULL"} continue
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
+                lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+                if {min($x1 - $x0, $y1 - $y0) < 2 * [$layer getWidth]} continue
+                if {max($x1 - $x0, $y1 - $y0) > $longest} {
+                    set longest [expr {max($x1 - $x0, $y1 - $y0)}]
+                    set chosen [list $name $x0 $y0 $x1 $y1]
+                }
+            }
+        }
+    }
+    if {$longest == 0} {
+        puts "FAIL fault: no wide [$layer getName] segment on the trunk of $clock_name"
+        exit 1
+    }
+    return $chosen
+}
+
 set fault_target ""
 switch -- $fault {
     "" {}
@@ -251,34 +282,7 @@ switch -- $fault {
         # A new signal wire runs on Metal4 beside the longest wide Metal4 segment of core_clk's
         # trunk, 0.3 um from its edge.
         set layer [$tech findLayer Metal4]
-        set longest 0
-        set fault_path [odb::dbWirePath]
-        set fault_shape [odb::dbWirePathShape]
-        foreach name [trunk_nets_of core_clk] {
-            set wire [[sta::sta_to_db_net [dict get $network_nets $name net]] getWire]
-            if {$wire eq "NULL"} continue
-            set paths [odb::dbWirePathItr]
-            $paths begin $wire
-            while {[$paths getNextPath $fault_path]} {
-                while {[$paths getNextShape $fault_shape]} {
-                    set shape [odb::dbWirePathShape_shape_get $fault_shape]
-                    if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
-                    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                    lassign $box x0 y0 x1 y1
-                    if {min($x1 - $x0, $y1 - $y0) < 2 * [$layer getWidth]} continue
-                    if {max($x1 - $x0, $y1 - $y0) > $longest} {
-                        set longest [expr {max($x1 - $x0, $y1 - $y0)}]
-                        set chosen $box
-                        set fault_target $name
-                    }
-                }
-            }
-        }
-        if {$longest == 0} {
-            puts "FAIL fault: no wide Metal4 trunk segment to run beside"
-            exit 1
-        }
-        lassign $chosen x0 y0 x1 y1
+        lassign [longest_wide_segment $layer core_clk] fault_target x0 y0 x1 y1
         set offset [expr {round(0.3 * $dbu) + [$layer getWidth] / 2}]
         set encoder [odb::dbWireEncoder]
         $encoder begin [odb::dbWire_create [odb::dbNet_create $block clockcheck_spacing_net]]
@@ -292,6 +296,25 @@ switch -- $fault {
         }
         $encoder end
         puts "FAULT trunk_spacing $fault_target: a Metal4 wire of clockcheck_spacing_net runs 0.3 um from its edge"
+    }
+    trunk_macro {
+        # The first SRAM by name is moved so that its outline, which its abstract blocks on Metal4,
+        # lies 0.3 um from the longest wide Metal4 segment of core_clk's trunk.
+        lassign [longest_wide_segment [$tech findLayer Metal4] core_clk] fault_target x0 y0 x1 y1
+        set sram ""
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            if {$sram eq "" || [string compare [$inst getName] [$sram getName]] < 0} { set sram $inst }
+        }
+        set gap [expr {round(0.3 * $dbu)}]
+        set outline [$sram getBBox]
+        $sram setPlacementStatus PLACED
+        if {$x1 - $x0 >= $y1 - $y0} {
+            place_at $sram $x0 [expr {$y0 - $gap - [$outline getDY]}]
+        } else {
+            place_at $sram [expr {$x0 - $gap - [$outline getDX]}] $y0
+        }
+        puts "FAULT trunk_macro $fault_target: [$sram getName] now lies 0.3 um from its edge"
     }
     default {
         puts "FAIL fault: unknown fault $fault"
@@ -595,7 +618,7 @@ if {$mode eq "func"} {
     }
 
     # Shapes of other nets beside the wide trunk wire: routed and special wiring, segments and the
-    # vias' metal. Cell pins and obstructions are not read.
+    # vias' metal, and the cells' pins and obstructions.
     proc near_trunk {layer x0 y0 x1 y1 owner} {
         global wide_bins bin trunk_spacing close_shapes
         set space [dict get $trunk_spacing $layer]
@@ -678,6 +701,56 @@ if {$mode eq "func"} {
         incr neighbour_count $on_layers
     }
 
+    # Cell pins and obstructions on the trunk layers
+    # Only the SRAMs have any, and their abstracts block Metal4 over the whole macro, so a trunk
+    # beside one is measured from the outline, where the macro's own metal may lie further in.
+    set master_shapes [dict create]
+    set cell_count 0
+    set unread_cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        if {![dict exists $master_shapes $master_name]} {
+            set boxes [lmap box [$master getObstructions] { list "" $box }]
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] { lappend boxes [list [$mterm getName] $box] }
+                }
+            }
+            set kept {}
+            foreach entry $boxes {
+                lassign $entry term box
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || ![dict exists $trunk_spacing [$layer getName]]} continue
+                lappend kept [list $term [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            dict set master_shapes $master_name $kept
+        }
+        set kept [dict get $master_shapes $master_name]
+        if {![llength $kept]} continue
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MX MY R180}} {
+            lappend unread_cells "[$inst getName] ($orient)"
+            continue
+        }
+        incr cell_count
+        set width [$master getWidth]
+        set height [$master getHeight]
+        set origin [$inst getBBox]
+        foreach entry $kept {
+            lassign $entry term layer x0 y0 x1 y1
+            if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+            if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+            set owner ""
+            if {$term ne ""} {
+                set iterm [$inst findITerm $term]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set owner [[$iterm getNet] getName] }
+            }
+            incr close_count [near_trunk $layer [expr {[$origin xMin] + $x0}] [expr {[$origin yMin] + $y0}] \
+                [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}] $owner]
+        }
+    }
+
     note "Clock wire of $database"
     note "$trunk_count trunk nets ($without_rule without a non-default rule), $leaf_count leaf nets ($mixed_count of them also drive tree cells)"
     note [format "%-6s %-10s %9s %12s" net layer "width um" "length um"]
@@ -689,7 +762,7 @@ if {$mode eq "func"} {
         }
     }
     note [format "trunk pin access (below Metal4 or narrow, within %.1f um of a pin): %.1f um" $access_reach $access]
-    note "trunk spacing: the shapes of $neighbour_count nets on [join $trunk_layers /] read against the wide trunk wire"
+    note "trunk spacing: the shapes of $neighbour_count nets and the pins and obstructions of $cell_count cells on [join $trunk_layers /] read against the wide trunk wire"
 
     set off_total 0.0
     dict for {name value} $off_layer { set off_total [expr {$off_total + $value}] }
@@ -725,9 +798,10 @@ if {$mode eq "func"} {
         set closest [dict create]
         dict for {name value} $close_shapes { dict set closest [dict get $timer_names $name] [um $value] }
         set spacing_text [join [lsort -unique [lmap value [dict values $trunk_spacing] {format %.2f [um $value]}]] /]
-        trunk_result [expr {$close_count == 0}] "trunk spacing" \
-            [format "%d shapes of other nets closer than %s um to wide trunk wire on %s, beside %d trunk nets" \
-                 $close_count $spacing_text [join $trunk_layers /] [dict size $closest]] $closest -increasing "%.3f um"
+        set unread_text [expr {[llength $unread_cells] ? ", [llength $unread_cells] rotated cells not read, first [lindex $unread_cells 0]" : ""}]
+        trunk_result [expr {$close_count == 0 && ![llength $unread_cells]}] "trunk spacing" \
+            [format "%d shapes of other nets or cells closer than %s um to wide trunk wire on %s, beside %d trunk nets%s" \
+                 $close_count $spacing_text [join $trunk_layers /] [dict size $closest] $unread_text] $closest -increasing "%.3f um"
     }
     close $report
 }
