@@ -68,21 +68,36 @@ proc project_sums {pairs} {
 }
 
 # Flow run
+# An ECO variant keeps only the ECO's sum, which names its source variant, and the flow's stages
+# are that variant's. Its files then come from the ECO.
+set steps {synth floorplan global-place place cts route final}
+set step_sums [lmap step $steps { file join $stamps_dir $step.sum }]
+set eco_sum [file join [file dirname $stamps_dir] eco.sum]
+if {[file exists $eco_sum]} {
+    if {![regexp {^from (\S+)} [read_text $eco_sum] -> source]} {
+        puts stderr "handoff_manifest: $eco_sum names no source variant"
+        exit 1
+    }
+    set source_stamps [file join [file dirname [file dirname $stamps_dir]] $source stamps]
+    set step_sums [lmap step $steps { file join $source_stamps $step.sum }]
+    lappend steps eco
+    lappend step_sums $eco_sum
+}
 set stages {}
 set final_commits "not recorded"
-foreach step {synth floorplan global-place place cts route final} {
-    set path $stamps_dir/$step.sum
+foreach step $steps path $step_sums {
     if {![file exists $path]} {
         lappend stages "$step not recorded"
         continue
     }
     set pairs {}
     foreach line [split [string trim [read_text $path]] "\n"] {
+        if {[string match "from *" $line]} continue
         lappend pairs [lindex $line 1] [lindex $line 0]
     }
     set range [matching_commits [project_sums $pairs]]
     lappend stages "$step $range"
-    if {$step eq "final"} { set final_commits $range }
+    if {$step eq [lindex $steps end]} { set final_commits $range }
 }
 
 # Hand-off run
@@ -240,7 +255,7 @@ if {$signoff_note eq ""} {
 }
 puts $channel ""
 puts $channel "A commit range holds every commit whose files match the sums that the run recorded for its"
-puts $channel "project inputs. The flow's files come from its final stage."
+puts $channel "project inputs. The flow's files come from its last stage, the ECO where there is one."
 puts $channel ""
 puts $channel "Views"
 puts $channel ""
