@@ -9,13 +9,14 @@ A square at the northeast corner is left empty for the chip's aging monitor.
 What the ports do is given in the interface document, and the design in the
 specification.
 
-The figures come from run R10, ``make signoff`` of commit ad1c3de on the ECO
-stage's layout of run E11, which was made on the routed database of run R8
-(release 1.2), or from R8 itself, where the table names it, and otherwise
-from run R2c, whose floorplan, pin bands and grid R8 shares. The block is not
-signed off (see Status), so each table names its run. A figure marked *fast*
-rests on the kit's SRAM fast view, which is characterized at -55 C (see
-Status).
+The figures come from run R12, ``make signoff`` from a clean checkout on the
+ECO stage's layout, which is byte for byte that of run E11 on the routed
+database of run R8 (release 1.3), or from R8 itself, where the table names
+it, and otherwise from run R2c, whose floorplan, pin bands and grid R8
+shares. Run R10 (release 1.2) gave the same figures on the same layout. The
+block is not signed off (see Status), so each table names its run. A figure
+marked *fast* rests on the kit's SRAM fast view, which is characterized at
+-55 C (see Status).
 
 Outline and keep-out
 --------------------
@@ -270,11 +271,12 @@ two share that limit. We take 0.5% of the supply (6 mV) for the block, which
 leaves 1.5% (18 mV) to the chip's grid from its pads to the crossings. The
 drop of the block alone, fed at all crossings with the workload power at the
 typical corner, was 1.49 mV (0.12%) on VDD and 1.21 mV (0.10%) on VSS in runs
-R8 and R10, under a third of its share. This is an estimate, because the SRAMs enter the
-analysis as abstracts without their internal grid. The sign-off command
-holds the block to the whole 2%, so the 0.5% share rests on this figure.
+R8, R10 and R12, under a third of its share. This is an estimate, because
+the SRAMs enter the analysis as abstracts without their internal grid. The
+sign-off command holds the block to the whole 2%, so the 0.5% share rests on
+this figure.
 
-Nothing of the block is on TopMetal2. In R10 the TopMetal2 check finds no
+Nothing of the block is on TopMetal2. In R12 the TopMetal2 check finds no
 shape and no pair under the kit's rule TM2.bR, which the chip's straps must
 keep among themselves. Two TopMetal2 lines must be at least 5 um apart where
 one of them is wider than 5 um and they run side by side for more than
@@ -283,9 +285,9 @@ one of them is wider than 5 um and they run side by side for more than
 ================================  ===============================  ====
 Figure                            Value                            Run
 ================================  ===============================  ====
-power on the workload, typical    35.4 mW, estimate                R10
-static IR drop, VDD / VSS         1.49 mV / 1.21 mV, estimate      R10
-TopMetal2 shapes                  0                                R10
+power on the workload, typical    35.4 mW, estimate                R12
+static IR drop, VDD / VSS         1.49 mV / 1.21 mV, estimate      R12
+TopMetal2 shapes                  0                                R12
 ================================  ===============================  ====
 
 SRAM pins
@@ -311,16 +313,18 @@ be exercised through the streams and the hit port.
 Status
 ------
 
-The block is not signed off. Release 1.2 is run R10, ``make signoff`` of
-commit ad1c3de in a clone that holds R8's flow results, on the ECO stage's
-layout of run E11. The ECO added 77 cells and resized 60 on R8's routed
-database and left every clock wire as the flow drew it. The sign-off
-command's verdict was SIGNOFF OPEN: 27 groups passed, and goals stayed open
-on the latency bound of the bench, an open item. The own clock check failed
-only on its trunk layer item. These are its results:
+The block is not signed off. Release 1.3 is run R12, every step of ``make
+signoff`` on a clean checkout, whose ECO stage added 77 cells and resized 60
+on the flow's routed database and left every clock wire as the flow drew
+it. The flow's databases and the ECO's layout came out byte for byte as
+those of runs R8 and E11, which release 1.2 (run R10) handed over. The
+sign-off command's verdict was SIGNOFF OPEN: 27 groups passed, and goals
+stayed open on the latency bound of the bench, an open item. The own clock
+check failed only on its trunk layer item. These are its results, which
+equal R10's:
 
 =================================================  ========================================================
-Check                                              R10 result
+Check                                              R12 result
 =================================================  ========================================================
 routing                                            0 violations, opens or shorts; no net over the antenna
                                                    ratio
@@ -342,16 +346,15 @@ hand-off abstract check                            keep-out open and nothing of 
                                                    606 pins as built, supply pins on TopMetal1 only
 =================================================  ========================================================
 
-R10 did not start from a clean checkout. Its flow stages are R8's, whose
-inputs are unchanged since, and its layout is that of ECO run E11. Run R12,
-``make signoff`` from a clean checkout, built the flow's databases and the
-ECO's layout byte for byte as R8 and E11 did, so the layout handed over is
-the one that the committed scripts build. R12's sign-off run had not
-finished when this was written. The clock check's trunk report now also
-measures the rule's spacing, and R12 found no shape of another net within
-0.42 um of the double-width trunk wire. The LVS compares the SRAMs as black
-boxes, so it does not cover them. Release 1.1 (run R8) handed over the
-flow's database itself, with setup at -0.439 ns and 249 slew pins.
+R12 was not one uninterrupted run. The flow, the ECO and the own checks came
+from a first ``make signoff``, whose sign-off run was stopped; the sign-off
+run was then started on its own in the same clone, and the extended clock
+check and the hand-off were run by hand after it, with no flow or ECO input
+changed in between. The clock check's trunk report measures the rule's
+spacing, including the SRAMs' pins and obstructions, and R12 found no shape
+within 0.42 um of the double-width trunk wire. The LVS compares the SRAMs
+as black boxes, so it does not cover them. Release 1.1 (run R8) handed over
+the flow's database itself, with setup at -0.439 ns and 249 slew pins.
 
 The kit gives the SRAM fast view at 1.32 V and -55 C only, while the
 standard cells' fast corner is at 1.32 V and -40 C. The flow, the clock check

@@ -744,9 +744,12 @@ and steps down where a Metal5 power strap blocks its way.
 
 The trunk report measures the rule's spacing as well. Every shape of another
 net on Metal4 and Metal5 (routed or special wiring, wire or the metal of a
-via) must stand at least 0.42 um from a trunk's double-width wire. Cell pins
-and obstructions are not read. R8's routed database and the ECO layouts of
-runs E11 and E13 have no shape closer (runs R12 and R11).
+via) must stand at least 0.42 um from a trunk's double-width wire, and so
+must the pins and obstructions of cells on those layers. In this block only
+the SRAMs have any, and their abstracts block Metal4 over the whole macro,
+so a trunk beside an SRAM is measured from its outline. R8's routed database
+and the ECO layouts of runs E11 and E13 have no shape closer (runs R12 and
+R11).
 
 Resets
 ------

@@ -171,9 +171,11 @@ R10    make signoff of commit ad1c3de  GDS, sign-off  +0.039     0          +0.1
 R11    signoff run on E13's layout     sign-off       +0.031     0          +0.105   --         0     SIGNOFF OPEN (goals); routing,
        (E13's clone, commit 135b7e8;                                                                  DRC, LVS pass; check-clock
        own checks at 9cf4c77)                                                                         fails on trunk layers only
-R12    make signoff from a clean       ECO, checks    +0.039     0          +0.074   --         0     flow stages as R8's and ECO
-       checkout of 135b7e8, moved to                                                                  layout as E11's, byte for
-       9cf4c77 in detailed routing                                                                    byte; sign-off run unfinished
+R12    make signoff from a clean       GDS, sign-off  +0.039     0          +0.105   --         0     flow stages as R8's and ECO
+       checkout of 135b7e8 (sign-off                                                                  layout as E11's, byte for
+       run at cc93e88, clock check                                                                    byte; SIGNOFF OPEN (goals),
+       at d6981ad)                                                                                    R10's figures; check-clock
+                                                                                                      fails on trunk layers only
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed

@@ -1,11 +1,12 @@
 R11 and R12: sign-off of the eight-thread ECO layout, and a clean checkout
 ==========================================================================
 
-Release 1.2 (run R10) signed off E11's layout, which the ECO stage built at
-seven threads in a clone that held R8's flow results. A clean ``make
-signoff`` builds the flow itself and runs the ECO at eight threads, as run
-E13 did. R11 signs off E13's layout with the sign-off command. R12 is
-``make signoff`` started in a fresh clone with an empty home folder.
+Release 1.2 (run R10) ran the sign-off command on E11's layout, which the
+ECO stage built at seven threads in a clone that held R8's flow results. A
+clean ``make signoff`` builds the flow itself and runs the ECO at eight
+threads, as run E13 did. R11 runs the sign-off command on E13's layout. R12
+is ``make signoff`` started in a fresh clone with an empty home folder, and
+its hand-off views are release 1.3.
 
 Trunk spacing
 -------------
@@ -16,9 +17,10 @@ with a non-default rule to the kit's spacing only. Commit 9cf4c77 adds a
 spacing item to the trunk report of ``make check-clock``. Every shape of
 another net on Metal4 and Metal5 (routed and special wiring, wire and the
 metal of vias) is measured against each double-width trunk segment, and one
-closer than 0.42 um fails the item. Cell pins and obstructions are not read.
-A fourth self-test fault lays a Metal4 wire 0.3 um from the longest wide
-Metal4 segment of a ``core_clk`` trunk net:
+closer than 0.42 um fails the item. That commit read no cell pins or
+obstructions (commit d6981ad, under R12 below, does). A fourth self-test
+fault lays a Metal4 wire 0.3 um from the longest wide Metal4 segment of a
+``core_clk`` trunk net:
 
 ::
 
@@ -99,7 +101,7 @@ differs from there on, so the database entering that routing differed. The
 cause was not traced. Both runs found 7 and 13 clock wires changed before
 the second and third routings (put back from the kept copies each time), as
 E11 did. The ECO is therefore not exactly repeatable, although two of three
-runs agreed. Since R12's layout is E11's, R10 signed off the same layout as
+runs agreed. Since R12's layout is E11's, R10 judged the same layout as
 a clean checkout builds.
 
 The own checks ran next on the ECO's layout. ``check-clock`` gave R10's
@@ -113,23 +115,78 @@ fast, no tree pin over 0.4 ns) and failed on the trunk layers only:
     PASS trunk spacing: 0 shapes of other nets closer than 0.42 um to wide trunk wire on Metal4/Metal5, beside 0 trunk nets
 
 Its self-test caught all four faults. ``check-topmetal2``, ``xcheck``,
-``scan-shift-final`` and their self-tests passed. The sign-off run began at
-06:36, 4 h 9 min after the start. At 07:09 its log showed 26 groups passed
-(among them slack, electrical, clocks, routing, IR drop and LVS), three not
-applicable and none failed, with DRC still running and goals not yet
-judged. The log gives only each group's verdict until the run ends, so no
-R12 figure is quoted here.
+``scan-shift-final`` and their self-tests passed. The first sign-off run
+began at 06:36, 4 h 9 min after the start, and was stopped with the session
+at about 07:20, with DRC still running.
+
+The sign-off run was started again at 07:34 in the same clone, moved on to
+commit cc93e88 (documents only since 9cf4c77). It was started by ``make -n
+signoff``, which was meant to list what make would redo. Because the
+recipe's one shell command calls ``$(MAKE)``, make ran it: the sub-makes of
+the ECO, the own checks and the hand-off only printed their commands, while
+the ``signoff run ... --record`` line between them ran in full. No flow or
+ECO file changed. Its console output was lost, so its verdict is read from
+its ``report.json``:
+
+::
+
+    verdict OPEN: 27 groups pass; goals open; lock, frozen, rebuilt, levels, faults, record not applicable
+    goals  bench_max_marker_to_hit_cycles  fail  188 (at most 14)   [pending]
+    slack  setup/func/slow_1p08V_125C      pass  0.038634 ns, u_bank1/u_sram/B_DOUT[14] to u_bank1/read_capture[14]$_DFF_P_/D
+    slack  hold/func/fast_1p32V_m40C       pass  0.10504 ns
+    electrical slew/func/slow_1p08V_125C   pass  0 pins over; worst u_merger/wire18496/A 0.9977 ns (at most 1)
+    routing rules                          pass  0 violations
+    drc    deck                            pass  ran 862 KLayout rules (8,452 s)
+    lvs    top/colyton_cpe                 pass  compared 398471 instances, 62864 nets and 606 ports
+    ir     drop/VDD, drop/VSS              pass  0.12442 %, 0.10075 %
+    record                                 n/a   18 figures were written to runs/signoff.csv, not compared
+
+That is R10's verdict with R10's figures. The ``--record`` run wrote
+``runs/signoff.csv`` byte for byte as R10 had written it, so the committed
+file stands for both runs.
+
+Commit d6981ad then extended the trunk report's spacing item to the cells'
+pins and obstructions on Metal4 and Metal5, which in this block are the
+SRAM abstracts (their Metal4 obstruction covers the whole macro). The clone
+was moved on to it and ``check-clock``, its self-test, ``handoff`` and
+``handoff-lef-selftest`` were run there by hand at 10:00 on the ECO's
+layout:
+
+::
+
+    trunk spacing: the shapes of 8428 nets and the pins and obstructions of 8 cells on Metal4/Metal5 read against the wide trunk wire
+    PASS trunk spacing: 0 shapes of other nets or cells closer than 0.42 um to wide trunk wire on Metal4/Metal5, beside 0 trunk nets
+    check-clock-selftest: trunk_macro caught by trunk spacing: 0.300 um clock_root_north_net
+
+The new fault moves the first SRAM by name so that its outline lies 0.3 um
+from the longest wide Metal4 segment of a ``core_clk`` trunk net. R8's flow
+database and E13's layout also pass the extended item (8,406 and 8,424 nets
+and 8 cells read). The hand-off (32 files) and the
+abstract's self-test passed. Its manifest gave every flow stage as "not
+recorded", because an ECO variant keeps only the ECO's sum. Commit 324712f
+reads the flow's stages from the source variant's stamps and adds the ECO's
+sum. Run by hand on R12's hand-off, the manifest then read:
+
+::
+
+    inputs of each stage as in: synth 1ffef97 to d6981ad; floorplan 1ffef97 to d6981ad; global-place 1ffef97 to d6981ad; place 1ffef97 to d6981ad; cts d2bed1f to d6981ad; route 1ffef97 to d6981ad; final 1ffef97 to d6981ad; eco 5f3ca73 to d6981ad
+
+A second ``make handoff`` at 324712f was started at 14:13 to write the
+release's manifest from the committed script.
 
 What failed or went unchecked
 -----------------------------
 
-R12's sign-off run started after its own checks and takes about three
-hours, most of it DRC (9,405 s in R11). It had not finished when this
-record was written, so no clean ``make signoff`` has given a verdict yet.
-The own clock check failed on the trunk layers in R11 and R12 alike
-(3,905.6 um on 624 nets, an open item), so ``make signoff`` cannot end
-without a failure while that item stands. R11's hand-off views were written
-in E13's clone, whose flow results are copies, so its manifest records no
-stage inputs for the flow. The spacing item reads no cell pin or
-obstruction, and it measures the wide parts of the trunk nets only, not
-their pin access.
+R12 is every step of ``make signoff`` on one clean clone, but not one
+uninterrupted run of it: the flow, the ECO and the own checks came from the
+first invocation, the sign-off run from the second (started by ``make -n``
+as told above), and the extended clock check and the hand-off were run by
+hand. No input of a flow stage or of the ECO changed between them. The own
+clock check failed on the trunk layers in R11 and R12 alike (3,905.6 um on
+624 nets, an open item), so ``make signoff`` cannot end without a failure
+while that item stands. The latency bound fails the goals group, an open
+item. R11's hand-off views were written in E13's clone, whose flow results
+are copies, so its manifest records no stage inputs for the flow. The
+spacing item measures the wide parts of the trunk nets only, not their pin
+access, and it measures an SRAM from its abstract's outline, not from its
+drawn metal.

@@ -9,90 +9,93 @@ puts the hits back in event order, and a merger sends up to four hits a cycle
 on a 128-bit port. The block runs at 120 MHz on IHP SG13G2 with eight kit SRAMs
 and is configured over the chip's register ring at 20 MHz.
 
-![Routed block (run E11, signed off as R10, release 1.2): SRAM rows with the lane back ends and prefetch buffers in the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_routed.png)
+![Routed block (run E11, built again byte for byte from a clean checkout in R12): SRAM rows with the lane back ends and prefetch buffers in the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_routed.png)
 
-The block is **not signed off**. Release 1.2 is run R10: `make signoff` of
-commit ad1c3de in a clone that holds R8's flow results, on the ECO stage's
-layout of run E11 (`runs/e11_fixed_clock_wires.rst`). The sign-off command's
-verdict was
+The block is **not signed off**. Run R12 took a clean checkout through every
+step of `make signoff`: the flow to GDS, the ECO stage, the own checks, the
+sign-off command with `--record` on the ECO's layout, and the hand-off views
+(`runs/r11_r12_clean_checkout.rst`). The sign-off command's verdict, read
+from its report, was OPEN: 27 groups passed, goals open, and lock, frozen,
+rebuilt, levels, faults and record not applicable. This is the verdict of
+run R10 (release 1.2), whose layout R12 built byte for byte.
 
-    SIGNOFF OPEN colyton_cpe (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+The one failing item of goals is the latency bound in the bench (188 cycles
+against 14), an open item. The own clock check passes every item but the
+trunk layers, 3,905.6 um of trunk wire on Metal2 and Metal3, so `make
+signoff` fails on `check-clock`. Open items are therefore the latency bound
+and the trunk wire below Metal4 (`signoff/pending`). R12 was not one
+uninterrupted run: its first sign-off run was stopped, the second was
+started on its own in the same clone, and the extended clock check and the
+hand-off were run by hand after it, with no flow or ECO input changed in
+between. A second ECO run at eight threads (E13) came out with other wiring
+from its second pass on (setup +0.031 ns), and the sign-off command gave it
+the same verdict (run R11). `make signoff` signs off the ECO's layout by
+default; `SIGNOFF_VARIANT=base` signs off the flow's database, as release
+1.1 did.
 
-Every group passed but goals, whose one failing item is the latency bound in
-the bench (188 cycles against 14), an open item. `make signoff` itself ended
-with `failed: check-clock`: the own clock check passed every item but the
-trunk layers, 3,905.6 um of trunk wire on Metal2 and Metal3, as in R8. Open
-items are therefore the latency bound and the trunk wire below Metal4
-(`signoff/pending`). Setup, data slew, and the routing, DRC and LVS of the
-ECO's layout, all open or failing before, pass in R10.
-
-R10 is not a run from a clean checkout. Its flow stages are R8's, whose
-inputs are unchanged since, and make took E11's ECO result as built, since
-the sums of its inputs matched. Run R12, `make signoff` from a clean
-checkout, then built every flow stage byte for byte as R8 did and the ECO's
-layout byte for byte as E11, so R10 signed off the layout that a clean
-checkout builds. R12's own sign-off run had not finished when this was
-written (26 groups passed and none failed by then, with DRC still running),
-so no clean `make signoff` has given a verdict yet. A
-second ECO run at eight threads (E13) came out with other wiring from its
-second pass on (setup +0.031 ns), and the sign-off command gave it R10's
-verdict (run R11, `runs/r11_r12_clean_checkout.rst`). `make signoff` signs
-off the ECO's layout by default; `SIGNOFF_VARIANT=base` signs off the flow's
-database, as release 1.1 did.
-
-Every figure in the table below comes from R10 (commit ad1c3de, on the flow
-stages of R8, commit d2bed1f) unless the row says otherwise. What is open is listed in the release notes and in
-`signoff/pending`.
+Every figure in the table below comes from R12 (flow and ECO from commit
+135b7e8, sign-off run at cc93e88, own checks at 9cf4c77 and the clock check
+at d6981ad), and equals R10's unless the row says otherwise. What is open is
+listed in the release notes and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | R10, bench `test=workload` |
-| Rate with independent lane counts | reported | 3.873 | R10, bench `test=independent` |
-| Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: worst 188 after `hit_ready` was low, 37 in the directed cases | R10, bench, every event measured |
-| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items | R10, `signoff` bench and gatesim |
-| Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | R10, `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: the reset of `u_config.decode`, which no check drawn from the specification can catch) | R10, `signoff` mutants |
+| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | R12, bench `test=workload` |
+| Rate with independent lane counts | reported | 3.873 | R12, bench `test=independent` |
+| Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: worst 188 after `hit_ready` was low, 37 in the directed cases | R12, bench, every event measured |
+| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items | R12, `signoff` bench and gatesim |
+| Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | R12, `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: the reset of `u_config.decode`, which no check drawn from the specification can catch) | R12, `signoff` mutants |
 | Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 45,624 after synthesis, 57,142 after placement, before the clock tree, padding, hold and repair buffers and diodes; the ECO added 77 cells and resized 60 | R8 flow stages; E11 |
 | Starting utilization | 52% | 52% set in the floorplan, 53.9% placed (cells and macros over the core less the keep-out) | R8 flow stages |
-| Routed setup slack, slow corner, aged | 0 | +0.039 ns in `func` (worst path a bank's read data to its falling-edge capture register), +6.729 ns in `shift`; no failing endpoint (R8, the flow's database: -0.439 ns at 20) | R10, `signoff` slack |
-| Routed hold slack | 0 | +0.105 ns at fast, +0.281 ns at slow unaged, every mode passes | R10, `signoff` slack |
-| Clock insertion delay | at most 2.7 ns | 2.441 ns (slow, aged), 1.078 ns (fast) | R10, `make check-clock` (func) |
-| Clock skew | at most 0.6 ns | 0.518 ns (slow), 0.232 ns (fast) | R10, `make check-clock` (func) |
-| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,511 tree pins over 0.4 ns (worst 0.296 ns); 59.5 ps at typical; sign-off's clock group passes | R10, `make check-clock` (func and shift) and `signoff` clocks |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets, as in R8; no narrow trunk wire; no shape of another net within 0.42 um of the double-width trunk wire (R12 and R11; cell pins and obstructions not read) | R10, trunk report of `make check-clock` |
-| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | no pin over 1 ns (worst 0.998 ns at slow; R8: 249 pins); capacitance and fanout pass; every port buffered | R10, `signoff` electrical |
-| Antenna ratio | kit rules | no net over the ratio | R10, `signoff` antenna |
-| Nothing on TopMetal2, TM2.bR | none | 0 shapes | R10, `make check-topmetal2` |
-| Static IR drop | at most 2% per rail | 1.49 mV (0.12%) on VDD, 1.21 mV (0.10%) on VSS, fed at the TopMetal1 crossings | R10, `signoff` ir |
-| Power on the workload | reported | 35.4 mW at typical, 20.1 mW of it in the clock network | R10, `signoff` power |
-| Routing | clean | 0 violations, opens or shorts in sign-off's routing check; the ECO's routings each ended at 0 violations (R9, on E8's layout: 309 spacing violations beside clock wires and one short) | R10, `signoff` routing |
-| DRC and LVS | clean | DRC passes (3 of 3 items, 862 rules, 8,741 s), no waiver; LVS passes with the SRAMs as black boxes (R9: both failed) | R10, `signoff` drc and lvs |
-| Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 474 core flops and a ring chain of 105, shifted on the final netlist | R10, `make scan-shift-final` |
-| No unknown control output after reset | none | passes | R10, `make xcheck` |
+| Routed setup slack, slow corner, aged | 0 | +0.039 ns in `func` (worst path a bank's read data to its falling-edge capture register), +6.729 ns in `shift`; no failing endpoint (R8, the flow's database: -0.439 ns at 20) | R12, `signoff` slack |
+| Routed hold slack | 0 | +0.105 ns at fast, +0.281 ns at slow unaged, every mode passes | R12, `signoff` slack |
+| Clock insertion delay | at most 2.7 ns | 2.441 ns (slow, aged), 1.078 ns (fast) | R12, `make check-clock` (func) |
+| Clock skew | at most 0.6 ns | 0.518 ns (slow), 0.232 ns (fast) | R12, `make check-clock` (func) |
+| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,511 tree pins over 0.4 ns (worst 0.296 ns); 59.5 ps at typical; sign-off's clock group passes | R12, `make check-clock` (func and shift) and `signoff` clocks |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets, as in R8; no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (not measured in R10) | R12, trunk report of `make check-clock` |
+| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | no pin over 1 ns (worst 0.998 ns at slow; R8: 249 pins); capacitance and fanout pass; every port buffered | R12, `signoff` electrical |
+| Antenna ratio | kit rules | no net over the ratio | R12, `signoff` antenna |
+| Nothing on TopMetal2, TM2.bR | none | 0 shapes | R12, `make check-topmetal2` |
+| Static IR drop | at most 2% per rail | 1.49 mV (0.12%) on VDD, 1.21 mV (0.10%) on VSS, fed at the TopMetal1 crossings | R12, `signoff` ir |
+| Power on the workload | reported | 35.4 mW at typical, 20.1 mW of it in the clock network | R12, `signoff` power |
+| Routing | clean | 0 violations, opens or shorts in sign-off's routing check; the ECO's routings each ended at 0 violations (R9, on E8's layout: 309 spacing violations beside clock wires and one short) | R12, `signoff` routing |
+| DRC and LVS | clean | DRC passes (3 of 3 items, 862 rules, 8,452 s; R10 8,741 s), no waiver; LVS passes with the SRAMs as black boxes (R9: both failed) | R12, `signoff` drc and lvs |
+| Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 474 core flops and a ring chain of 105, shifted on the final netlist | R12, `make scan-shift-final` |
+| No unknown control output after reset | none | passes | R12, `make xcheck` |
 
 The timing figures rest on the kit's SRAM Liberty views as given, whose fast
 view is characterized at -55 C while the fast corner is at -40 C.
 
-## Release notes, 1.2
+## Release notes, 1.3
 
-Release 1.2 hands over the ECO stage's layout of run E11 with the views of
-`make handoff` from run R10 (GDS, netlists, SPEF, Liberty, SDC, LEF,
-long-life set-up, summaries and a manifest; see `doc/integration.rst`). It is
-not signed off. Against release 1.1 (run R8, the flow's database) it adds the
-ECO stage on that database: 77 cells added and 60 resized in three passes,
-which take setup from -0.439 ns to +0.039 ns and data slew from 249 pins to
-none. The ECO's router gets the clock wires as fixed wiring at their drawn
-width and rule spacing and leaves every one of the 2,774 as the flow drew
-it, so the clock tree is R8's (its insertion and skew figures moved by
-1 ps). Open at the release, each with its figure in R10:
+Release 1.3 hands over the views of `make handoff` from run R12 (GDS,
+netlists, SPEF, Liberty, SDC, LEF, long-life set-up, summaries and a
+manifest; see `doc/integration.rst`), built from a clean checkout. It is not
+signed off. Its layout is that of release 1.2 (run R10 on ECO run E11) byte
+for byte, so every figure of 1.2 stands. Against 1.2, the manifest traces
+each flow stage and the ECO to their commits, and the trunk report in the
+hand-off carries the spacing item, which measures every other net's shape
+and the SRAMs' pins and obstructions against the double-width trunk wire
+and finds none within 0.42 um. Open at the release, each with its figure
+in R12:
 
 - Clock trunk wire below Metal4: 3,905.6 um on 624 nets, from the flow's
   detailed router (three attempts recorded in `runs/`).
 - Latency bound: not guaranteed for every stream at 4.0 words a cycle
   (worst 188 cycles in the bench after `hit_ready` was low; three attempts
   recorded in `runs/`).
+
+Release 1.2 (run R10, commit ad1c3de) handed over the same layout, made by
+the ECO stage on R8's routed database in a clone that held R8's flow
+results. Against release 1.1 it added the ECO stage: 77 cells added and 60
+resized in three passes, which take setup from -0.439 ns to +0.039 ns and
+data slew from 249 pins to none. The ECO's router gets the clock wires as
+fixed wiring at their drawn width and rule spacing and leaves every one of
+the 2,774 as the flow drew it, so the clock tree is R8's (its insertion and
+skew figures moved by 1 ps).
 
 Release 1.1 (run R8, commit 6ed2a34) handed over the flow's routed database
 with setup at -0.439 ns and 249 slew pins open, because the ECO of its day
