@@ -171,8 +171,10 @@ sum. Run by hand on R12's hand-off, the manifest then read:
 
     inputs of each stage as in: synth 1ffef97 to d6981ad; floorplan 1ffef97 to d6981ad; global-place 1ffef97 to d6981ad; place 1ffef97 to d6981ad; cts d2bed1f to d6981ad; route 1ffef97 to d6981ad; final 1ffef97 to d6981ad; eco 5f3ca73 to d6981ad
 
-A second ``make handoff`` at 324712f was started at 14:13 to write the
-release's manifest from the committed script.
+A second ``make handoff`` at 324712f (14:13 to 14:25) wrote the release's
+views with that manifest (stages traced to ranges ending at 324712f, the
+GDS to the ECO's range 5f3ca73 to 324712f), and the abstract's self-test
+passed again.
 
 What failed or went unchecked
 -----------------------------
