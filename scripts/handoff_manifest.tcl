@@ -71,15 +71,17 @@ proc project_sums {pairs} {
 # An ECO variant keeps only the ECO's sum, which names its source variant, and the flow's stages
 # are that variant's. Its files then come from the ECO.
 set steps {synth floorplan global-place place cts route final}
-set step_sums [lmap step $steps { file join $stamps_dir $step.sum }]
+set flow_stamps $stamps_dir
 set eco_sum [file join [file dirname $stamps_dir] eco.sum]
 if {[file exists $eco_sum]} {
     if {![regexp {^from (\S+)} [read_text $eco_sum] -> source]} {
         puts stderr "handoff_manifest: $eco_sum names no source variant"
         exit 1
     }
-    set source_stamps [file join [file dirname [file dirname $stamps_dir]] $source stamps]
-    set step_sums [lmap step $steps { file join $source_stamps $step.sum }]
+    set flow_stamps [file join [file dirname [file dirname $stamps_dir]] $source stamps]
+}
+set step_sums [lmap step $steps { file join $flow_stamps $step.sum }]
+if {[file exists $eco_sum]} {
     lappend steps eco
     lappend step_sums $eco_sum
 }
