@@ -71,7 +71,7 @@ cts_RESULT = 4_cts.odb
 route_BEFORE = cts
 route_VARIABLES = LAYER_PARASITICS_FILE FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
                   POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL POST_FILLCELL_TCL
-route_FILES = flow/config.mk
+route_FILES = flow/config.mk flow/route_clock_first.tcl
 route_RESULT = 5_route.odb
 
 final_BEFORE = route
@@ -205,8 +205,14 @@ $(STAMPS)/cts.done:
 	rm -f $(STAMPS)/cts.adopt
 	touch $@
 
+# Global routing, then the clock trunks alone (flow/route_clock_first.tcl writes them into the
+# global route database), then detailed routing of every other net and fill.
 $(STAMPS)/route.done:
 	@$(call clear_stage,route,5_* 6_* route.guide)
+	@$(call orfs_stage,route,$(CURDIR)/$(RESULTS)/5_1_grt.odb)
+	@[ -f $(STAMPS)/route.adopt ] || { { $(FLOW_TCL) flow/route_clock_first.tcl 2>&1; echo $$? > $(OBJECTS)/clock_first.status; } \
+	    | tee $(FLOW_DIR)/logs/ihp-sg13g2/colyton_cpe/$(FLOW_VARIANT)/5_1_clock.log; \
+	    [ "$$(cat $(OBJECTS)/clock_first.status)" = 0 ]; }
 	@$(call orfs_stage,route,route)
 	rm -f $(STAMPS)/route.adopt
 	touch $@

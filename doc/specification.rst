@@ -742,6 +742,20 @@ Metal5 away from its pins' routing cells, so the wire on Metal2 and Metal3
 comes from the detailed router, which joins nearby pins on the lower layers
 and steps down where a Metal5 power strap blocks its way.
 
+The trunks are therefore routed on their own before any other net. Between
+global and detailed routing, ``flow/route_clock_first.tcl`` closes Metal2 and
+Metal3 by obstructions over the whole core except a window of 1.0 um round
+each trunk pin, holds every other net out of the run (guides set aside, a
+FIXED copy of one pin shape), routes the nets with the trunk rule, and writes
+the global route database back with their wires and everything else as it
+was. The detailed routing of the other nets then holds the trunk wires as
+FIXED wiring, with patches over the double-width segments, and puts them back
+as drawn. A trunk can still run on Metal2 or Metal3 through the windows of
+other trunk nets whose pins stand close to its own. On R12's global route
+this left 455.0 um of trunk wire below Metal4 beyond pin access on 194 nets,
+against 3,905.6 um on 624 without it, with insertion delay and skew within
+5 ps of R12's (run CT7c, routed database of the flow, before the ECO).
+
 The trunk report measures the rule's spacing as well. Every shape of another
 net on Metal4 and Metal5 (routed or special wiring, wire or the metal of a
 via) must stand at least 0.42 um from a trunk's double-width wire, and so

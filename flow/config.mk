@@ -80,4 +80,9 @@ export CLOCK_NDR_TCL = $(PROJECT_DIR)/build/flow/longlife/clock_ndr.tcl
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_post.tcl
+# Trunk nets are routed first, between global and detailed routing, with Metal2 and Metal3
+# closed away from their pins (flow/route_clock_first.tcl, run by the project's Makefile), and
+# held as FIXED wiring while the router lays the other nets.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_clock_hold.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_clock_restore.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -176,6 +176,18 @@ R12    make signoff from a clean       GDS, sign-off  +0.039     0          +0.1
        run at cc93e88, clock check                                                                    byte; SIGNOFF OPEN (goals),
        at d6981ad)                                                                                    R10's figures; check-clock
                                                                                                       fails on trunk layers only
+CT7a   R12's global route, trunks      detail route   --         --         --       --         12    trunks alone: 1,019.2 um below
+       routed first in windows of                                                                     Metal4 beyond pin access on 310
+       1.5 um (8 threads)                                                                             nets; stopped at 12 shorts to
+                                                                                                      trunks (iterations 5 to 10)
+CT7b   as CT7a with 1.0 um windows     detail route   --         --         --       --         0     stage failed: diodes on 3 held
+       (trunks at 4, router at 7                                                                      trunks, 9 trunk wires rewritten
+       threads)
+CT7c   as CT7b, held trunks kept out   detail route   --         --         --       --         0     trunk layers 455.0 um on 194
+       of the antenna repair (8                                                                       nets (R12: 3,905.6 on 624);
+       threads)                                                                                       trunk spacing 8 shapes at
+                                                                                                      0.415 um; not through ECO or
+                                                                                                      sign-off
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
@@ -208,7 +220,8 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``e2_eco_neighbours.rst``, ``e3_eco_release.rst``, ``rc1_wire_parasitics.rst``,
 ``r6_antenna_repair_order.rst``, ``ck1_sram_clock_lead.rst``, ``e4_second_eco_round.rst``,
 ``r8_flow_signoff.rst``, ``e5_eco_clock_wires.rst``, ``e8_eco_sizing.rst``,
-``e11_fixed_clock_wires.rst``, ``r11_r12_clean_checkout.rst``, and
+``e11_fixed_clock_wires.rst``, ``r11_r12_clean_checkout.rst``,
+``ct7_clock_first_routing.rst``, and
 the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``

@@ -23,7 +23,14 @@ The one failing item of goals is the latency bound in the bench (188 cycles
 against 14), an open item. The own clock check passes every item but the
 trunk layers, 3,905.6 um of trunk wire on Metal2 and Metal3, so `make
 signoff` fails on `check-clock`. Open items are therefore the latency bound
-and the trunk wire below Metal4 (`signoff/pending`). R12 was not one
+and the trunk wire below Metal4 (`signoff/pending`). Since release 1.3 the
+route stage routes the clock trunks first, on their own, with Metal2 and
+Metal3 closed beyond 1.0 um of their pins (`flow/route_clock_first.tcl`), and
+holds them while the other nets are routed. On R12's global route that left
+455.0 um on 194 nets with no routing violation (run CT7c,
+`runs/ct7_clock_first_routing.rst`); it has not yet been through the ECO, the
+sign-off command or a run of `make` itself, and its trunk spacing item missed
+by 5 nm, for which the hold now widens its patches. R12 was not one
 uninterrupted run: its first sign-off run was stopped, the second was
 started on its own in the same clone, and the extended clock check and the
 hand-off were run by hand after it, with no flow or ECO input changed in
@@ -55,7 +62,7 @@ listed in the release notes and in `signoff/pending`.
 | Clock insertion delay | at most 2.7 ns | 2.441 ns (slow, aged), 1.078 ns (fast) | R12, `make check-clock` (func) |
 | Clock skew | at most 0.6 ns | 0.518 ns (slow), 0.232 ns (fast) | R12, `make check-clock` (func) |
 | Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,511 tree pins over 0.4 ns (worst 0.296 ns); 59.5 ps at typical; sign-off's clock group passes | R12, `make check-clock` (func and shift) and `signoff` clocks |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets, as in R8; no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (not measured in R10) | R12, trunk report of `make check-clock` |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets, as in R8; no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (not measured in R10). With the trunks routed first: 455.0 um on 194 nets, and 8 shapes at 0.415 um (CT7c, the flow's routed database) | R12, trunk report of `make check-clock`; CT7c, `scripts/check_clock.tcl` in `func` mode |
 | Data slew, capacitance, fanout | 1 ns, kit limits, 8 | no pin over 1 ns (worst 0.998 ns at slow; R8: 249 pins); capacitance and fanout pass; every port buffered | R12, `signoff` electrical |
 | Antenna ratio | kit rules | no net over the ratio | R12, `signoff` antenna |
 | Nothing on TopMetal2, TM2.bR | none | 0 shapes | R12, `make check-topmetal2` |
@@ -156,7 +163,12 @@ of them fails), `make mutants` (coverage and mutants), `make model`
 (for simulation without fill and diodes, for timing with diodes, and with
 supply pins for LVS), SPEF for the slow, typical and fast corners, Liberty
 models of the block per mode for the slow corner aged and unaged, typical and
-fast, SDC per mode, the LEF abstract with the keep-out left open (checked by
+fast (each written in an OpenROAD session with that corner alone loaded, since
+with several loaded the fast model takes the slow clock-to-output; in release
+1.3 the first clock-to-output table of the `func` models, the rise of
+`clu0_ready`, spans 1.06 to 1.59 ns in the fast model and 2.46 to 3.77 ns in
+the slow one), SDC per mode, the LEF
+abstract with the keep-out left open (checked by
 `scripts/handoff_lef_check.tcl`), the long-life set-up with its generator's
 log, the timing summaries, the clock figures and trunk report, power and IR
 drop from the sign-off run of the same database, and a manifest of every file
