@@ -137,6 +137,9 @@ The whole detailed routing stage took 4,267 s (R12: 5,995 s). The clock check
     PASS trunk width: 0.0 um of trunk wire on Metal4/Metal5 narrower than 0.4 um beyond pin access on 0 nets
     FAIL trunk spacing: 8 shapes of other nets or cells closer than 0.42 um to wide trunk wire on Metal4/Metal5, beside 8 trunk nets
 
+In ``shift`` mode the same database passes parasitics, sinks and slew
+(13,511 pins, none over 0.4 ns, worst 0.299 ns at slow and 0.160 ns at fast).
+
 The trunk wire below Metal4 beyond pin access falls from 3,905.6 um on 624
 nets (R8 to R12) to 455.0 um on 194 nets; the longest piece is 13.6 um on a
 padding net, and all of it runs through other trunk nets' pin windows. The
@@ -157,7 +160,6 @@ What was not run or not checked
   the flow, which may give other wires.
 - No final stage, ECO, sign-off run (DRC, LVS, timing) or hand-off was run on
   CT7c. Setup and hold of the new routing are not measured.
-- The shift-mode half of the clock check was not run.
 - The residual 455 um would need the windows of close trunk pins kept apart
   (for example, routing the trunk nets in groups whose windows do not
   touch); that was not tried.
