@@ -201,6 +201,7 @@ CI10   commit 3ab5396 (CI)             global place   --         --         --  
 CI11   commit e2fafbc (CI)             global place   --         --         --       --         --    every CI step passed
 CI12   commit 40ad4e8 (CI)             global place   --         --         --       --         --    every CI step passed
 CI13   commit 6217e73 (CI)             global place   --         --         --       --         --    every CI step passed
+CI14   commit 7cb0058 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
