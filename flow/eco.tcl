@@ -571,82 +571,14 @@ file delete $drc_report
 # wire, so a new neighbour keeps the rule's spacing along a run of more than 1 um. Beside a
 # shorter run the kit asks only 0.21 um, which leaves 0.39 um to the trunk. On R8's database the
 # router read this with no violation and changed none of the 2,774 clock wires (run T8).
-proc wire_encoding {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return NONE }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set ops {}
-    while 1 {
-        set op [$decoder next]
-        if {$op == $odb::dbWireDecoder_END_DECODE} break
-        set extra {}
-        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            set extra [$decoder getPoint]
-        } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
-                  || $op == $odb::dbWireDecoder_SHORT} {
-            set extra [[$decoder getLayer] getName]
-        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-            set extra [[$decoder getTechVia] getName]
-        } elseif {$op == $odb::dbWireDecoder_RULE} {
-            set rule [$decoder getRule]
-            set extra [expr {$rule eq "NULL" ? "none" : "[[$rule getLayer] getName] [$rule getWidth]"}]
-        }
-        lappend ops "$op $extra"
-    }
-    return [join $ops |]
-}
+source $::env(PROJECT_DIR)/flow/clock_wires.tcl
 
-# A net with no wide segment gets its first segment as a patch, since the first path carries
-# the type.
 set trunk_bloat [expr {round(0.18 * [$block getDbUnitsPerMicron])}]
-
-proc fixed_clock_wire {net copy} {
-    global trunk_bloat
-    set patches {}
-    set first {}
-    set path_iterator [odb::dbWirePathItr]
-    set wire_path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $path_iterator begin $copy
-    while {[$path_iterator getNextPath $wire_path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} continue
-            set layer [$shape getTechLayer]
-            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            if {$first eq ""} { set first [list $layer $box 0] }
-            set width [expr {min([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-            if {$width > [$layer getWidth]} { lappend patches [list $layer $box $trunk_bloat] }
-        }
-    }
-    if {![llength $patches] && $first ne ""} { lappend patches $first }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    set wire [odb::dbWire_create $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    foreach patch $patches {
-        lassign $patch layer box bloat
-        lassign $box x0 y0 x1 y1
-        set x [expr {($x0 + $x1) / 2}]
-        set y [expr {($y0 + $y1) / 2}]
-        $encoder newPath $layer FIXED
-        $encoder addPoint $x $y
-        $encoder addRect [expr {$x0 - $bloat - $x}] [expr {$y0 - $bloat - $y}] \
-            [expr {$x1 + $bloat - $x}] [expr {$y1 + $bloat - $y}]
-    }
-    $encoder end
-    $wire append $copy
-}
 
 set clock_wires [dict create]
 foreach net [$block getNets] {
     if {![clock_net $net] || [$net getWire] eq "NULL"} continue
-    set holder [odb::dbNet_create $block [$net getName]_kept_wire]
-    set copy [odb::dbWire_create $holder]
-    $copy append [$net getWire]
-    $copy detach
-    odb::dbNet_destroy $holder
+    set copy [copy_wire $block $net]
     dict set clock_wires $net [list [llength [$net getITerms]] [wire_encoding $net] $copy]
 }
 note "[dict size $clock_wires] clock net wires kept"
@@ -655,7 +587,7 @@ set clock_wires_moved {}
 set clock_wires_differ {}
 
 proc route {} {
-    global drc_report block clock_wires clock_wires_changed clock_wires_moved clock_wires_differ
+    global drc_report block clock_wires clock_wires_changed clock_wires_moved clock_wires_differ trunk_bloat
     set ruled {}
     foreach net [$block getNets] {
         set rule [$net getNonDefaultRule]
@@ -671,7 +603,7 @@ proc route {} {
         lassign $entry pins encoding copy
         if {$pins != [llength [$net getITerms]]} continue
         if {[wire_encoding $net] ne $encoding} { lappend changed [$net getName] }
-        fixed_clock_wire $net $copy
+        fixed_clock_wire $net $copy $trunk_bloat
         dict set fixed $net [wire_encoding $net]
     }
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1

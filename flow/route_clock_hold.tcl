@@ -14,33 +14,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc clock_first_encoding {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return NONE }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set ops {}
-    while 1 {
-        set op [$decoder next]
-        if {$op == $odb::dbWireDecoder_END_DECODE} break
-        set extra {}
-        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            set extra [$decoder getPoint]
-        } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
-                  || $op == $odb::dbWireDecoder_SHORT} {
-            set extra [[$decoder getLayer] getName]
-        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-            set extra [[$decoder getTechVia] getName]
-        } elseif {$op == $odb::dbWireDecoder_VIA} {
-            set extra [[$decoder getVia] getName]
-        } elseif {$op == $odb::dbWireDecoder_RULE} {
-            set rule [$decoder getRule]
-            set extra [expr {$rule eq "NULL" ? "none" : "[[$rule getLayer] getName] [$rule getWidth]"}]
-        }
-        lappend ops "$op $extra"
-    }
-    return [join $ops |]
-}
+source $::env(PROJECT_DIR)/flow/clock_wires.tcl
 
 set bloat [expr {round(0.19 * $dbu)}]
 set ::clock_first_nets [dict create]
@@ -52,49 +26,11 @@ foreach net [$block getNets] {
         lappend unrouted [$net getName]
         continue
     }
-    set holder [odb::dbNet_create $block [$net getName]_kept_wire]
-    set copy [odb::dbWire_create $holder]
-    $copy append [$net getWire]
-    $copy detach
-    odb::dbNet_destroy $holder
-    set encoding [clock_first_encoding $net]
-    set patches {}
-    set first {}
-    set path_iterator [odb::dbWirePathItr]
-    set wire_path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $path_iterator begin $copy
-    while {[$path_iterator getNextPath $wire_path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} continue
-            set layer [$shape getTechLayer]
-            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            if {$first eq ""} { set first [list $layer $box 0] }
-            set width [expr {min([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-            if {$width > [$layer getWidth]} { lappend patches [list $layer $box $bloat] }
-        }
-    }
-    # A net with no wide segment gets its first segment as a patch, since the first path
-    # carries the type.
-    if {![llength $patches] && $first ne ""} { lappend patches $first }
-    odb::dbWire_destroy [$net getWire]
-    set wire [odb::dbWire_create $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    foreach patch $patches {
-        lassign $patch layer box grow
-        lassign $box x0 y0 x1 y1
-        set x [expr {($x0 + $x1) / 2}]
-        set y [expr {($y0 + $y1) / 2}]
-        $encoder newPath $layer FIXED
-        $encoder addPoint $x $y
-        $encoder addRect [expr {$x0 - $grow - $x}] [expr {$y0 - $grow - $y}] [expr {$x1 + $grow - $x}] [expr {$y1 + $grow - $y}]
-    }
-    $encoder end
-    $wire append $copy
+    set copy [copy_wire $block $net]
+    set encoding [wire_encoding $net]
+    fixed_clock_wire $net $copy $bloat
     $net setNonDefaultRule NULL
-    dict set ::clock_first_nets $net [list $rule [llength [$net getITerms]] $encoding $copy [clock_first_encoding $net]]
+    dict set ::clock_first_nets $net [list $rule [llength [$net getITerms]] $encoding $copy [wire_encoding $net]]
 }
 if {[llength $unrouted]} {
     error "route_clock_hold: [llength $unrouted] nets with the trunk rule have no wire, first [lrange $unrouted 0 4]"

@@ -15,13 +15,13 @@ set pins_changed {}
 set differ {}
 dict for {net entry} $::clock_first_nets {
     lassign $entry rule pins encoding copy fixed
-    if {[clock_first_encoding $net] ne $fixed} { lappend moved [$net getName] }
+    if {[wire_encoding $net] ne $fixed} { lappend moved [$net getName] }
     if {[llength [$net getITerms]] != $pins} { lappend pins_changed [$net getName] }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     set wire [odb::dbWire_create $net]
     $wire append $copy
     $net setNonDefaultRule $rule
-    if {[clock_first_encoding $net] ne $encoding} { lappend differ [$net getName] }
+    if {[wire_encoding $net] ne $encoding} { lappend differ [$net getName] }
 }
 puts "route_clock_restore: [dict size $::clock_first_nets] trunk wires and rules put back;\
     rewritten by the router [llength $moved], pins changed [llength $pins_changed], different after [llength $differ]"
