@@ -53,13 +53,13 @@ rename ::check_antennas ::clock_first_check_antennas
 rename ::repair_antennas ::clock_first_repair_antennas
 proc ::check_antennas {args} {
     clock_first_trunks_special 1
-    set failed [catch {uplevel 1 [list ::clock_first_check_antennas {*}$args]} result options]
+    catch {uplevel 1 [list ::clock_first_check_antennas {*}$args]} result options
     clock_first_trunks_special 0
     return -options $options $result
 }
 proc ::repair_antennas {args} {
     clock_first_trunks_special 1
-    set failed [catch {uplevel 1 [list ::clock_first_repair_antennas {*}$args]} result options]
+    catch {uplevel 1 [list ::clock_first_repair_antennas {*}$args]} result options
     clock_first_trunks_special 0
     return -options $options $result
 }
