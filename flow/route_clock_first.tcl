@@ -8,7 +8,8 @@
 # The router has no layer range for a net, so the nets with the trunk rule are routed here on
 # their own, in a session between global and detailed routing, with Metal2 and Metal3 closed
 # by obstructions everywhere but within 1.0 um of their own pins (their via stacks and access
-# jogs). The session reads the global route database and writes it back with the trunk wires.
+# jogs), and the windows of different nets kept apart. The session reads the global route
+# database and writes it back with the trunk wires.
 #
 # Every other net is held out of this routing: its guides are set aside, and it gets a FIXED
 # wire that copies one shape of its first cell pin. With the FIXED wire alone and the guides in
@@ -90,30 +91,91 @@ foreach net $held {
 }
 puts "route_clock_first: [llength $trunks] nets with the trunk rule routed first, [llength $held] other nets held"
 
-# Obstructions on Metal2 and Metal3: the core less a window of 1.0 um round each trunk pin,
-# as horizontal slabs between the windows' edges, each gap grown upward while it stays the same.
-# The windows are open to every trunk net, so where the pins of several trunk nets lie close
-# together a net can run on Metal2 or Metal3 through the others' windows. On R12's global route
-# a margin of 1.5 um left 3,826.8 um of trunk wire on Metal2 and Metal3 and 1,019.2 um of it
-# beyond pin access as the clock check counts it, and 1.0 um left 2,122.8 um. Both ended with no
-# violation (1,940 and 2,063 after the router's first iteration); 0.5 um left 5,695 after the
-# first and 301 after the sixth, where it was stopped (run CT7).
+# Windows of 1.0 um round each trunk pin. On R12's global route a margin of 1.5 um left
+# 3,826.8 um of trunk wire on Metal2 and Metal3 and 1.0 um left 2,122.8 um, both with no
+# violation in the end; 0.5 um left 301 violations after the router's sixth iteration, where it
+# was stopped (run CT7).
 set reach [expr {round(1.0 * $dbu)}]
 set core [$block getCoreArea]
 set cx0 [$core xMin]
 set cy0 [$core yMin]
 set cx1 [$core xMax]
 set cy1 [$core yMax]
-set windows {}
+set pins {}
+set owner {}
 foreach net $trunks {
-    set boxes {}
-    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
-    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
-    foreach box $boxes {
-        lappend windows [list [expr {max($cx0, [$box xMin] - $reach)}] [expr {max($cy0, [$box yMin] - $reach)}] \
-                             [expr {min($cx1, [$box xMax] + $reach)}] [expr {min($cy1, [$box yMax] + $reach)}]]
+    foreach iterm [$net getITerms] { lappend pins [$iterm getBBox]; lappend owner $net }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getBBox]; lappend owner $net }
+}
+set count [llength $pins]
+set bin [expr {10 * $dbu}]
+for {set i 0} {$i < $count} {incr i} {
+    set box [lindex $pins $i]
+    set pin($i) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set area($i) [list [expr {max($cx0, [$box xMin] - $reach)}] [expr {max($cy0, [$box yMin] - $reach)}] \
+                        [expr {min($cx1, [$box xMax] + $reach)}] [expr {min($cy1, [$box yMax] + $reach)}]]
+    lassign $area($i) x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} { lappend bucket($bx,$by) $i }
     }
 }
+
+# Windows of different trunk nets kept apart by a strip of obstruction 0.1 um wide, cut halfway
+# between the two pins along the axis where they stand further apart, but never into a pin.
+# Open to every trunk net, the windows let a net run on Metal2 or Metal3 through a neighbour's
+# window where pins of several nets stand close (run CT7c: 455.0 um beyond pin access on 194
+# nets, all of it in other nets' windows). Pins that overlap or touch keep a shared window.
+set strip [expr {round(0.1 * $dbu)}]
+set half [expr {$strip / 2}]
+set split 0
+set joined 0
+set judged [dict create]
+foreach key [array names bucket] {
+    set members $bucket($key)
+    foreach i $members {
+        foreach j $members {
+            if {$j <= $i || [lindex $owner $i] eq [lindex $owner $j] || [dict exists $judged $i,$j]} continue
+            dict set judged $i,$j 1
+            lassign $area($i) ax0 ay0 ax1 ay1
+            lassign $area($j) bx0 by0 bx1 by1
+            if {max($bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1) >= $strip} continue
+            lassign $pin($i) px0 py0 px1 py1
+            lassign $pin($j) qx0 qy0 qx1 qy1
+            set gx [expr {max($qx0 - $px1, $px0 - $qx1)}]
+            set gy [expr {max($qy0 - $py1, $py0 - $qy1)}]
+            if {$gx <= 0 && $gy <= 0} {
+                incr joined
+                continue
+            }
+            if {$gx >= $gy && $px1 <= $qx0} {
+                set middle [expr {($px1 + $qx0) / 2}]
+                set ax1 [expr {min($ax1, max($px1, $middle - $half))}]
+                set bx0 [expr {max($bx0, min($qx0, $middle + $half))}]
+            } elseif {$gx >= $gy} {
+                set middle [expr {($qx1 + $px0) / 2}]
+                set bx1 [expr {min($bx1, max($qx1, $middle - $half))}]
+                set ax0 [expr {max($ax0, min($px0, $middle + $half))}]
+            } elseif {$py1 <= $qy0} {
+                set middle [expr {($py1 + $qy0) / 2}]
+                set ay1 [expr {min($ay1, max($py1, $middle - $half))}]
+                set by0 [expr {max($by0, min($qy0, $middle + $half))}]
+            } else {
+                set middle [expr {($qy1 + $py0) / 2}]
+                set by1 [expr {min($by1, max($qy1, $middle - $half))}]
+                set ay0 [expr {max($ay0, min($py0, $middle + $half))}]
+            }
+            set area($i) [list $ax0 $ay0 $ax1 $ay1]
+            set area($j) [list $bx0 $by0 $bx1 $by1]
+            if {max($bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1) < $strip} { incr joined } else { incr split }
+        }
+    }
+}
+set windows {}
+for {set i 0} {$i < $count} {incr i} { lappend windows $area($i) }
+puts "route_clock_first: $split window pairs of different trunk nets kept apart, $joined left touching"
+
+# Obstructions on Metal2 and Metal3: the core less the windows, as horizontal slabs between the
+# windows' edges, each gap grown upward while it stays the same
 set edges [list $cy0 $cy1]
 foreach window $windows { lappend edges [lindex $window 1] [lindex $window 3] }
 set edges [lsort -integer -unique $edges]
