@@ -5,18 +5,18 @@
 # net that has the trunk rule is kept as a copy and given to the router as FIXED wiring, with a
 # patch over every segment wider than the layer's default, widened on each side, and the rules
 # are taken off while it runs. The ECO widens by 0.18 um (the rule's spacing of 0.42 um less the
-# kit's 0.24 um beside a wide wire). Here, where every signal net is laid beside the held trunks,
-# 0.18 um left eight shapes 0.415 um from a trunk (run CT7c, clock check), so the router keeps
-# about 0.235 um from a patch: the patches are widened by 0.19 um. That value has not yet been
-# through a routing run. flow/route_clock_restore.tcl puts rules and wires back after the router
-# and its antenna repair.
+# kit's 0.24 um beside a wide wire). Beside a line end or a short run the kit asks only 0.21 um,
+# and with 0.18 or 0.19 um the router placed Via4 pads of signal nets 0.415 um from a trunk's end
+# on the routing grid (runs CT7c and CT8b, clock check), so the patches here are widened by the
+# rule's spacing less the kit's 0.21 um. flow/route_clock_restore.tcl puts rules and wires back
+# after the router and its antenna repair.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 source $::env(PROJECT_DIR)/flow/clock_wires.tcl
 
-set bloat [expr {round(0.19 * $dbu)}]
+set bloat [expr {round(0.21 * $dbu)}]
 set ::clock_first_nets [dict create]
 set unrouted {}
 foreach net [$block getNets] {
