@@ -748,13 +748,18 @@ Metal3 by obstructions over the whole core except a window of 1.0 um round
 each trunk pin, holds every other net out of the run (guides set aside, a
 FIXED copy of one pin shape), routes the nets with the trunk rule, and writes
 the global route database back with their wires and everything else as it
-was. The detailed routing of the other nets then holds the trunk wires as
-FIXED wiring, with patches over the double-width segments, and puts them back
-as drawn. A trunk can still run on Metal2 or Metal3 through the windows of
-other trunk nets whose pins stand close to its own. On R12's global route
-this left 455.0 um of trunk wire below Metal4 beyond pin access on 194 nets,
+was. Where the windows of two different trunk nets would touch, both are cut
+halfway between the pins and a strip of obstruction 0.1 um wide is left
+between them, so that a trunk reaches Metal2 and Metal3 only round its own
+pins. Without the cut a trunk ran through its neighbours' windows (455.0 um
+on 194 nets, run CT7c). The detailed routing of the other nets then holds
+the trunk wires as FIXED wiring, with patches over the double-width segments
+widened by 0.21 um, and puts them back as drawn. On R12's global route this
+left 42.6 um of trunk wire below Metal4 beyond pin access on 16 nets,
 against 3,905.6 um on 624 without it, with insertion delay and skew within
-5 ps of R12's (run CT7c, routed database of the flow, before the ECO).
+2 ps of R12's (run CT8d, routed database of the flow, before the ECO). What
+is left are short Metal3 runs inside the window of another net's large pin,
+the output of an ``sg13g2_buf_16``.
 
 The trunk report measures the rule's spacing as well. Every shape of another
 net on Metal4 and Metal5 (routed or special wiring, wire or the metal of a
@@ -763,7 +768,10 @@ must the pins and obstructions of cells on those layers. In this block only
 the SRAMs have any, and their abstracts block Metal4 over the whole macro,
 so a trunk beside an SRAM is measured from its outline. R8's routed database
 and the ECO layouts of runs E11 and E13 have no shape closer (runs R12 and
-R11).
+R11). With the trunks routed first, the router places a signal net's via
+0.21 um from a patch where it faces a line end, so the patches must be
+widened by 0.21 um, the rule's spacing less the kit's least spacing; at
+0.19 um seven vias stood 0.415 um from a trunk (runs CT8b and CT8d).
 
 Resets
 ------

@@ -188,6 +188,19 @@ CT7c   as CT7b, held trunks kept out   detail route   --         --         --  
        threads)                                                                                       trunk spacing 8 shapes at
                                                                                                       0.415 um; not through ECO or
                                                                                                       sign-off
+R13    make signoff of 6b67fa3 on      GDS, sign-off  +0.003     0          +0.105   --         0     trunk layers 455.0 um on 194
+       R12's stages to the tree                                                                       nets; ECO left 8 slew pins
+       (trunks first, CT7)                                                                            (1.002 ns) and one Metal2
+                                                                                                      short (routing, LVS fail)
+CT8a   R12's global route, trunk       detail route   --         --         --       --         0     trunks alone: 42.6 um below
+       windows of different nets                                                                      Metal4 beyond pin access on
+       kept apart (6 threads)                                                                         16 nets
+CT8b   CT8a's trunks, flow's           GDS            --         --         --       --         0     trunk layers 42.6 um on 16
+       routing (6 threads)                                                                            nets; trunk spacing 7 shapes
+                                                                                                      at 0.415 um
+CT8d   as CT8b, patches widened        GDS            --         --         --       --         0     trunk layers 42.6 um on 16
+       by 0.21 um                                                                                     nets, trunk spacing passes;
+                                                                                                      not through ECO or sign-off
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
@@ -223,7 +236,8 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``r6_antenna_repair_order.rst``, ``ck1_sram_clock_lead.rst``, ``e4_second_eco_round.rst``,
 ``r8_flow_signoff.rst``, ``e5_eco_clock_wires.rst``, ``e8_eco_sizing.rst``,
 ``e11_fixed_clock_wires.rst``, ``r11_r12_clean_checkout.rst``,
-``ct7_clock_first_routing.rst``, and
+``ct7_clock_first_routing.rst``, ``r13_clock_first_signoff.rst``,
+``ct8_separate_windows.rst``, and
 the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``

@@ -25,12 +25,15 @@ trunk layers, 3,905.6 um of trunk wire on Metal2 and Metal3, so `make
 signoff` fails on `check-clock`. Open items are therefore the latency bound
 and the trunk wire below Metal4 (`signoff/pending`). Since release 1.3 the
 route stage routes the clock trunks first, on their own, with Metal2 and
-Metal3 closed beyond 1.0 um of their pins (`flow/route_clock_first.tcl`), and
-holds them while the other nets are routed. On R12's global route that left
-455.0 um on 194 nets with no routing violation (run CT7c,
-`runs/ct7_clock_first_routing.rst`); it has not yet been through the ECO, the
-sign-off command or a run of `make` itself, and its trunk spacing item missed
-by 5 nm, for which the hold now widens its patches. R12 was not one
+Metal3 closed beyond 1.0 um of their pins and the windows of different nets
+kept apart (`flow/route_clock_first.tcl`), and holds them while the other
+nets are routed. On R12's global route that left 42.6 um on 16 nets with no
+routing violation and the trunk spacing item passing (run CT8d,
+`runs/ct8_separate_windows.rst`), on the flow's database, run by hand. The
+first form, with shared windows, went through `make signoff` in run R13
+(`runs/r13_clock_first_signoff.rst`): 455.0 um on 194 nets, but its ECO left
+8 data slew pins at 1.002 ns and laid one Metal2 short that sign-off's
+routing check and LVS found, so R13 is not a release. R12 was not one
 uninterrupted run: its first sign-off run was stopped, the second was
 started on its own in the same clone, and the extended clock check and the
 hand-off were run by hand after it, with no flow or ECO input changed in
@@ -62,7 +65,7 @@ listed in the release notes and in `signoff/pending`.
 | Clock insertion delay | at most 2.7 ns | 2.441 ns (slow, aged), 1.078 ns (fast) | R12, `make check-clock` (func) |
 | Clock skew | at most 0.6 ns | 0.518 ns (slow), 0.232 ns (fast) | R12, `make check-clock` (func) |
 | Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,511 tree pins over 0.4 ns (worst 0.296 ns); 59.5 ps at typical; sign-off's clock group passes | R12, `make check-clock` (func and shift) and `signoff` clocks |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets, as in R8; no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (not measured in R10). With the trunks routed first: 455.0 um on 194 nets, and 8 shapes at 0.415 um (CT7c, the flow's routed database) | R12, trunk report of `make check-clock`; CT7c, `scripts/check_clock.tcl` in `func` mode |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets, as in R8; no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (not measured in R10). With the trunks routed first: 455.0 um on 194 nets and 8 shapes at 0.415 um (R13, ECO layout); with their windows kept apart, 42.6 um on 16 nets and no shape within 0.42 um (CT8d, the flow's routed database) | R12, trunk report of `make check-clock`; R13 and CT8d, the same |
 | Data slew, capacitance, fanout | 1 ns, kit limits, 8 | no pin over 1 ns (worst 0.998 ns at slow; R8: 249 pins); capacitance and fanout pass; every port buffered | R12, `signoff` electrical |
 | Antenna ratio | kit rules | no net over the ratio | R12, `signoff` antenna |
 | Nothing on TopMetal2, TM2.bR | none | 0 shapes | R12, `make check-topmetal2` |
