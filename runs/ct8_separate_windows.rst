@@ -134,7 +134,9 @@ no trunk wire rewritten. The clock check on ``6_final.odb``:
     PASS trunk width: 0.0 um of trunk wire on Metal4/Metal5 narrower than 0.4 um beyond pin access on 0 nets
     PASS trunk spacing: 0 shapes of other nets or cells closer than 0.42 um to wide trunk wire on Metal4/Metal5, beside 0 trunk nets
 
-Every other item passed in both modes, with CT8b's figures. The hold hook
+Every other item passed in both modes, with CT8b's figures. Sign-off's
+routing check alone (``signoff run --only routing -D variant=base``, in an
+output folder of its own) passed all six items on CT8d's database. The hold hook
 widens by 0.21 um since this run. The ECO still widens by 0.18 um, and no
 ECO has run on a CT8 database.
 
@@ -145,7 +147,7 @@ What was not run or not checked
   build area of their own, on R12's global route database; the flow runs
   them at eight threads through ``make``, which may give other wires. Run
   R13 ran the route stage through ``make`` with CT7's windows, not CT8's.
-- No ECO, sign-off run, DRC, LVS or hand-off ran on CT8's databases, and
-  setup and hold of their routing were not measured.
+- No ECO, full sign-off run, DRC, LVS or hand-off ran on CT8's databases,
+  and setup and hold of their routing were not measured.
 - The residual 42.6 um would need windows that are shut to other nets
   inside a large pin's own window, which an obstruction cannot do.
