@@ -101,22 +101,22 @@ set cx0 [$core xMin]
 set cy0 [$core yMin]
 set cx1 [$core xMax]
 set cy1 [$core yMax]
-set pins {}
 set owner {}
-foreach net $trunks {
-    foreach iterm [$net getITerms] { lappend pins [$iterm getBBox]; lappend owner $net }
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getBBox]; lappend owner $net }
-}
-set count [llength $pins]
 set bin [expr {10 * $dbu}]
-for {set i 0} {$i < $count} {incr i} {
-    set box [lindex $pins $i]
-    set pin($i) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set area($i) [list [expr {max($cx0, [$box xMin] - $reach)}] [expr {max($cy0, [$box yMin] - $reach)}] \
-                        [expr {min($cx1, [$box xMax] + $reach)}] [expr {min($cy1, [$box yMax] + $reach)}]]
-    lassign $area($i) x0 y0 x1 y1
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} { lappend bucket($bx,$by) $i }
+foreach net $trunks {
+    set boxes {}
+    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    foreach box $boxes {
+        set i [llength $owner]
+        lappend owner $net
+        set pin($i) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set area($i) [list [expr {max($cx0, [$box xMin] - $reach)}] [expr {max($cy0, [$box yMin] - $reach)}] \
+                            [expr {min($cx1, [$box xMax] + $reach)}] [expr {min($cy1, [$box yMax] + $reach)}]]
+        lassign $area($i) x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} { lappend bucket($bx,$by) $i }
+        }
     }
 }
 
@@ -171,7 +171,7 @@ foreach key [array names bucket] {
     }
 }
 set windows {}
-for {set i 0} {$i < $count} {incr i} { lappend windows $area($i) }
+for {set i 0} {$i < [llength $owner]} {incr i} { lappend windows $area($i) }
 puts "route_clock_first: $split window pairs of different trunk nets kept apart, $joined left touching"
 
 # Obstructions on Metal2 and Metal3: the core less the windows, as horizontal slabs between the
