@@ -216,6 +216,7 @@ CI12   commit 40ad4e8 (CI)             global place   --         --         --  
 CI13   commit 6217e73 (CI)             global place   --         --         --       --         --    every CI step passed
 CI14   commit 7cb0058 (CI)             global place   --         --         --       --         --    every CI step passed
 CI15   commit c372b95 (CI)             global place   --         --         --       --         --    every CI step passed
+CI16   commit ee09343 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
