@@ -92,7 +92,7 @@ ECO's 0.18 um (run CT8 found their cause). The clock check's self-test,
 ``check-topmetal2``, ``xcheck``, ``scan-shift-final`` and their self-tests
 passed.
 
-Sign-off's groups that had ended when this record was written:
+Sign-off's groups that had ended when the run was stopped:
 
 ::
 
@@ -128,7 +128,8 @@ What was not run or not checked
 
 - The flow stages up to the clock tree were adopted from R12's clean build,
   not run again.
-- The DRC deck and the hand-off views had not ended when this record was
-  written, and were not waited for.
+- The sign-off run was stopped at the end of the session, after 1 h 29 min
+  in its DRC deck (R12's took 8,452 s), so it gave no verdict and wrote no
+  figures to ``signoff.csv``. The hand-off views were not built.
 - R13 ran CT7's trunk windows and widening, not CT8's, which came after it.
 - The cause of the short is not known, so the ECO may lay it again.
