@@ -65,7 +65,7 @@ listed in the release notes and in `signoff/pending`.
 | Clock insertion delay | at most 2.7 ns | 2.441 ns (slow, aged), 1.078 ns (fast) | R12, `make check-clock` (func) |
 | Clock skew | at most 0.6 ns | 0.518 ns (slow), 0.232 ns (fast) | R12, `make check-clock` (func) |
 | Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,511 tree pins over 0.4 ns (worst 0.296 ns); 59.5 ps at typical; sign-off's clock group passes | R12, `make check-clock` (func and shift) and `signoff` clocks |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets, as in R8; no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (not measured in R10). With the trunks routed first: 455.0 um on 194 nets and 8 shapes at 0.415 um (R13, ECO layout); with their windows kept apart, 42.6 um on 16 nets and no shape within 0.42 um (CT8d, the flow's routed database) | R12, trunk report of `make check-clock`; R13 and CT8d, the same |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets, as in R8; no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (not measured in R10). With the trunks routed first: 455.0 um on 194 nets and 8 shapes at 0.415 um (R13, ECO layout); with their windows kept apart, 42.6 um on 16 nets and no shape within 0.42 um (CT8d, the flow's routed database) | R12, trunk report of `make check-clock`; R13 (commit 6b67fa3) and CT8d (commits 669c4a9 and dfe028b), the same |
 | Data slew, capacitance, fanout | 1 ns, kit limits, 8 | no pin over 1 ns (worst 0.998 ns at slow; R8: 249 pins); capacitance and fanout pass; every port buffered | R12, `signoff` electrical |
 | Antenna ratio | kit rules | no net over the ratio | R12, `signoff` antenna |
 | Nothing on TopMetal2, TM2.bR | none | 0 shapes | R12, `make check-topmetal2` |
