@@ -311,13 +311,16 @@ early-gp:
 # Sign-off
 # The whole flow to GDS, the ECO stage on its routed database, the project's own checks of the
 # ECO's layout, and every check of the sign-off command on it. Each one runs even when an earlier
-# one fails, and the target fails at the end. The hand-off views come last, so that they carry the
-# sign-off run's power and IR drop, and the abstract check's self-test follows them, since it
-# plants its faults in the abstract that the hand-off writes.
+# one fails, and the target fails at the end. The own checks run in the background beside the
+# sign-off command, which is mostly its DRC deck (about 2.5 hours), and their output follows it.
+# The hand-off views come last, so that they carry the sign-off run's power and IR drop, and the
+# abstract check's self-test follows them, since it plants its faults in the abstract that the
+# hand-off writes.
 SIGNOFF_OWN = check-clock check-clock-selftest check-topmetal2 check-topmetal2-selftest xcheck \
               xcheck-selftest scan-shift-final
 SIGNOFF_OUT = build/signoff/colyton_cpe
 SIGNOFF_VARIANT = $(ECO_VARIANT)
+SIGNOFF_OWN_LOG = build/signoff-own.log
 
 .PHONY: signoff scan-shift-final
 
@@ -328,11 +331,20 @@ signoff: final
 	@failed=""; \
 	echo "make signoff: eco"; \
 	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
-	for target in $(SIGNOFF_OWN); do \
-	    echo "make signoff: $$target"; \
-	    $(MAKE) --no-print-directory $$target VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed $$target"; \
-	done; \
+	rm -f $(SIGNOFF_OWN_LOG) $(SIGNOFF_OWN_LOG).failed; \
+	{ own_failed=""; \
+	  for target in $(SIGNOFF_OWN); do \
+	      echo "make signoff: $$target"; \
+	      $(MAKE) --no-print-directory $$target VARIANT=$(SIGNOFF_VARIANT) || own_failed="$$own_failed $$target"; \
+	  done; \
+	  echo "$$own_failed" > $(SIGNOFF_OWN_LOG).failed; } > $(SIGNOFF_OWN_LOG) 2>&1 & \
+	own_pid=$$!; \
+	echo "make signoff: signoff, with the own checks in the background ($(SIGNOFF_OWN_LOG))"; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	wait $$own_pid; \
+	cat $(SIGNOFF_OWN_LOG); \
+	if [ ! -f $(SIGNOFF_OWN_LOG).failed ]; then failed="$$failed own-checks"; \
+	elif [ -n "$$(tr -d ' \n' < $(SIGNOFF_OWN_LOG).failed)" ]; then failed="$$failed$$(cat $(SIGNOFF_OWN_LOG).failed)"; fi; \
 	for target in handoff handoff-lef-selftest; do \
 	    echo "make signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed $$target"; \

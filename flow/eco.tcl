@@ -303,10 +303,19 @@ proc stronger_cell {master} {
     return [lindex $best 0]
 }
 
-# The data nets over the slew limit, each once.
+# The data nets over the slew limit less a margin, each once.
+# The margin covers a net that a later pass routes again as a neighbour: in run R13 the last
+# pass left one inverter's net of seven loads at 1.002 ns, which the pass before had read just
+# under the limit.
+set slew_margin 0.03
+
 proc slew_nets {} {
+    global slew_margin
+    set_max_transition [expr {$::longlife_data_transition - $slew_margin}] [current_design]
+    set violators [limit_violators -max_slew]
+    set_max_transition $::longlife_data_transition [current_design]
     set nets {}
-    foreach entry [dict get [limit_violators -max_slew] data] {
+    foreach entry [dict get $violators data] {
         set net [pin_net [lindex $entry 0]]
         if {$net ne "NULL" && $net ni $nets} { lappend nets $net }
     }
@@ -372,6 +381,8 @@ proc buffer_for_slew {} {
 # cell on a failing path the next size up in its family, and keeps it only where the total
 # negative slack improves, the worst slack gets no worse and hold at fast stays at its margin or
 # where it was. On E8's layout it took setup from -0.251 to +0.035 ns with 13 cells (run X2).
+# A larger cell also loads its input net more, so a resize that adds a pin over the slew limit
+# is undone as well.
 proc size_paths {rounds} {
     global register_masters hold_margin
     set kept 0
@@ -399,11 +410,13 @@ proc size_paths {rounds} {
             set wns [sta::worst_slack -corner slow -max]
             set tns [sta::total_negative_slack -corner slow -max]
             set hold [sta::worst_slack -corner fast -min]
+            set slews [sta::max_slew_violation_count]
             replace_cell $cell $stronger
             incr tried
             if {[sta::worst_slack -corner slow -max] >= $wns
                 && [sta::total_negative_slack -corner slow -max] > $tns + 1e-4
-                && [sta::worst_slack -corner fast -min] >= min($hold, $hold_margin)} {
+                && [sta::worst_slack -corner fast -min] >= min($hold, $hold_margin)
+                && [sta::max_slew_violation_count] <= $slews} {
                 incr changed
             } else {
                 replace_cell $cell $master
@@ -473,6 +486,10 @@ proc changes {cells_then nets_then} {
 # pins, and the router clears such conflicts only slowly, since it leaves kept wires alone in
 # its first passes. Signal nets with wire on Metal1 or Metal2, or a via down to them, within
 # half a micron of such a cell are therefore routed again as well.
+# Clock leaf nets (those without the trunk rule) are treated alike. Held as fixed wiring, one
+# of them kept its Metal2 run over the output pin of a buffer that the ECO had sized up, and the
+# router dropped that net's Via1 and Metal2 onto it without a violation (a short at sign-off,
+# run R13). Such a leaf net leaves the hold and is routed again at the default rule.
 proc lower_shape {shape} {
     if {![$shape isVia]} {
         return [expr {[[$shape getTechLayer] getName] in {Metal1 Metal2}}]
@@ -520,7 +537,9 @@ proc neighbour_nets {changed_cells rerouted} {
     set wire_path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} continue
+        set leaf [expr {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"}]
+        if {([$net getSigType] ne "SIGNAL" && !$leaf) || [dict exists $rerouted [$net getName]]
+            || [$net getWire] eq "NULL"} continue
         set hit 0
         $path_iterator begin [$net getWire]
         while {!$hit && [$path_iterator getNextPath $wire_path]} {
@@ -566,14 +585,14 @@ file delete $drc_report
 # at 6,091 violations and stood at 39 after eight iterations, and is not applied.
 # The router does read a wire's patch rectangles at their size, and it leaves a net alone whose
 # first path is of type FIXED. While it runs, each kept clock wire is therefore given to it as
-# FIXED, with a patch over every segment wider than the layer's default. The patch is widened by
-# 0.18 um on each side, the trunk rule's spacing of 0.42 um less the kit's 0.24 um beside a wide
-# wire, so a new neighbour keeps the rule's spacing along a run of more than 1 um. Beside a
-# shorter run the kit asks only 0.21 um, which leaves 0.39 um to the trunk. On R8's database the
-# router read this with no violation and changed none of the 2,774 clock wires (run T8).
+# FIXED, with a patch over every segment wider than the layer's default. On R8's database the
+# router read this with no violation and changed none of the 2,774 clock wires (run T8). The
+# patch is widened by 0.21 um on each side, the trunk rule's spacing of 0.42 um less the kit's
+# 0.21 um beside a line end or a short run, as in the route stage (flow/route_clock_hold.tcl).
+# With 0.18 um the router put signal vias 0.39 to 0.415 um from a trunk's end.
 source $::env(PROJECT_DIR)/flow/clock_wires.tcl
 
-set trunk_bloat [expr {round(0.18 * [$block getDbUnitsPerMicron])}]
+set trunk_bloat [expr {round(0.21 * [$block getDbUnitsPerMicron])}]
 
 set clock_wires [dict create]
 foreach net [$block getNets] {
@@ -641,6 +660,7 @@ set passes 3
 set rerouted_all [dict create]
 set neighbours 0
 set touched_clock {}
+set leaves_released {}
 set antenna_rounds 0
 set pass_lines {}
 for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -657,12 +677,22 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     check_placement
     lassign [changes $cells_pass $nets_pass] changed_cells removed_cells rerouted
     set near [neighbour_nets $changed_cells $rerouted]
-    foreach name $near { dict set rerouted $name 1 }
+    set near_leaves {}
+    foreach name $near {
+        dict set rerouted $name 1
+        set net [$block findNet $name]
+        if {[clock_net $net]} {
+            dict unset clock_wires $net
+            lappend near_leaves $name
+        }
+    }
+    lappend leaves_released {*}$near_leaves
     incr neighbours [llength $near]
-    note "pass $pass: [llength $near] neighbour nets with wire over changed cells"
+    note "pass $pass: [llength $near] neighbour nets with wire over changed cells, clock leaf nets among them\
+        [llength $near_leaves][listing $near_leaves]"
     foreach name [dict keys $rerouted] {
         set net [$block findNet $name]
-        if {[clock_net $net]} { lappend touched_clock $name }
+        if {[clock_net $net] && $name ni $leaves_released} { lappend touched_clock $name }
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         dict set rerouted_all $name 1
     }
@@ -804,7 +834,8 @@ puts $channel [format "%-32s %12d %12d" "output ports without a buffer" [llength
 puts $channel ""
 puts $channel "cells added [tcl::mathop::+ 0 {*}[dict values $added]], resized $resized, removed [llength $removed_cells]"
 dict for {master count} [lsort -stride 2 -index 0 $added] { puts $channel "    $master $count" }
-puts $channel "nets routed again [dict size $rerouted_all], neighbours among them $neighbours, clock nets among them [llength $touched_clock]"
+puts $channel "nets routed again [dict size $rerouted_all], neighbours among them $neighbours (clock leaf nets\
+    [llength $leaves_released]), other clock nets among them [llength $touched_clock]"
 puts $channel "clock net wires kept [dict size $clock_wires], left to the router for a new pin $clock_wires_left,\
     changed before routing [llength [lsort -unique $clock_wires_changed]], rewritten by the router\
     [llength [lsort -unique $clock_wires_moved]], different after routing [llength [lsort -unique $clock_wires_differ]],\
