@@ -486,10 +486,7 @@ proc changes {cells_then nets_then} {
 # pins, and the router clears such conflicts only slowly, since it leaves kept wires alone in
 # its first passes. Signal nets with wire on Metal1 or Metal2, or a via down to them, within
 # half a micron of such a cell are therefore routed again as well.
-# Clock leaf nets (those without the trunk rule) are treated alike. Held as fixed wiring, one
-# of them kept its Metal2 run over the output pin of a buffer that the ECO had sized up, and the
-# router dropped that net's Via1 and Metal2 onto it without a violation (a short at sign-off,
-# run R13). Such a leaf net leaves the hold and is routed again at the default rule.
+# Clock leaf nets, which have no rule and are not held (see Detailed routing), are treated alike.
 proc lower_shape {shape} {
     if {![$shape isVia]} {
         return [expr {[[$shape getTechLayer] getName] in {Metal1 Metal2}}]
@@ -594,13 +591,25 @@ source $::env(PROJECT_DIR)/flow/clock_wires.tcl
 
 set trunk_bloat [expr {round(0.21 * [$block getDbUnitsPerMicron])}]
 
+# Only the nets with a rule, the trunks and the tree's upper levels, are held this way. The
+# leaf nets are drawn at the default width and the router may read and route them again like any
+# signal net. Held as FIXED wiring in run R13, one leaf net kept its Metal2 run over the output
+# pin of a buffer that the ECO had sized up, and the router dropped that net's Via1 and Metal2
+# onto it without a violation (a short at sign-off). Once the router has read a net as FIXED, it
+# also never routes it again in the same session: in run E14 three leaf nets released as
+# neighbours after the first routing were left without a wire.
 set clock_wires [dict create]
+set leaf_wires [dict create]
 foreach net [$block getNets] {
     if {![clock_net $net] || [$net getWire] eq "NULL"} continue
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        dict set leaf_wires $net [wire_encoding $net]
+        continue
+    }
     set copy [copy_wire $block $net]
     dict set clock_wires $net [list [llength [$net getITerms]] [wire_encoding $net] $copy]
 }
-note "[dict size $clock_wires] clock net wires kept"
+note "[dict size $clock_wires] clock net wires with a rule kept, [dict size $leaf_wires] leaf nets left to the router"
 set clock_wires_changed {}
 set clock_wires_moved {}
 set clock_wires_differ {}
@@ -654,9 +663,11 @@ proc route {} {
 # nets that it changes on placement estimates, which take the straight Steiner length, while the
 # merger nets around the SRAM rows were routed up to 2.6 times their half perimeter (run E3). The
 # later passes work on the extraction of the routed block, so they see those nets as routed, and
-# only resize (see Sizing on the routed extraction). There are two of them, since E9's one sizing
-# pass routed at -0.058 ns with four slew pins on two nets, which only an extraction after it shows.
-set passes 3
+# only resize (see Sizing on the routed extraction). There are up to three of them, since E9's
+# one sizing pass routed at -0.058 ns with four slew pins on two nets, which only an extraction
+# after it shows, and E14's second estimated +0.024 ns and routed -0.040 ns. Every pass but the
+# last is extracted, and the passes stop at the first that routes clean.
+set passes 4
 set rerouted_all [dict create]
 set neighbours 0
 set touched_clock {}
@@ -680,11 +691,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     set near_leaves {}
     foreach name $near {
         dict set rerouted $name 1
-        set net [$block findNet $name]
-        if {[clock_net $net]} {
-            dict unset clock_wires $net
-            lappend near_leaves $name
-        }
+        if {[clock_net [$block findNet $name]]} { lappend near_leaves $name }
     }
     lappend leaves_released {*}$near_leaves
     incr neighbours [llength $near]
@@ -745,6 +752,10 @@ global_connect
 set placement_errors [catch { check_placement } placement_message]
 
 # Clock wires as written: each clock net whose pins are those of the start keeps its wire.
+set leaves_rewritten 0
+dict for {net encoding} $leaf_wires {
+    if {[wire_encoding $net] ne $encoding} { incr leaves_rewritten }
+}
 set clock_wires_final {}
 set clock_wires_left 0
 dict for {net entry} $clock_wires {
@@ -835,8 +846,9 @@ puts $channel ""
 puts $channel "cells added [tcl::mathop::+ 0 {*}[dict values $added]], resized $resized, removed [llength $removed_cells]"
 dict for {master count} [lsort -stride 2 -index 0 $added] { puts $channel "    $master $count" }
 puts $channel "nets routed again [dict size $rerouted_all], neighbours among them $neighbours (clock leaf nets\
-    [llength $leaves_released]), other clock nets among them [llength $touched_clock]"
-puts $channel "clock net wires kept [dict size $clock_wires], left to the router for a new pin $clock_wires_left,\
+    [llength [lsort -unique $leaves_released]]), other clock nets among them [llength $touched_clock]"
+puts $channel "clock leaf nets [dict size $leaf_wires], with another wire after the ECO $leaves_rewritten"
+puts $channel "clock net wires with a rule kept [dict size $clock_wires], left to the router for a new pin $clock_wires_left,\
     changed before routing [llength [lsort -unique $clock_wires_changed]], rewritten by the router\
     [llength [lsort -unique $clock_wires_moved]], different after routing [llength [lsort -unique $clock_wires_differ]],\
     different as written [llength $clock_wires_final]"
