@@ -173,11 +173,9 @@ pending jump tag. S1 applies these rules in order to every word:
    taken and becomes the lane's current event. If the lane has not taken the
    marker of its previous event, or the step is more than one, an implied
    marker token enters S2 one cycle ahead of the word. In the slot table it
-   closes the lane's share of every open event older than the new tag and
-   flags each of them as missing this lane's marker, except where the new
-   tag falls between open tags and matches no slot: then the token closes
-   nothing, and the lane's next word closes the older slots (see Slot
-   table). Until that word comes, an idle lane keeps those events open.
+   closes the lane's share of every open event older than the new tag, in
+   queue order, and flags each of them as missing this lane's marker (see
+   Slot table).
 5. A word that is later by more than ``TAG_STEP`` is dropped and counted as a
    tag jump, and its tag is kept as the pending jump. If the next word on the
    same stream carries the pending tag, or a tag later than it by at most
@@ -222,22 +220,47 @@ table answers each lane in that cycle:
   dropped and counted, and the slot's flag for the lane is set.
 - A marker whose tag matches the slot at the cursor closes it and moves the
   cursor on.
-- A word or token whose tag matches a slot beyond the lane's cursor, or is
-  later than every open tag while the lane still has an open slot, closes
+- A word or token whose tag matches a slot beyond the lane's cursor closes
   the slot at the cursor with its missing-marker flag and waits, one slot a
-  cycle. A token whose tag matches the slot at the cursor or lies between open
-  tags leaves after the one-cycle compare with the newest tag and closes
-  nothing, and the lane's next word that matches or is new closes the older
-  slots, one a cycle.
-- A word whose tag matches no slot opens one at the tail, when its tag is
-  later than every open tag and than the newest event that has left. Lanes
-  that bring the same new tag share that one new slot. When another lane at
-  the tail holds a different new tag, no slot opens in that cycle, and in the
-  next cycle the oldest of the new tags opens. When no slot is free, the word
-  waits in S2, and the lane's skid buffer lowers ``cluN_ready``.
-- A word that matches no slot and whose lane has not closed every open slot
-  waits one cycle for the compare with the newest tag, which is registered.
-- Any other word is stale. It is dropped and counted.
+  cycle. A token whose tag matches the slot at the cursor leaves.
+- A word or token whose tag matches no slot, while its lane still has an
+  open slot, is compared with the tag of the slot at the cursor, which is
+  the oldest open event that the lane has not closed. The compare is
+  registered, so the word waits a cycle for it. When the tag is later, the
+  word closes that slot with its missing-marker flag and is compared again
+  with the next slot, one slot every two cycles. When it is not later, a
+  token leaves and a word is stale.
+- A word whose tag matches no slot and whose lane has closed every open slot
+  opens one at the tail. Lanes that bring the same new tag share that one
+  new slot. When another lane at the tail holds a different new tag, no slot
+  opens in that cycle, and in the next cycle the oldest of the new tags
+  opens. When no slot is free, the word waits in S2, and the lane's skid
+  buffer lowers ``cluN_ready``.
+- A word whose tag matches a slot that its lane has already closed is stale.
+
+Stale words are dropped and counted.
+
+A slot therefore opens only for a tag that is later than every open tag and
+than the newest event that has left, and the table reaches that without a
+compare against the newest tag. Every compare is between a word and the slot
+at its lane's cursor. The lane has closed the slot before it, or that event
+has left, and slots open at most 32,767 tags apart, one after another. A
+lane's words step by at most 32,767 from word to word, so the word and the
+slot at the cursor lie within half the tag space of each other and the
+compare modulo 2^16 orders them correctly. This holds however far apart the
+open events lie. The open events, or the open events and the newest event
+that has left, may span half the tag space or more, and every event still
+leaves once, in the order in which its slot opened. A lane that has closed
+every open slot has passed the newest event in its own stream, so its word
+that matches no slot is later than the newest tag. The testbench asserts
+this at every opening.
+
+For example, with ``TAG_STEP`` at 32,767, events B+1000, B+15000, B+45000 and
+B+60000 are open and lane 3 has closed none of them. Lane 3 then brings a
+cluster and the marker of B+20000. Its implied marker closes B+1000 and
+B+15000 with lane 3's flag and leaves at B+45000, and both words of B+20000
+are stale, because that event lies before the open B+45000. Lane 3's markers
+of B+45000 and B+60000 then close those events.
 
 A lane that skips tags and runs ahead can open a later event before the other
 lanes open the skipped ones. Their words for those events are then stale and

@@ -36,9 +36,6 @@ module colyton_cpe #(
   output logic [15:0]  scan_out
 );
 
-  // Cycles that the closed events ahead of a straggler's marker may still need to leave
-  localparam int LATENCY_BEATS = 19;
-
   // Resets
   logic                   core_reset_n;
   logic                   sram_reset_n;
@@ -63,11 +60,6 @@ module colyton_cpe #(
   logic [3:0][15:0]       s1_tag;
   logic [3:0]             s2_advance;
   logic [3:0]             s2_keep;
-  logic [3:0]             latency_hold;
-  logic [3:0]             latency_single;
-  logic [3:0][2:0]        markers_pending;
-  logic                   head_slow;
-  logic                   pair_slow;
   logic [3:0]             s6_close;
 
   // Event pulses
@@ -201,13 +193,10 @@ module colyton_cpe #(
     .s1_tag            (s1_tag[0]),
     .s2_advance        (s2_advance[0]),
     .s2_keep           (s2_keep[0]),
-    .latency_hold      (latency_hold[0]),
-    .latency_single    (latency_single[0]),
     .s6_close          (s6_close[0]),
     .format_error      (format_error[0]),
     .stale_drop        (lane_stale_drop[0]),
     .implied_marker    (implied_marker[0]),
-    .markers_pending   (markers_pending[0]),
     .bank_free         (bank_free[0]),
     .table_enable      (table_enable[0]),
     .table_write       (table_write[0]),
@@ -282,13 +271,10 @@ module colyton_cpe #(
     .s1_tag            (s1_tag[1]),
     .s2_advance        (s2_advance[1]),
     .s2_keep           (s2_keep[1]),
-    .latency_hold      (latency_hold[1]),
-    .latency_single    (latency_single[1]),
     .s6_close          (s6_close[1]),
     .format_error      (format_error[1]),
     .stale_drop        (lane_stale_drop[1]),
     .implied_marker    (implied_marker[1]),
-    .markers_pending   (markers_pending[1]),
     .bank_free         (bank_free[1]),
     .table_enable      (table_enable[1]),
     .table_write       (table_write[1]),
@@ -363,13 +349,10 @@ module colyton_cpe #(
     .s1_tag            (s1_tag[2]),
     .s2_advance        (s2_advance[2]),
     .s2_keep           (s2_keep[2]),
-    .latency_hold      (latency_hold[2]),
-    .latency_single    (latency_single[2]),
     .s6_close          (s6_close[2]),
     .format_error      (format_error[2]),
     .stale_drop        (lane_stale_drop[2]),
     .implied_marker    (implied_marker[2]),
-    .markers_pending   (markers_pending[2]),
     .bank_free         (bank_free[2]),
     .table_enable      (table_enable[2]),
     .table_write       (table_write[2]),
@@ -444,13 +427,10 @@ module colyton_cpe #(
     .s1_tag            (s1_tag[3]),
     .s2_advance        (s2_advance[3]),
     .s2_keep           (s2_keep[3]),
-    .latency_hold      (latency_hold[3]),
-    .latency_single    (latency_single[3]),
     .s6_close          (s6_close[3]),
     .format_error      (format_error[3]),
     .stale_drop        (lane_stale_drop[3]),
     .implied_marker    (implied_marker[3]),
-    .markers_pending   (markers_pending[3]),
     .bank_free         (bank_free[3]),
     .table_enable      (table_enable[3]),
     .table_write       (table_write[3]),
@@ -505,8 +485,7 @@ module colyton_cpe #(
 
   // Reorder buffer
   cpe_slot_table #(
-    .SLOTS         (SLOTS),
-    .LATENCY_BEATS (LATENCY_BEATS)
+    .SLOTS (SLOTS)
   ) u_slots (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
@@ -519,9 +498,6 @@ module colyton_cpe #(
     .s1_tag          (s1_tag),
     .s2_advance      (s2_advance),
     .s2_keep         (s2_keep),
-    .latency_hold    (latency_hold),
-    .latency_single  (latency_single),
-    .markers_pending (markers_pending),
     .s6_close        (s6_close),
     .stale_drop      (slot_stale_drop),
     .truncated_drop  (truncated_drop),
@@ -536,15 +512,11 @@ module colyton_cpe #(
     .next_done       (next_done),
     .next_flags      (next_flags),
     .pop             (pop),
-    .head_slow       (head_slow),
-    .pair_slow       (pair_slow),
     .open_slots      (open_slots)
   );
 
   // Merger and hit port
-  cpe_merger #(
-    .LATENCY_BEATS (LATENCY_BEATS)
-  ) u_merger (
+  cpe_merger u_merger (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
@@ -559,8 +531,6 @@ module colyton_cpe #(
     .next_done       (next_done),
     .next_flags      (next_flags),
     .pop             (pop),
-    .head_slow       (head_slow),
-    .pair_slow       (pair_slow),
     .words_available (words_available),
     .words_at_least  (words_at_least),
     .words           (words),

@@ -20,14 +20,11 @@ module cpe_lane_front (
   output logic [15:0] s1_tag,
   input  logic        s2_advance,
   input  logic        s2_keep,
-  input  logic        latency_hold,
-  input  logic        latency_single,
   input  logic        table_hold,
   input  logic        bank_free,
   output logic        format_error,
   output logic        stale_drop,
   output logic        implied_marker,
-  output logic [2:0]  markers_pending,
   output logic        s2_forward,
   output logic        s2_forward_cluster,
   output logic [8:0]  s2_address,
@@ -118,12 +115,6 @@ module cpe_lane_front (
   logic        s2_full;
   logic        s2_load;
   logic        s2_leave;
-  logic        s2_left;
-  logic        lane_busy;
-  logic        pausing;
-  logic        pausing_next;
-  logic        pause_word;
-  logic [15:0] taken_tag;
   logic        s2_free;
   logic        s2_clock;
   logic [7:0]  s2_x_magnitude;
@@ -147,36 +138,17 @@ module cpe_lane_front (
     end
   end
 
-  // Under latency_single, a marker or a word with a new tag (which can bring an implied marker)
-  // stops the stream until it has left S2 two cycles ago, so the slot table has seen it and set the
-  // hold again before the next word comes in.
-  assign lane_busy = (skid_count_next != 2'd0) | s1_load | s1_valid | s2_load | s2_full | s2_left;
-  assign pause_word = (clu_data[95:94] == KIND_MARKER) | (clu_data[93:78] != taken_tag);
-  assign pausing_next = (latency_single & skid_push & pause_word) | (pausing & lane_busy);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      taken_tag <= 16'd0;
-    end else if (skid_push) begin
-      taken_tag <= clu_data[93:78];
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
       skid_write_pointer <= 1'b0;
       skid_read_pointer <= 1'b0;
-      s2_left <= 1'b0;
-      pausing <= 1'b0;
       clu_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
       skid_write_pointer <= skid_write_pointer ^ skid_push;
       skid_read_pointer <= skid_read_pointer ^ skid_pop;
-      s2_left <= s2_leave;
-      pausing <= pausing_next;
-      clu_ready <= (skid_count_next != 2'd2) & ~latency_hold & ~pausing_next;
+      clu_ready <= skid_count_next != 2'd2;
     end
   end
 
@@ -387,25 +359,6 @@ module cpe_lane_front (
     s2_col <= s1_col;
   end
 
-  // Markers taken and not yet through S2, for the latency hold
-  // Kept as a count rather than decoded from the stage registers, because the slot table's hold
-  // compares it with the other lanes' counts in the same cycle.
-  logic marker_in;
-  logic s1_marker_drop;
-  logic s2_marker_leave;
-
-  assign marker_in = skid_push & (clu_data[95:94] == KIND_MARKER);
-  assign s1_marker_drop = s1_valid & s1_drop & (s1_kind == KIND_MARKER);
-  assign s2_marker_leave = s2_leave & (s2_kind == KIND_MARKER);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      markers_pending <= 3'd0;
-    end else begin
-      markers_pending <= markers_pending + 3'(marker_in) - 3'(s1_marker_drop) - 3'(s2_marker_leave);
-    end
-  end
-
   // Slot table request
   // A cluster is offered only with bank space, and not in the cycle that a table
   // access takes, so S3 is free for the access in the next cycle.
@@ -455,35 +408,5 @@ module cpe_lane_front (
     .quotient      (s2_y_quotient),
     .remainder_out (s2_y_remainder)
   );
-
-`ifndef SYNTHESIS
-  // Marker count against the stage registers
-  logic [1:0] skid_markers;
-  logic       skid_marker0;
-  logic       skid_marker1;
-  logic [2:0] markers_staged;
-
-  assign skid_marker0 = skid_entry0[95:94] == KIND_MARKER;
-  assign skid_marker1 = skid_entry1[95:94] == KIND_MARKER;
-
-  always_comb begin
-    case (skid_count)
-      2'd1:    skid_markers = {1'b0, skid_read_pointer ? skid_marker1 : skid_marker0};
-      2'd2:    skid_markers = 2'(skid_marker0) + 2'(skid_marker1);
-      default: skid_markers = 2'd0;
-    endcase
-  end
-
-  assign markers_staged = 3'(skid_markers) + 3'(s1_valid & (s1_kind == KIND_MARKER))
-                          + 3'(s2_full & (s2_kind == KIND_MARKER));
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (markers_pending == markers_staged)
-        else $error("markers pending %0d, stage registers hold %0d", markers_pending,
-                    markers_staged);
-    end
-  end
-`endif
 
 endmodule

@@ -8,9 +8,7 @@
 // without hits leaves with an empty mask. Beats go out through an output
 // register with a skid register behind it, so hit_ready only reaches those
 // registers.
-module cpe_merger #(
-  parameter int LATENCY_BEATS = 19
-) (
+module cpe_merger (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -25,8 +23,6 @@ module cpe_merger #(
   input  logic [3:0]            next_done,
   input  logic [3:0]            next_flags,
   output logic                  pop,
-  output logic                  head_slow,
-  output logic                  pair_slow,
   input  logic [3:0][4:0]       words_available,
   input  logic [3:0][3:0]       words_at_least,
   input  logic [3:0][3:0][31:0] words,
@@ -259,53 +255,14 @@ module cpe_merger #(
     end
   end
 
-  // Drain time for the latency hold
-  // head_slow is set when the head alone, and pair_slow when head and next together, need more
-  // than LATENCY_BEATS cycles to leave. Each event needs its beats, and a lane delivers hits that
-  // are not yet in its prefetch buffer one a cycle after the write and read latency. The beat
-  // counts are a cycle old, and the head and next counts are compared with sums of registers,
-  // which keeps most adders out of the paths from the slot table. The next event's part of a lane
-  // is the larger of its count and its beats, so each of the two is compared on its own.
-  localparam int READ_CYCLES = 4;
-  localparam int SPARE       = LATENCY_BEATS - READ_CYCLES - 1;
-
-  function automatic logic [7:0] beats_of(input logic [9:0] hits);
-    logic [9:0] rounded;
-    rounded = hits + 10'd3;
-    return (hits == 10'd0) ? 8'd1 : rounded[9:2];
-  endfunction
-
-  logic [7:0] head_beats;
-  logic [7:0] next_beats;
-  logic [3:0] head_late;
-  logic [3:0] pair_late;
+  // Hits left of the head, a cycle old, for the start lane below
   logic [3:0][7:0] remaining_late;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_late
-    logic [9:0] drain;
-
-    assign drain           = 10'(taken[lane]) + 10'(words_available[lane]) + 10'(SPARE);
-    assign head_late[lane] = 10'(head_count[lane]) > drain;
-    assign pair_late[lane] = (10'(head_count[lane]) + 10'(next_count[lane]) > drain)
-                             || (10'(head_count[lane]) + 10'(next_beats) > drain);
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       remaining_late <= '0;
-      head_beats     <= 8'd1;
-      next_beats     <= 8'd1;
-      head_slow      <= 1'b0;
-      pair_slow      <= 1'b0;
-    end else begin
+    else
       remaining_late <= remaining_base;
-      head_beats <= beats_of(10'(remaining_base[0]) + 10'(remaining_base[1]) + 10'(remaining_base[2])
-                             + 10'(remaining_base[3]));
-      next_beats <= beats_of(10'(next_count[0]) + 10'(next_count[1]) + 10'(next_count[2])
-                             + 10'(next_count[3]));
-      head_slow  <= head_beats > 8'(LATENCY_BEATS) || |head_late;
-      pair_slow  <= 9'(head_beats) + 9'(next_beats) > 9'(LATENCY_BEATS) || |pair_late;
-    end
   end
 
   // Start lane of the next cycle

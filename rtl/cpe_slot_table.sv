@@ -1,13 +1,12 @@
 // Slot table: the open events of the reorder buffer in tag order, oldest in slot 0.
 // Each lane closes slots in queue order, so a cursor on the first slot it has not closed replaces
 // its closed and done flags. Its S2 word is matched against every open tag: a match at the cursor
-// counts or closes, a match or a new tag beyond it moves the cursor on one slot a cycle, and at the
-// tail a tag later than the newest opens a slot. The slots move down one place in the cycle after
-// the merger pops the head, and head and next are taken past a pending move. The tag compares are
-// made a cycle ahead and registered, so the answers start from registers of the table.
+// counts or closes, a match beyond it or a tag later than the slot at the cursor moves the cursor
+// on, and at the tail a word that matches nothing opens a slot. The slots move down one place in
+// the cycle after the merger pops the head, and head and next are taken past a pending move. The
+// tag compares are made a cycle ahead and registered, so the answers start from registers.
 module cpe_slot_table #(
-  parameter int SLOTS         = 16,
-  parameter int LATENCY_BEATS = 19
+  parameter int SLOTS = 16
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,9 +19,6 @@ module cpe_slot_table #(
   input  logic [3:0][15:0] s1_tag,
   output logic [3:0]       s2_advance,
   output logic [3:0]       s2_keep,
-  output logic [3:0]       latency_hold,
-  output logic [3:0]       latency_single,
-  input  logic [3:0][2:0]  markers_pending,
   input  logic [3:0]       s6_close,
   output logic [3:0]       stale_drop,
   output logic [3:0]       truncated_drop,
@@ -37,13 +33,10 @@ module cpe_slot_table #(
   output logic [3:0]       next_done,
   output logic [3:0]       next_flags,
   input  logic             pop,
-  input  logic             head_slow,
-  input  logic             pair_slow,
   output logic [5:0]       open_slots
 );
 
   localparam int POSITION_WIDTH = $clog2(SLOTS + 1);
-  localparam int LONG_RUN       = 5;
 
   typedef logic [POSITION_WIDTH-1:0] position_t;
 
@@ -80,8 +73,6 @@ module cpe_slot_table #(
   logic [SLOTS-1:0][15:0]     slot_tag;
   logic [SLOTS-1:0][3:0][7:0] slot_count;
   logic [SLOTS-1:0][3:0]      slot_flag;
-  logic                       newest_valid;
-  logic [15:0]                newest_tag;
   logic                       shift;
 
   // Lane state
@@ -112,10 +103,14 @@ module cpe_slot_table #(
   end
 
   // Each lane's word against every open tag
-  // Words of one lane never go back in tag order, so a lane that has closed every open slot and
-  // brings a tag that matches none brings a new one, and only the magnitude compare with the newest
-  // tag is needed otherwise. That case is rare, so the compare is registered and such a word waits
-  // one cycle, which keeps the compare out of the answer path.
+  // A word that matches no slot is placed by a magnitude compare with the slot at its lane's
+  // cursor only. The lane has closed the slot below it, whose tag lies within half the tag space
+  // below that slot's, and the word lies within TAG_STEP of the lane's last word, so this one
+  // compare is exact however far apart the open tags are. A compare with the newest tag is not,
+  // once the open events span half the tag space. A lane that has closed every open slot has
+  // passed the newest event in its own stream, so its word that matches no slot is a new one.
+  // Unplaced words are rare, so the compare is registered and such a word waits one cycle for
+  // each slot, which keeps the compare out of the answer path.
   logic [3:0][SLOTS-1:0] tag_equal;
   logic [3:0][3:0]       lane_equal;
   logic [3:0]            is_cluster;
@@ -129,6 +124,7 @@ module cpe_slot_table #(
   logic [3:0]            unplaced;
   logic [3:0]            judged;
   logic [3:0]            judged_later;
+  logic [3:0][15:0]      cursor_tag;
   logic [3:0]            later_now;
   logic [3:0]            walk;
   logic [3:0]            fresh;
@@ -146,11 +142,18 @@ module cpe_slot_table #(
     assign match[l]        = |(tag_match[l] & at_cursor[l]);
     assign match_closed[l] = |(tag_match[l] & closed[l]);
     assign unplaced[l]     = s2_valid[l] && !match_any[l] && !at_tail[l];
-    assign later_now[l]    = !newest_valid || tag_later(s2_tag[l], newest_tag);
+
+    always_comb begin
+      cursor_tag[l] = '0;
+      for (int s = 0; s < SLOTS; s++)
+        cursor_tag[l] = cursor_tag[l] | (at_cursor[l][s] ? slot_tag[s] : 16'd0);
+    end
+
+    assign later_now[l] = tag_later(s2_tag[l], cursor_tag[l]);
 
     // A tag beyond the cursor closes the slot at the cursor with its missing-marker flag and waits,
-    // because the lane's stream has passed that event for good. A token whose tag lies between open
-    // tags cannot be placed, so it leaves and the lane's next word that can be placed does the rest.
+    // because the lane's stream has passed that event for good. A word whose tag lies before the
+    // slot at the cursor and matches nothing is stale, and a token there leaves.
     assign walk[l]       = s2_valid[l] && ((match_any[l] && !match[l] && !match_closed[l])
                                            || (unplaced[l] && judged[l] && judged_later[l]));
     assign fresh[l]      = is_word[l] && at_tail[l] && !match_any[l];
@@ -406,7 +409,6 @@ module cpe_slot_table #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_count   <= '0;
-      newest_valid <= 1'b0;
       judged       <= '0;
       judged_later <= '0;
       valid_before <= '0;
@@ -415,8 +417,7 @@ module cpe_slot_table #(
       shift        <= 1'b0;
     end else begin
       open_count   <= open_count + position_t'(open_now) - position_t'(shift);
-      newest_valid <= newest_valid || open_now;
-      judged       <= unplaced & ~s2_advance & {4{!open_now}};
+      judged       <= unplaced & ~s2_advance & ~step;
       judged_later <= later_now;
       valid_before <= s2_valid;
       order_kept   <= |(fresh & contested) && !(|s2_advance);
@@ -424,10 +425,6 @@ module cpe_slot_table #(
       shift        <= pop;
     end
   end
-
-  always_ff @(posedge clk)
-    if (open_now)
-      newest_tag <= opened_tag;
 
   // A lane at the tail stays there when it steps as a slot opens, and reaches it when it steps
   // from one short. The compare is kept in a register, since the opening decision starts from it.
@@ -449,75 +446,15 @@ module cpe_slot_table #(
     end
   end
 
-  // Latency hold
-  // The slots below the lowest reach are closed by every lane, and the lane or pair of lanes that
-  // has not closed the next one completes it with its next markers. Those lanes are held while the
-  // closed events ahead would take too long to leave. The merger judges this for the head alone
-  // and for head and next, and three closed events count as too many. A lane that the others have
-  // left two or more events behind could complete an event behind all of them with a quick run of
-  // markers, so it takes single words while the events ahead of the last one in its run would take
-  // too long, or while that run is longer than LONG_RUN. More than LATENCY_BEATS closed events need
-  // too long whoever closes the next one, so then every lane that has not closed it is held.
-  typedef logic [POSITION_WIDTH:0] reach_t;
-
-  reach_t [3:0]     reach;
-  reach_t [3:0]     others;
-  reach_t           lowest;
-  reach_t           closed_ahead;
-  logic [3:0]       at_lowest;
-  logic             few_at_lowest;
-  logic             one_over;
-  logic             two_over;
-  logic             closed_over;
-  logic [3:0]       hold;
-  logic [3:0]       single;
-  logic [3:0]       stale_pulse;
-  logic [3:0]       truncated_pulse;
-
-  // A lane's reach counts the markers it has taken and not yet brought through S2 as closed,
-  // since each of them closes the slot at its cursor in a few cycles.
-  for (genvar l = 0; l < 4; l++) begin : g_reach
-    assign reach[l] = reach_t'(cursor[l]) + reach_t'(markers_pending[l]);
-
-    always_comb begin
-      others[l] = '1;
-      for (int k = 0; k < 4; k++)
-        if (k != l && reach[k] < others[l])
-          others[l] = reach[k];
-    end
-  end
-
-  assign lowest        = (reach[0] < others[0]) ? reach[0] : others[0];
-  assign closed_ahead  = lowest - reach_t'(shift);
-  assign at_lowest     = {reach[3] == lowest, reach[2] == lowest, reach[1] == lowest, reach[0] == lowest};
-  assign few_at_lowest = (3'(at_lowest[0]) + 3'(at_lowest[1]) + 3'(at_lowest[2]) + 3'(at_lowest[3])) <= 3'd2;
-
-  // The merger reports whether the head alone, or head and next, need too long to leave
-  assign one_over = head_slow;
-  assign two_over = pair_slow;
-
-  assign closed_over = closed_ahead > reach_t'(2) || (closed_ahead == reach_t'(2) && two_over)
-                       || (closed_ahead == reach_t'(1) && one_over);
-
-  for (genvar l = 0; l < 4; l++) begin : g_hold
-    reach_t ahead;
-
-    assign ahead     = others[l] - reach_t'(shift) - reach_t'(1);
-    assign hold[l]   = at_lowest[l] && ((few_at_lowest && closed_over) || closed_ahead > reach_t'(LATENCY_BEATS));
-    assign single[l] = reach[l] + reach_t'(1) < others[l]
-                       && (ahead > reach_t'(LONG_RUN) || (ahead > reach_t'(1) && two_over)
-                           || (ahead == reach_t'(1) && one_over));
-  end
+  // Drop counts
+  logic [3:0] stale_pulse;
+  logic [3:0] truncated_pulse;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      latency_hold    <= '0;
-      latency_single  <= '0;
       stale_pulse     <= '0;
       truncated_pulse <= '0;
     end else begin
-      latency_hold    <= hold;
-      latency_single  <= single;
       stale_pulse     <= stale_word;
       truncated_pulse <= truncate;
     end
@@ -552,6 +489,21 @@ module cpe_slot_table #(
     else
       checking <= 1'b1;
   end
+
+  // Newest tag opened, for the check that a new slot opens later than every event before it
+  logic        newest_valid;
+  logic [15:0] newest_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      newest_valid <= 1'b0;
+    else if (open_now)
+      newest_valid <= 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    if (open_now)
+      newest_tag <= opened_tag;
 
   // Queue shape and tag order
   logic queue_ordered;
@@ -656,7 +608,7 @@ module cpe_slot_table #(
           else $error("lane %0d closing reached S6 out of step", l);
         assert (!s2_valid[l] || s2_kind[l] != 2'b00)
           else $error("lane %0d kind 00 in S2", l);
-        assert (!fresh[l] || later_now[l])
+        assert (!fresh[l] || !newest_valid || tag_later(s2_tag[l], newest_tag))
           else $error("lane %0d new tag at the tail is not later than the newest", l);
         assert (at_tail[l] == (cursor[l] == open_count))
           else $error("lane %0d tail flag differs from its cursor", l);
