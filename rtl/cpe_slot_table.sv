@@ -1,10 +1,11 @@
 // Slot table: the open events of the reorder buffer in tag order, oldest in slot 0.
 // Each lane closes slots in queue order, so a cursor on the first slot it has not closed replaces
 // its closed and done flags. Its S2 word is matched against every open tag: a match at the cursor
-// counts or closes, a match beyond it or a tag later than the slot at the cursor moves the cursor
-// on, and at the tail a word that matches nothing opens a slot. The slots move down one place in
-// the cycle after the merger pops the head, and head and next are taken past a pending move. The
-// tag compares are made a cycle ahead and registered, so the answers start from registers.
+// counts or closes, a match or a new tag beyond it moves the cursor on one slot a cycle, and at the
+// tail a tag later than the newest opens a slot, once it lies within half the tag space of the
+// newest event that has left. The slots move down one place in the cycle after the merger pops the
+// head, and head and next are taken past a pending move. The tag compares are made a cycle ahead
+// and registered, so the answers start from registers of the table.
 module cpe_slot_table #(
   parameter int SLOTS = 16
 ) (
@@ -73,6 +74,8 @@ module cpe_slot_table #(
   logic [SLOTS-1:0][15:0]     slot_tag;
   logic [SLOTS-1:0][3:0][7:0] slot_count;
   logic [SLOTS-1:0][3:0]      slot_flag;
+  logic                       newest_valid;
+  logic [15:0]                newest_tag;
   logic                       shift;
 
   // Lane state
@@ -103,14 +106,11 @@ module cpe_slot_table #(
   end
 
   // Each lane's word against every open tag
-  // A word that matches no slot is placed by a magnitude compare with the slot at its lane's
-  // cursor only. The lane has closed the slot below it, whose tag lies within half the tag space
-  // below that slot's, and the word lies within TAG_STEP of the lane's last word, so this one
-  // compare is exact however far apart the open tags are. A compare with the newest tag is not,
-  // once the open events span half the tag space. A lane that has closed every open slot has
-  // passed the newest event in its own stream, so its word that matches no slot is a new one.
-  // Unplaced words are rare, so the compare is registered and such a word waits one cycle for
-  // each slot, which keeps the compare out of the answer path.
+  // Words of one lane never go back in tag order, so a lane that has closed every open slot and
+  // brings a tag that matches none brings a new one, and only the magnitude compare with the newest
+  // tag is needed otherwise. The span limit below keeps that compare exact. That case is rare, so
+  // the compare is registered and such a word waits one cycle, which keeps the compare out of the
+  // answer path.
   logic [3:0][SLOTS-1:0] tag_equal;
   logic [3:0][3:0]       lane_equal;
   logic [3:0]            is_cluster;
@@ -124,9 +124,9 @@ module cpe_slot_table #(
   logic [3:0]            unplaced;
   logic [3:0]            judged;
   logic [3:0]            judged_later;
-  logic [3:0][15:0]      cursor_tag;
   logic [3:0]            later_now;
   logic [3:0]            walk;
+  logic [3:0]            in_span;
   logic [3:0]            fresh;
   logic [3:0]            stale_word;
 
@@ -142,21 +142,14 @@ module cpe_slot_table #(
     assign match[l]        = |(tag_match[l] & at_cursor[l]);
     assign match_closed[l] = |(tag_match[l] & closed[l]);
     assign unplaced[l]     = s2_valid[l] && !match_any[l] && !at_tail[l];
-
-    always_comb begin
-      cursor_tag[l] = '0;
-      for (int s = 0; s < SLOTS; s++)
-        cursor_tag[l] = cursor_tag[l] | (at_cursor[l][s] ? slot_tag[s] : 16'd0);
-    end
-
-    assign later_now[l] = tag_later(s2_tag[l], cursor_tag[l]);
+    assign later_now[l]    = !newest_valid || tag_later(s2_tag[l], newest_tag);
 
     // A tag beyond the cursor closes the slot at the cursor with its missing-marker flag and waits,
-    // because the lane's stream has passed that event for good. A word whose tag lies before the
-    // slot at the cursor and matches nothing is stale, and a token there leaves.
+    // because the lane's stream has passed that event for good. A token whose tag lies between open
+    // tags cannot be placed, so it leaves and the lane's next word that can be placed does the rest.
     assign walk[l]       = s2_valid[l] && ((match_any[l] && !match[l] && !match_closed[l])
                                            || (unplaced[l] && judged[l] && judged_later[l]));
-    assign fresh[l]      = is_word[l] && at_tail[l] && !match_any[l];
+    assign fresh[l]      = is_word[l] && at_tail[l] && !match_any[l] && in_span[l];
     assign stale_word[l] = is_word[l] && (match_closed[l] || (unplaced[l] && judged[l] && !judged_later[l]));
   end
 
@@ -369,6 +362,43 @@ module cpe_slot_table #(
     end
   end
 
+  // Span of the open events
+  // Tags are ordered modulo 2^16, which is exact only within half the tag space. A slot therefore
+  // opens only for a tag later than the newest event that has left, or before the first one has
+  // left, than the first slot opened since the reset. Every open tag, and every word that a lane
+  // brings while it still has an open slot, then lies within half the tag space of the newest tag,
+  // and a word at the tail that is further on waits in S2 until older events leave. The reference
+  // only moves on, so a compare that is a cycle old can only make such a word wait a cycle longer.
+  logic        reference_valid;
+  logic [15:0] reference_tag;
+  logic [3:0]  s1_in_span;
+  logic [3:0]  s2_in_span;
+
+  for (genvar l = 0; l < 4; l++) begin : g_span
+    assign s1_in_span[l] = tag_later(s1_tag[l], reference_tag);
+    assign s2_in_span[l] = tag_later(s2_tag[l], reference_tag);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        in_span[l] <= 1'b1;
+      else
+        in_span[l] <= !reference_valid || (loads[l] ? s1_in_span[l] : s2_in_span[l]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reference_valid <= 1'b0;
+    else if (open_now)
+      reference_valid <= 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    if (pop)
+      reference_tag <= head_tag;
+    else if (!reference_valid && open_now)
+      reference_tag <= opened_tag;
+
   // The six pairs of lanes, numbered 0 to 5 in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
   function automatic int pair_number(input int low, input int high);
     return low * (7 - low) / 2 + high - low - 1;
@@ -409,6 +439,7 @@ module cpe_slot_table #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_count   <= '0;
+      newest_valid <= 1'b0;
       judged       <= '0;
       judged_later <= '0;
       valid_before <= '0;
@@ -417,7 +448,8 @@ module cpe_slot_table #(
       shift        <= 1'b0;
     end else begin
       open_count   <= open_count + position_t'(open_now) - position_t'(shift);
-      judged       <= unplaced & ~s2_advance & ~step;
+      newest_valid <= newest_valid || open_now;
+      judged       <= unplaced & ~s2_advance & {4{!open_now}};
       judged_later <= later_now;
       valid_before <= s2_valid;
       order_kept   <= |(fresh & contested) && !(|s2_advance);
@@ -425,6 +457,10 @@ module cpe_slot_table #(
       shift        <= pop;
     end
   end
+
+  always_ff @(posedge clk)
+    if (open_now)
+      newest_tag <= opened_tag;
 
   // A lane at the tail stays there when it steps as a slot opens, and reaches it when it steps
   // from one short. The compare is kept in a register, since the opening decision starts from it.
@@ -490,30 +526,20 @@ module cpe_slot_table #(
       checking <= 1'b1;
   end
 
-  // Newest tag opened, for the check that a new slot opens later than every event before it
-  logic        newest_valid;
-  logic [15:0] newest_tag;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      newest_valid <= 1'b0;
-    else if (open_now)
-      newest_valid <= 1'b1;
-  end
-
-  always_ff @(posedge clk)
-    if (open_now)
-      newest_tag <= opened_tag;
-
   // Queue shape and tag order
   logic queue_ordered;
   logic tags_unique;
   logic cursors_inside;
+  logic span_kept;
 
   always_comb begin
     queue_ordered  = 1'b1;
     tags_unique    = 1'b1;
     cursors_inside = open_count <= position_t'(SLOTS);
+    span_kept      = 1'b1;
+    for (int s = 0; s < SLOTS; s++)
+      if (position_t'(s) < open_count && reference_valid)
+        span_kept = span_kept && (slot_tag[s] == reference_tag || tag_later(slot_tag[s], reference_tag));
     for (int s = 1; s < SLOTS; s++)
       if (position_t'(s) < open_count)
         queue_ordered = queue_ordered && tag_later(slot_tag[s], slot_tag[s-1]);
@@ -531,6 +557,8 @@ module cpe_slot_table #(
         else $error("open slots out of tag order");
       assert (tags_unique)
         else $error("two open slots share a tag");
+      assert (span_kept)
+        else $error("an open tag lies half the tag space or more from the newest event that left");
       assert (cursors_inside)
         else $error("a cursor is off the queue");
       assert (!pop || (head_valid && &head_done))
@@ -608,7 +636,7 @@ module cpe_slot_table #(
           else $error("lane %0d closing reached S6 out of step", l);
         assert (!s2_valid[l] || s2_kind[l] != 2'b00)
           else $error("lane %0d kind 00 in S2", l);
-        assert (!fresh[l] || !newest_valid || tag_later(s2_tag[l], newest_tag))
+        assert (!fresh[l] || later_now[l])
           else $error("lane %0d new tag at the tail is not later than the newest", l);
         assert (at_tail[l] == (cursor[l] == open_count))
           else $error("lane %0d tail flag differs from its cursor", l);
