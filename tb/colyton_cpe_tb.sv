@@ -1733,8 +1733,14 @@ module colyton_cpe_tb;
     case (test_name)
       "workload": test_workload();
       "independent": test_independent();
-      "backpressure": test_backpressure();
-      "slots": test_slots();
+      "backpressure": begin
+        test_disturb();
+        test_backpressure();
+      end
+      "slots": begin
+        test_slots();
+        test_lag();
+      end
       "errors": test_errors();
       "ring": test_ring();
       "core_reset": test_core_reset();
@@ -1742,6 +1748,8 @@ module colyton_cpe_tb;
       "both_reset": test_both_reset();
       "directed": test_directed();
       "random": test_random();
+      "lag": test_lag();
+      "disturb": test_disturb();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -154,7 +154,7 @@
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // Slots: every slot held by a lagging lane, its return with a later tag, then the latency hold
+  // Slots: every slot held by a lagging lane, and its return with a later tag
 
   task automatic test_slots();
     int counts [4];
@@ -1398,4 +1398,325 @@
                        case_registers[line - 1][31:0]));
       end
     end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Lagging lane: one lane carries four times the clusters of the others for 30 events, then every
+  // lane streams balanced events and the lane must keep pace while it stays behind
+
+  task automatic test_lag();
+    logic [15:0] tag;
+    real rate;
+    real worst;
+    configure_lanes(2);
+    worst = 0.0;
+    for (int lagging = 0; lagging < 4; lagging++) begin
+      both_resets();
+      tag = 16'(random32());
+      lag_round(lagging, tag, rate);
+      if (lagging == 0 || rate < worst) begin
+        worst = rate;
+      end
+    end
+    $display("FIGURE lag_words_per_cycle %0.3f", worst);
+    check_counters();
+  endtask
+
+  task automatic both_resets();
+    @(posedge ring_clk);
+    #(ring_drive_delay + 2.0);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(200.0);
+    ring_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (3) begin
+      @(posedge ring_clk);
+    end
+    wait_ready(20);
+  endtask
+
+  task automatic lag_round(int lagging, logic [15:0] tag, output real rate);
+    int counts [4];
+    int first;
+    int last;
+    clear_accepts();
+    for (int step = 0; step < 330; step++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        counts[lane] = step >= 30 ? 8 : (lane == lagging ? 16 : 4);
+      end
+      queue_event(tag + 16'(step), counts);
+    end
+    wait_drained(2000);
+
+    // The lagging lane's last 250 balanced events, up to the first lane to run out of words. Over the
+    // first few balanced events the other lanes still wait for slots, until the lagging lane's
+    // backlog has left the merger.
+    first = accept_cycle[lagging][30 * 17 + 50 * 9];
+    last = accept_cycle[0][$];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (accept_cycle[lane][$] < last) begin
+        last = accept_cycle[lane][$];
+      end
+    end
+    rate = stream_rate(first, last);
+    note($sformatf("lane %0d lagging: %0.3f words a cycle over cycles %0d to %0d, ending %0d cycles after the others",
+                   lagging, rate, first, last, accept_cycle[lagging][$] - last));
+    if (rate < 4.0) begin
+      fail($sformatf("lane %0d lagging: %0.3f words a cycle over cycles %0d to %0d, below 4.0", lagging, rate, first,
+                     last));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Rotated workload with one disturbance in its steady state: a table write on lane 0, hit_ready
+  // low for a cycle, or one source idle for a cycle, at each of 40 moments
+
+  localparam int DISTURB_TABLE = 0;
+  localparam int DISTURB_READY = 1;
+  localparam int DISTURB_SOURCE = 2;
+  localparam int DISTURB_GROUPS = 60;
+  localparam int DISTURB_FIRST = 300;
+  localparam int DISTURB_LAST = 339;
+
+  string disturb_names [3] = '{"table write", "hit_ready low", "source idle"};
+  logic [31:0] disturb_entry_value = 32'd0;
+
+  // Core clock edges, to place a ring frame against the core cycles
+  int core_edges = 0;
+  realtime core_edge_time = 0.0;
+  realtime core_edge_period = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    core_edge_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  // The core takes a ring request on the first core edge after the ring edge that raises it, and the
+  // two clocks drift against each other by about 4 ps a ring cycle. A frame is therefore placed by
+  // the time of that ring edge, taken as eight ring cycles after the frame starts, and not by a count
+  // of core cycles. table_lead is the number of core edges from that edge to lane 0's stall, less
+  // those from the traffic start to its first word. It is learnt from the first run.
+  localparam int REQUEST_RING_CYCLES = 8;
+
+  int table_lead = 0;
+  bit table_lead_known = 1'b0;
+
+  task automatic rotated_workload(logic [15:0] tag);
+    int counts [4];
+    for (int step = 0; step < 4 * DISTURB_GROUPS; step++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        counts[lane] = lane == step % 4 ? 20 : 4;
+      end
+      queue_event(tag + 16'(step), counts);
+    end
+  endtask
+
+  function automatic int first_stall(int lane);
+    for (int i = 1; i < accept_cycle[lane].size(); i++) begin
+      if (accept_cycle[lane][i] != accept_cycle[lane][i - 1] + 1) begin
+        return accept_cycle[lane][i - 1] + 1;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int workload_first();
+    int first;
+    first = accept_cycle[0][0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (accept_cycle[lane][0] < first) begin
+        first = accept_cycle[lane][0];
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic int workload_cycles();
+    int last;
+    last = accept_cycle[0][$];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (accept_cycle[lane][$] > last) begin
+        last = accept_cycle[lane][$];
+      end
+    end
+    return last - workload_first() + 1;
+  endfunction
+
+  // Lane 0's last word two groups before the end, as in the workload test
+  function automatic int workload_end();
+    return accept_cycle[0][36 * (DISTURB_GROUPS - 2) - 1];
+  endfunction
+
+  // Write frame to lane 0's table, placed so that lane 0 stalls the given number of cycles after the
+  // first word. The traffic start is moved in core cycles, since a frame can start only on a ring edge.
+  task automatic table_disturbance(int moment, logic [15:0] tag, output int landed);
+    realtime ring_edge;
+    realtime request_time;
+    int ring_wait;
+    int request_edge;
+    int push_edge;
+    @(posedge ring_clk);
+    ring_edge = $realtime;
+    #(1.0);
+    ring_wait = 0;
+    do begin
+      ring_wait++;
+      request_time = ring_edge + ring_period * real'(ring_wait + 1 + REQUEST_RING_CYCLES);
+      request_edge = core_edges + int'($floor((request_time - core_edge_time) / core_edge_period)) + 1;
+      push_edge = request_edge + table_lead - moment;
+    end while (push_edge < core_edges + 2);
+    fork
+      begin
+        repeat (ring_wait) begin
+          @(posedge ring_clk);
+        end
+        #(1.0);
+        ring_write(table_register(0, 9'd7), disturb_entry_value);
+      end
+      begin
+        while (core_edges < push_edge) begin
+          @(posedge core_clk);
+        end
+        rotated_workload(tag);
+      end
+    join
+    wait_drained(4000);
+    landed = first_stall(0);
+    if (landed >= 0) begin
+      landed -= workload_first();
+      table_lead += landed - moment;
+      table_lead_known = 1'b1;
+    end
+  endtask
+
+  // One run with its disturbance placed at the given cycle after the first word. landed returns
+  // where the ports showed it, or -1 for a table write that met a marker in lane 0's S2.
+  task automatic disturbed_run(int kind, int moment, logic [15:0] tag, output int landed, output real rate);
+    int first;
+    int lane;
+    clear_accepts();
+    landed = -1;
+    lane = kind == DISTURB_SOURCE ? moment % 4 : 0;
+    if (kind == DISTURB_TABLE) begin
+      table_disturbance(moment, tag, landed);
+    end else begin
+      @(posedge core_clk);
+      rotated_workload(tag);
+      while (accept_cycle[0].size() == 0) begin
+        @(posedge core_clk);
+      end
+      first = workload_first();
+      while (cycle < first + moment - 1) begin
+        @(posedge core_clk);
+      end
+
+      if (kind == DISTURB_READY) begin
+        ready_mode = 2;
+        @(posedge core_clk);
+        ready_mode = 0;
+        if (hit_ready === 1'b0) begin
+          landed = cycle - first;
+        end
+      end else begin
+        // The gap goes on the next word, so a word already shown is never taken back
+        while (!stream_taken[lane] || stream_word[lane].size() == 0) begin
+          @(posedge core_clk);
+        end
+        stream_gap[lane][0] = 1;
+      end
+      wait_drained(4000);
+      if (kind == DISTURB_SOURCE) begin
+        landed = first_stall(lane) - first;
+      end
+    end
+    first = workload_first();
+    rate = stream_rate(first + (landed < 0 ? moment : landed) + 1, workload_end());
+  endtask
+
+  task automatic test_disturb();
+    logic [15:0] tag;
+    int landed;
+    int tries;
+    int below [3];
+    int runs [3];
+    int unseen;
+    int reference;
+    int longest;
+    real rate;
+    real worst;
+    real kind_worst [3];
+    cycle_limit = 800000;
+    configure_lanes(2);
+    ring_pause(4);
+    disturb_entry_value = stimulus.table_entry();
+    tag = 16'(random32());
+
+    // Undisturbed reference, run twice because the first word after a reset brings an implied
+    // marker token that costs a cycle
+    for (int run = 0; run < 2; run++) begin
+      clear_accepts();
+      @(posedge core_clk);
+      rotated_workload(tag);
+      wait_drained(2000);
+      tag = tag + 16'(4 * DISTURB_GROUPS);
+    end
+    reference = workload_cycles();
+    rate = stream_rate(workload_first() + DISTURB_FIRST, workload_end());
+    note($sformatf("undisturbed workload: %0d cycles, %0.3f words a cycle from cycle %0d after its first word",
+                   reference, rate, DISTURB_FIRST));
+    if (rate < 4.0) begin
+      fail($sformatf("undisturbed workload: %0.3f words a cycle, below 4.0", rate));
+    end
+
+    worst = 4.0;
+    longest = 0;
+    unseen = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      below[kind] = 0;
+      runs[kind] = 0;
+      kind_worst[kind] = 4.0;
+      for (int moment = DISTURB_FIRST; moment <= DISTURB_LAST; moment++) begin
+        tries = 0;
+        do begin
+          disturbed_run(kind, moment, tag, landed, rate);
+          tag = tag + 16'(4 * DISTURB_GROUPS);
+          tries++;
+          runs[kind]++;
+          if (rate < kind_worst[kind]) begin
+            kind_worst[kind] = rate;
+          end
+          if (workload_cycles() > longest) begin
+            longest = workload_cycles();
+          end
+          if (rate < 4.0) begin
+            below[kind]++;
+            fail($sformatf("%s at cycle %0d: %0.3f words a cycle afterwards, workload %0d cycles against %0d",
+                           disturb_names[kind], landed < 0 ? moment : landed, rate, workload_cycles(), reference));
+          end
+        end while (kind == DISTURB_TABLE && landed >= 0 && landed != moment && tries < 3);
+
+        if (kind == DISTURB_TABLE && landed < 0 && table_lead_known) begin
+          unseen++;
+        end else if (landed != moment) begin
+          fail($sformatf("%s meant for cycle %0d after the first word was seen at %0d", disturb_names[kind], moment,
+                         landed));
+        end
+      end
+      note($sformatf("%s: worst %0.3f words a cycle after the disturbance, %0d of %0d runs below 4.0",
+                     disturb_names[kind], kind_worst[kind], below[kind], runs[kind]));
+      if (kind_worst[kind] < worst) begin
+        worst = kind_worst[kind];
+      end
+    end
+
+    // Markers are 4 of every 36 words on lane 0, so only a few writes should meet one
+    note($sformatf("table writes that met a marker in lane 0's S2 and left the stream alone: %0d", unseen));
+    if (unseen > 10) begin
+      fail($sformatf("%0d of %0d table writes showed no stall on lane 0", unseen, DISTURB_LAST - DISTURB_FIRST + 1));
+    end
+    note($sformatf("longest disturbed workload %0d cycles, undisturbed %0d", longest, reference));
+    $display("FIGURE disturb_words_per_cycle %0.3f", worst);
+    check_counters();
   endtask
