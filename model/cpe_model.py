@@ -136,7 +136,6 @@ class Lane:
         self.marker_taken = False
         self.jump_pending = False
         self.jump_tag = 0
-        self.s2_tag = None
 
 
 class Model:
@@ -146,7 +145,8 @@ class Model:
         self.counters = [[0] * 4 for _ in range(LANES)]
         self.lanes = [Lane() for _ in range(LANES)]
         self.slots = []
-        self.newest_left = None
+        self.newest = None
+        self.reference = None
         self.events = []
         self.used = None
 
@@ -200,57 +200,48 @@ class Model:
                 return slot
         return None
 
-    def can_open(self, tag):
-        if len(self.slots) >= SLOTS:
-            return False
-        if self.slots and not later(tag, self.slots[-1].tag):
-            return False
-        if self.newest_left is not None and not later(tag, self.newest_left):
-            return False
-        return True
-
     def open_slot(self, tag):
         slot = Slot(tag)
-        for lane, state in enumerate(self.lanes):
-            if state.s2_tag is not None and later(state.s2_tag, tag):
-                slot.closed[lane] = True
-                slot.flags |= 1 << lane
         self.slots.append(slot)
+        self.newest = tag
+        if self.reference is None:
+            self.reference = tag
         return slot
 
-    def close_older(self, lane, tag):
+    def close_before(self, lane, match):
+        """Closes the lane's open slots in queue order up to the match, or every one without a match."""
         for slot in self.slots:
-            if later(tag, slot.tag) and not slot.closed[lane]:
+            if slot is match:
+                return
+            if not slot.closed[lane]:
                 slot.closed[lane] = True
                 slot.flags |= 1 << lane
 
     # S2: slot rules for one item; returns False when the item must wait
     def slot_rules(self, lane, item):
         kind, tag, word = item
-        placed = self.find(tag) is not None or not self.slots or later(tag, self.slots[-1].tag)
+        slot = self.find(tag)
+        at_tail = all(queued.closed[lane] for queued in self.slots)
+        placed = slot is not None or at_tail or later(tag, self.newest)
         if kind == 3:
             # A token between open tags closes nothing, as in the RTL. The lane's next word that
             # matches or is new closes the older slots.
             if placed:
-                self.close_older(lane, tag)
-            self.lanes[lane].s2_tag = tag
+                self.close_before(lane, slot)
             return True
-        slot = self.find(tag)
-        if slot is not None and slot.closed[lane]:
+        if (slot is not None and slot.closed[lane]) or not placed:
             self.count(lane, STALE)
             return True
+        self.close_before(lane, slot)
         if slot is None:
-            fresh = self.newest_left is None or later(tag, self.newest_left)
-            if not placed:
-                fresh = False
-            if not fresh:
-                self.count(lane, STALE)
-                return True
-            if len(self.slots) >= SLOTS:
-                self.close_older(lane, tag)
+            if self.newest is not None and not later(tag, self.newest):
+                raise RuntimeError(f"lane {lane} opens tag {tag:#06x} behind the newest tag {self.newest:#06x}")
+
+            # A new tag waits while no slot is free or while it lies half the tag space or more
+            # beyond the newest event that has left
+            if len(self.slots) >= SLOTS or (self.reference is not None and not later(tag, self.reference)):
                 return False
             slot = self.open_slot(tag)
-        self.close_older(lane, tag)
         if kind == KIND_CLUSTER:
             if len(slot.hits[lane]) >= 255:
                 self.count(lane, TRUNC)
@@ -259,13 +250,12 @@ class Model:
                 slot.hits[lane].append(hit_word(lane, word, self.table, self.config, self.used))
         else:
             slot.closed[lane] = True
-        self.lanes[lane].s2_tag = tag
         return True
 
     def release(self):
         while self.slots and all(self.slots[0].closed):
             slot = self.slots.pop(0)
-            self.newest_left = slot.tag
+            self.reference = slot.tag
             self.events.append(slot)
 
     def run(self, streams):
@@ -298,7 +288,7 @@ class Model:
             def order(entry):
                 lane, item = entry
                 new = item[0] != 3 and self.find(item[1]) is None
-                base = self.slots[-1].tag if self.slots else (self.newest_left or 0)
+                base = self.newest or 0
                 return (new, (item[1] - base) & TAG_MASK, lane)
             for lane, item in sorted(offered, key=order):
                 if self.slot_rules(lane, item):
@@ -615,6 +605,32 @@ def cases(folder):
         for lane, segments in enumerate(pair_round(0x0A03 + 8 * number, older_lane, newer_lane, 140 * number)):
             streams[lane] += segments
     case("pair_new_tags", {}, zero, timed(streams), regs=counters)
+
+    # Streams more than half the tag space apart, with TAG_STEP at its limit. Lane 3 keeps B+1000
+    # open with one cluster while the other lanes close B+1000 and B+15000 and bring B+45000, which
+    # lies too far beyond B, the newest event that has left, and waits in S2. Lane 3 comes back with
+    # B+20000, which the others skipped. Its implied marker closes B+1000 and B+15000 with lane 3's
+    # flag, B+20000 opens ahead of B+45000 and leaves flagged for lanes 0 to 2, and B+60000 waits in
+    # turn until lane 3's marker lets B+45000 leave. The tags wrap past 65535.
+    base = 10000
+    skipped = base + 20000
+    held = [(base + offset) & TAG_MASK for offset in (1000, 15000, 45000, 60000)]
+    after = [(base + offset) & TAG_MASK for offset in range(60001, 60005)]
+    streams = []
+    for lane in range(LANES):
+        if lane == 3:
+            segments = [(0, lead_in(base, lane) + cluster_stream(held[0], 1, row=300)),
+                        (130, cluster_stream(skipped, 1, row=310) + [(0, marker_word(skipped))]),
+                        (260, [(0, marker_word(held[2])), (0, marker_word(held[3]))])]
+        else:
+            words = lead_in(base, lane)
+            for tag in held:
+                words += cluster_stream(tag, 1, row=100 + 50 * lane) + [(0, marker_word(tag))]
+            segments = [(0, words), (260, [])]
+        for tag in after:
+            segments[-1][1].extend(cluster_stream(tag, 1, row=200 + 50 * lane) + [(0, marker_word(tag))])
+        streams.append(segments)
+    case("tag_span", {"tag_step": 0x7FFF}, zero, timed(streams), regs=counters)
 
     return written
 

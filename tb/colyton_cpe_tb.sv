@@ -281,6 +281,8 @@ module colyton_cpe_tb;
   cpe_tb_event events [$];
   bit newest_valid = 1'b0;
   logic [15:0] newest_tag = 16'd0;
+  bit reference_valid = 1'b0;
+  logic [15:0] reference_tag = 16'd0;
   bit words_in_flight = 1'b0;
 
   // After a core reset in mid-traffic, events older than the latest first tag depend on timing
@@ -399,6 +401,7 @@ module colyton_cpe_tb;
   bit s2_unsure [4];
   bit s2_judged [4];
   bit pop_shown = 1'b0;
+  logic [15:0] pop_shown_tag = 16'd0;
   int hidden_pop_cycle = -1000;
   logic [15:0] recent_tag [$];
   int recent_cycle [$];
@@ -451,9 +454,15 @@ module colyton_cpe_tb;
     return find_event(tag) != null || !newest_valid || tag_later(tag, newest_tag);
   endfunction
 
+  // The lane's first open event ahead of a placed tag, in queue order: before its match, or any
+  // when the tag is new. The open events may lie more than half the tag space apart, so they are
+  // not compared with the tag one by one.
   function automatic cpe_tb_event older_open(int lane, logic [15:0] tag);
     foreach (events[i]) begin
-      if (tag_later(tag, events[i].tag) && !events[i].closed[lane]) begin
+      if (events[i].tag == tag) begin
+        return null;
+      end
+      if (!events[i].closed[lane]) begin
         return events[i];
       end
     end
@@ -476,6 +485,15 @@ module colyton_cpe_tb;
 
   function automatic int slots_held();
     return events.size() - int'(pop_shown);
+  endfunction
+
+  // A new slot opens only for a tag later than the newest event that has left (or, until one has
+  // left, than the first slot opened), so the open tags stay within half the tag space
+  function automatic bit tag_in_span(logic [15:0] tag);
+    if (pop_shown) begin
+      return tag_later(tag, pop_shown_tag);
+    end
+    return !reference_valid || tag_later(tag, reference_tag);
   endfunction
 
   function automatic bit loose_held();
@@ -538,7 +556,7 @@ module colyton_cpe_tb;
           opener = lane;
         end
       end
-      if (opener < 0 || slots_held() >= SLOTS) begin
+      if (opener < 0 || slots_held() >= SLOTS || !tag_in_span(s2_queue[opener][0].tag)) begin
         break;
       end
       tag = s2_queue[opener][0].tag;
@@ -602,6 +620,10 @@ module colyton_cpe_tb;
     events.push_back(record);
     newest_valid = 1'b1;
     newest_tag = tag;
+    if (!reference_valid) begin
+      reference_valid = 1'b1;
+      reference_tag = tag;
+    end
     recent_tag.push_back(tag);
     recent_cycle.push_back(cycle);
     for (int other = 0; other < 4; other++) begin
@@ -694,7 +716,10 @@ module colyton_cpe_tb;
       return 0;
     end
     foreach (events[i]) begin
-      if (tag_later(tag, events[i].tag) && !events[i].closed[lane]) begin
+      if (events[i].tag == tag) begin
+        break;
+      end
+      if (!events[i].closed[lane]) begin
         events[i].closed[lane] = 1'b1;
         events[i].implied[lane] = 1'b1;
         latency_start(events[i], taken_cycle);
@@ -782,6 +807,7 @@ module colyton_cpe_tb;
     words_in_flight = 1'b0;
     events.delete();
     newest_valid = 1'b0;
+    reference_valid = 1'b0;
     model_lanes_clear();
     output_in_event = 1'b0;
   endfunction
@@ -1043,6 +1069,7 @@ module colyton_cpe_tb;
       idle_output_cycles++;
     end
     pop_shown = hit_valid === 1'b1 && hit_last === 1'b1 && !hit_ready;
+    pop_shown_tag = hit_tag;
     if (hit_valid === 1'b1 && !hit_ready) begin
       hidden_pop_cycle = cycle;
     end
@@ -1203,6 +1230,8 @@ module colyton_cpe_tb;
       if (events.size() > 0 && events[0] == output_event) begin
         void'(events.pop_front());
       end
+      reference_valid = 1'b1;
+      reference_tag = output_event.tag;
       if (events.size() == 0 && streams_idle() && s2_idle()) begin
         words_in_flight = 1'b0;
       end

@@ -15,7 +15,7 @@
                              "r5_saturation", "r6_markers", "case4_slots_full", "case5_late_cluster", "case6_far_tag",
                              "jump_markers", "latency_backlog", "latency_lag_marker", "latency_format_errors",
                              "hold_open_idle_lane", "hold_open_one_cluster", "token_between_open_tags",
-                             "pair_new_tags"};
+                             "pair_new_tags", "tag_span"};
   logic [55:0] case_table [0:4095];
   logic [111:0] case_input [0:32767];
   logic [63:0] case_output [0:32767];
