@@ -34,17 +34,14 @@ const
   STRICT_FIRST_WORD: false;
   STRICT_SOLE_WORD: false;
 
-  -- Seeded fault for the self-test: the hold may also stall a lane while
-  -- the event at the lowest reach is still open. Runs that look for a
-  -- plain deadlock turn the stall check off, so that rumur reports it.
-  HOLD_ON_OPEN: false;
-  CHECK_STALLS: true;
+  -- Seeded fault for the self-test: every new tag at the tail may open,
+  -- however far it lies from the newest event that has left.
+  SPAN_LIMIT: true;
 
 type
   lane_t: scalarset(LANES);
   slot_t: 0..SLOTS-1;
   position_t: 0..SLOTS;
-  reach_t: 0..SLOTS+2;
   tag_t: 0..TAGS-1;
   count_t: 0..HIT_LIMIT;
   index_t: 0..HIT_LIMIT-1;
@@ -127,6 +124,8 @@ var
   cursor: array[lane_t] of position_t;
   newest_valid: boolean;
   newest_tag: tag_t;
+  reference_valid: boolean;
+  reference_tag: tag_t;
   pops: position_t;
 
   -- Ghost state for the checks
@@ -283,7 +282,13 @@ begin
   return !newest_valid | later(front_tag(l), newest_tag);
 end;
 
--- A word at the tail that matches no open tag, and is offered to the table
+function in_span(l: lane_t): boolean;
+begin
+  return !SPAN_LIMIT | !reference_valid | later(front_tag(l), reference_tag);
+end;
+
+-- A word at the tail that matches no open tag and lies within the span,
+-- and is offered to the table
 function fresh(l: lane_t): boolean;
 begin
   if !stage2[l].valid | stage2[l].token then
@@ -292,7 +297,7 @@ begin
   if stage2[l].word.kind = FORMAT_ERROR | (stage2[l].word.kind = CLUSTER & !bank_space(l)) then
     return false;
   endif;
-  return cursor[l] = open_count & !match_any(l);
+  return cursor[l] = open_count & !match_any(l) & in_span(l);
 end;
 
 function answer(l: lane_t): answer_t;
@@ -339,9 +344,12 @@ begin
     endif;
   endif;
 
-  -- a new tag at the tail opens when a slot is free and no other lane
-  -- holds an older new tag at the tail
+  -- a new tag at the tail opens when a slot is free, the tag lies within
+  -- the span and no other lane holds an older new tag at the tail
   if cursor[l] = open_count & !match_any(l) then
+    if !in_span(l) then
+      return WAIT;
+    endif;
     if !later_now(l) then
       error "new tag at the tail is not later than the newest";
     endif;
@@ -361,45 +369,6 @@ begin
 
   error "S2 word that no slot table rule covers";
   return NONE;
-end;
-
--- Latency hold
--- Any rule of this form is covered: only lanes at the lowest reach are
--- held, and only while at least one event lies below the lowest reach.
-
-function markers_pending(l: lane_t): 0..2;
-var n: 0..2;
-begin
-  n := 0;
-  if link[l].valid then
-    if link[l].word.kind = MARKER then
-      n := n + 1;
-    endif;
-  endif;
-  if stage2[l].valid then
-    if stage2[l].word.kind = MARKER then
-      n := n + 1;
-    endif;
-  endif;
-  return n;
-end;
-
-function reach(l: lane_t): reach_t;
-begin
-  return cursor[l] + markers_pending(l);
-end;
-
-function hold_allowed(l: lane_t): boolean;
-begin
-  for k: lane_t do
-    if reach(k) < reach(l) then
-      return false;
-    endif;
-  endfor;
-  if HOLD_ON_OPEN then
-    return reach(l) > pops | open_count > pops;
-  endif;
-  return reach(l) > pops;
 end;
 
 procedure block_reset();
@@ -430,6 +399,8 @@ begin
   endfor;
   newest_valid := false;
   undefine newest_tag;
+  reference_valid := false;
+  undefine reference_tag;
   pops := 0;
   left_valid := false;
   undefine left_tag;
@@ -735,6 +706,10 @@ ruleset l: lane_t do
       open_count := open_count + 1;
       newest_valid := true;
       newest_tag := w.tag;
+      if !reference_valid then
+        reference_valid := true;
+        reference_tag := w.tag;
+      endif;
       write_check(l, s);
       if w.kind = CLUSTER then
         pipe_push(l, HIT, w.tag, 0);
@@ -847,6 +822,7 @@ begin
   endif;
   left_valid := true;
   left_tag := slot_tag[pops];
+  reference_tag := slot_tag[pops];
   pops := pops + 1;
   for l: lane_t do
     taken[l] := 0;
@@ -906,31 +882,6 @@ end;
 
 -- Properties
 
--- With every lane that the rule allows held, and with every lane that has
--- a word in S0 to S2 paused as under latency_single, some step must still
--- be possible wherever one is possible without them. The plain deadlock
--- is left to rumur.
-function block_can_move(stalls: boolean): boolean;
-begin
-  if pops > 0 | can_send_last() then
-    return true;
-  endif;
-  for l: lane_t do
-    if can_s1(l) | can_s2(l) | can_s6(l) | can_take(l) then
-      return true;
-    endif;
-    if can_send_cluster(l) | can_send_marker(l) then
-      if !stalls | (!hold_allowed(l) & !stage2_busy(l)) then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
-invariant "a stalled lane never stops the block"
-  !CHECK_STALLS | block_can_move(true) | !block_can_move(false);
-
 function held(l: lane_t; t: tag_t): 0..PIPE_DEPTH+BANK_DEPTH;
 var n: 0..PIPE_DEPTH+BANK_DEPTH;
 begin
@@ -957,6 +908,14 @@ invariant "open slots in tag order"
     s + 1 < open_count -> later(slot_tag[s+1], slot_tag[s])
   end
   & (open_count > pops & left_valid -> later(slot_tag[pops], left_tag));
+
+-- Before the first event leaves, the reference is the first slot opened
+invariant "open tags later than the reference"
+  forall s: slot_t do
+    s >= pops & s < open_count -> reference_valid
+      & (later(slot_tag[s], reference_tag)
+         | (!left_valid & s = 0 & slot_tag[s] = reference_tag))
+  end;
 
 invariant "cursors inside the queue"
   pops <= open_count

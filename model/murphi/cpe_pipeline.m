@@ -21,15 +21,18 @@ const
   FAULTS: 1;
   STALL_LIMIT: 3;
 
-  -- Seeded fault for the self-test: the hold may also stall a lane while
-  -- the event at the lowest reach is still open.
-  HOLD_ON_OPEN: false;
+  -- Seeded fault for the self-test: without the registered order, two
+  -- lanes at the tail with different new tags wait for each other.
+  ORDER_REGISTER: true;
+
+  -- Seeded fault for the self-test: every new tag at the tail may open,
+  -- however far it lies from the newest event that has left.
+  SPAN_LIMIT: true;
 
 type
   lane_t: 0..LANES-1;
   slot_t: 0..SLOTS-1;
   position_t: 0..SLOTS;
-  reach_t: 0..SLOTS+3;
   tag_t: 0..TAGS-1;
   count_t: 0..HIT_LIMIT;
   index_t: 0..HIT_LIMIT-1;
@@ -110,6 +113,11 @@ type
     newest_tag: tag_t;
     shift: boolean;
 
+    -- span limit
+    reference_valid: boolean;
+    reference_tag: tag_t;
+    in_span: lane_set_t;
+
     -- Wait-one-cycle registers. Fields that the slot table reads only
     -- together with judged or order_kept are kept false without them.
     judged: lane_set_t;
@@ -161,60 +169,9 @@ begin
          & (block.lane[l].s2.kind != CLUSTER | block.lane[l].bank_space > 0);
 end;
 
-function markers_pending(l: lane_t): 0..3;
-var n: 0..3;
-begin
-  n := 0;
-  if block.lane[l].s0_valid & block.lane[l].s0.kind = MARKER then
-    n := n + 1;
-  endif;
-  if block.lane[l].s1_valid & block.lane[l].s1.kind = MARKER then
-    n := n + 1;
-  endif;
-  if block.lane[l].s2_full & block.lane[l].s2.kind = MARKER then
-    n := n + 1;
-  endif;
-  return n;
-end;
-
 function reads_in_flight(l: lane_t): 0..2;
 begin
   return (block.lane[l].read[1].valid ? 1 : 0) + (block.lane[l].read[2].valid ? 1 : 0);
-end;
-
--- Latency hold
--- Any rule of this form is covered: only lanes at the lowest reach are
--- held, and only while at least one event lies below the lowest reach.
--- Within that the model chooses the hold freely every cycle.
-
-function reach(l: lane_t): reach_t;
-begin
-  return block.table.cursor[l] + markers_pending(l);
-end;
-
-function lowest_reach(): reach_t;
-var lowest: reach_t;
-begin
-  lowest := reach(0);
-  for l: lane_t do
-    if reach(l) < lowest then
-      lowest := reach(l);
-    endif;
-  endfor;
-  return lowest;
-end;
-
-function hold_allowed(l: lane_t): boolean;
-var ahead: reach_t;
-begin
-  if reach(l) != lowest_reach() then
-    return false;
-  endif;
-  ahead := lowest_reach() - (block.table.shift ? 1 : 0);
-  if HOLD_ON_OPEN then
-    return ahead >= 1 | block.table.open_count > (block.table.shift ? 1 : 0);
-  endif;
-  return ahead >= 1;
 end;
 
 -- Sources
@@ -358,8 +315,10 @@ begin
     block.table.judged_later[l] := false;
     block.table.order_first[l] := false;
     block.table.valid_before[l] := false;
+    block.table.in_span[l] := true;
   endfor;
   block.table.newest_valid := false;
+  block.table.reference_valid := false;
   block.table.shift := false;
   block.table.order_kept := false;
   block.faults := 0;
@@ -372,17 +331,14 @@ begin
   stalled := 0;
 end;
 
-ruleset a0: action_t; a1: action_t; hit_ready: boolean; h0: boolean; h1: boolean do
+ruleset a0: action_t; a1: action_t; hit_ready: boolean do
   rule "cycle"
     action_enabled(0, a0) & action_enabled(1, a1) & !(losing(a0) & losing(a1))
     & (hit_ready | merger_busy())
-    & (h0 -> hold_allowed(0)) & (h1 -> hold_allowed(1))
   ==>
   var next: block_t;
-      compare: block_t;
       t: table_t;
       action: array[lane_t] of action_t;
-      hold_choice: lane_set_t;
       cooperative: boolean;
 
       -- slot table answer
@@ -458,8 +414,6 @@ ruleset a0: action_t; a1: action_t; hit_ready: boolean; h0: boolean; h1: boolean
     t := block.table;
     action[0] := a0;
     action[1] := a1;
-    hold_choice[0] := h0;
-    hold_choice[1] := h1;
 
     -- Slot table: each lane's S2 word against every open tag
     for l: lane_t do
@@ -493,7 +447,7 @@ ruleset a0: action_t; a1: action_t; hit_ready: boolean; h0: boolean; h1: boolean
       unplaced[l] := valid[l] & !match_any[l] & !at_tail[l];
       walk[l] := valid[l] & ((match_any[l] & !match[l] & !match_closed[l])
                              | (unplaced[l] & t.judged[l] & t.judged_later[l]));
-      fresh[l] := is_word[l] & at_tail[l] & !match_any[l];
+      fresh[l] := is_word[l] & at_tail[l] & !match_any[l] & t.in_span[l];
       stale[l] := is_word[l] & (match_closed[l]
                                 | (unplaced[l] & t.judged[l] & !t.judged_later[l]));
       waiting[l] := is_word[l] & at_tail[l];
@@ -539,8 +493,8 @@ ruleset a0: action_t; a1: action_t; hit_ready: boolean; h0: boolean; h1: boolean
     undefine opened_tag;
     for l: lane_t do
       opener[l] := fresh[l] & (!contested[l]
-                               | (t.order_kept & t.order_first[l] & valid[0] = t.valid_before[0]
-                                  & valid[1] = t.valid_before[1]));
+                               | (ORDER_REGISTER & t.order_kept & t.order_first[l]
+                                  & valid[0] = t.valid_before[0] & valid[1] = t.valid_before[1]));
       opens[l] := opener[l] & t.open_count != SLOTS;
       if opens[l] then
         for k: lane_t do
@@ -712,6 +666,12 @@ ruleset a0: action_t; a1: action_t; hit_ready: boolean; h0: boolean; h1: boolean
     if open_now then
       next.table.newest_tag := opened_tag;
     endif;
+    next.table.reference_valid := t.reference_valid | open_now;
+    if pop then
+      next.table.reference_tag := t.tag[head];
+    elsif open_now & !t.reference_valid then
+      next.table.reference_tag := opened_tag;
+    endif;
 
     any_advance := false;
     order_wait := false;
@@ -855,6 +815,17 @@ ruleset a0: action_t; a1: action_t; hit_ready: boolean; h0: boolean; h1: boolean
           next.lane[l].s2 := w;
         endif;
       endif;
+
+      -- Span compare a cycle ahead, from S1 where S2 loads. It is kept true
+      -- while S2 is empty, where the table never reads it.
+      if !next.lane[l].s2_full | !t.reference_valid | !SPAN_LIMIT then
+        next.table.in_span[l] := true;
+      elsif block.lane[l].s1_valid & s2_free then
+        next.table.in_span[l] := later(block.lane[l].s1.tag, t.reference_tag);
+      else
+        next.table.in_span[l] := later(block.lane[l].s2.tag, t.reference_tag);
+      endif;
+
       s1_load := block.lane[l].s0_valid & (!block.lane[l].s1_valid | s1_leave);
       next.lane[l].token_sent := !s1_load & (block.lane[l].token_sent | send_token);
       if s1_leave then
@@ -896,20 +867,18 @@ ruleset a0: action_t; a1: action_t; hit_ready: boolean; h0: boolean; h1: boolean
         next.faults := block.faults + 1;
       endif;
 
-      -- Registered ready with the latency hold
-      next.lane[l].ready := !next.lane[l].s0_valid & !hold_choice[l];
+      -- Registered ready from the skid buffer
+      next.lane[l].ready := !next.lane[l].s0_valid;
     endfor;
 
     -- No progress with hit_ready high and every unfinished source sending
-    compare := next;
     cooperative := hit_ready & !drained();
     for l: lane_t do
-      compare.lane[l].ready := block.lane[l].ready;
       if !sending(action[l]) & block.lane[l].event != FINISHED then
         cooperative := false;
       endif;
     endfor;
-    if cooperative & compare = block then
+    if cooperative & next = block then
       if stalled + 1 = STALL_LIMIT then
         error "no progress with hit_ready high and every source sending";
       endif;
@@ -980,6 +949,15 @@ invariant "open slots in tag order"
   end
   & (block.table.open_count > (block.table.shift ? 1 : 0) & left_valid
      -> later(block.table.tag[block.table.shift ? 1 : 0], left_tag));
+
+-- Before the first event leaves, the reference is the first slot opened
+invariant "open tags later than the reference"
+  forall s: slot_t do
+    s >= (block.table.shift ? 1 : 0) & s < block.table.open_count
+    -> block.table.reference_valid
+       & (later(block.table.tag[s], block.table.reference_tag)
+          | (!left_valid & s = 0 & block.table.tag[s] = block.table.reference_tag))
+  end;
 
 invariant "cursors inside the queue"
   forall l: lane_t do

@@ -96,11 +96,12 @@ check() {
 }
 
 # Models of the design as specified
-check messages      cpe_messages 4 pass || failed=1
-check pipeline      cpe_pipeline 4 pass || failed=1
+check messages               cpe_messages 4 pass || failed=1
+check pipeline               cpe_pipeline 4 pass || failed=1
+check pipeline_three_slots   cpe_pipeline 4 pass SLOTS=3 || failed=1
 
 # The same models with each rule as first written
-check jump_same_tag          cpe_messages 1 counterexample CONFIRM_NEAR_JUMP=false FAULT_ONLY=6 CHECK_STALLS=false || failed=1
+check jump_same_tag          cpe_messages 1 counterexample CONFIRM_NEAR_JUMP=false FAULT_ONLY=6 || failed=1
 check corrupted_first_word   cpe_messages 1 counterexample STRICT_FIRST_WORD=true FAULT_ONLY=4 || failed=1
 check corrupted_only_marker  cpe_messages 1 counterexample STRICT_SOLE_WORD=true FAULT_ONLY=4 || failed=1
 
@@ -108,9 +109,19 @@ check corrupted_only_marker  cpe_messages 1 counterexample STRICT_SOLE_WORD=true
 # core reset closes what the other lanes opened even without its token.
 check reset_first_word       cpe_messages 4 pass FIRST_WORD_IMPLIES=false FAULT_ONLY=7 || failed=1
 
-# Self-test: a hold that also counts the open event at the lowest reach
-# must deadlock in both models.
-check hold_open_messages     cpe_messages 1 counterexample HOLD_ON_OPEN=true || failed=1
-check hold_open_pipeline     cpe_pipeline 1 counterexample HOLD_ON_OPEN=true || failed=1
+# With six tags, half the tag space is three tags, and the span limit holds
+# words back. The message model keeps to skipped markers here, because a tag
+# jump or a far-forward tag would reach half the tag space in S1.
+check messages_narrow_tags   cpe_messages 4 pass TAGS=6 HALF=3 FAULT_ONLY=2 || failed=1
+check pipeline_narrow_tags   cpe_pipeline 4 pass SLOTS=3 TAGS=6 HALF=3 LAST_EVENT=3 FINISHED=4 FIRST_TAG=4 || failed=1
+
+# Self-test of the pipeline model's progress check: two lanes at the tail
+# with different new tags and no registered order never open.
+check unordered_opening      cpe_pipeline 1 counterexample ORDER_REGISTER=false || failed=1
+
+# Self-test of the span check: without the limit, the narrow runs open a tag
+# half the tag space from the newest event that has left.
+check unlimited_span_messages  cpe_messages 1 counterexample SPAN_LIMIT=false TAGS=6 HALF=3 FAULT_ONLY=2 || failed=1
+check unlimited_span_pipeline  cpe_pipeline 1 counterexample SPAN_LIMIT=false SLOTS=3 TAGS=6 HALF=3 LAST_EVENT=3 FINISHED=4 FIRST_TAG=4 || failed=1
 
 exit $failed
