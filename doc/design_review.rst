@@ -4,7 +4,8 @@ Colyton-CPE design review
 The plan was reviewed twice against the requirements by working concrete
 cases through it. The first review found R1 to R10 and the second S1 to S6.
 After the first full pass the latency argument was reviewed (L1 to L10) and
-the clock structure (C1 onwards), each from the requirements and the
+the clock structure (C1 onwards), and after the latency hold was removed
+the slot table's tag order (T1 to T6), each from the requirements and the
 specification alone.
 Each case below held for the plan as it then stood. The fix is part of the
 specification, and the last column names the test or run that covers it. A
@@ -101,9 +102,9 @@ run named ``test=...`` is a run of the top-level testbench.
      - A lagging lane's markers complete events behind a large buffered event,
        and the last one waits about 60 cycles.
      - high
-     - Latency hold: the lanes that can bring an event's last marker wait
-       while the events ahead need more than 19 cycles to leave. Still open:
-       the bound holds in every bench run but not for every stream.
+     - None in the RTL, since a hold costs the sustained rate (specification,
+       Latency). Still open: the bound holds on the rotated workload but not
+       for every stream.
      - ``test=slots`` (lanes 0 to 2 finish events 5, 6, 7, lane 3 late),
        ``test=independent``.
    * - S3
@@ -142,8 +143,8 @@ run named ``test=...`` is a run of the top-level testbench.
      - Not built, since the guaranteed hold is not in the RTL. The
        specification names the missing term (hits not yet in a prefetch
        buffer, one a cycle).
-     - None yet. ``test=ring`` shows the same backlog under the RTL's rule
-       (188 cycles, listed as a miss).
+     - None yet. ``test=ring`` shows the same backlog in the RTL, which has
+       no hold (317 cycles, listed as a miss).
    * - L2
      - ``SLOTS`` = 12: the directed run and the random run with seed 1 were
        said to fail on event order without a cause.
@@ -181,7 +182,7 @@ run named ``test=...`` is a run of the top-level testbench.
      - The RTL's clause "n exceeds ``LATENCY_BEATS``" compares events with
        19 and never acts with 12 or 16 slots.
      - low
-     - Stated in the specification. The RTL is frozen and the clause stays.
+     - The latency hold, and the clause with it, is removed.
      - ``test=ring`` (the backlog case it might have caught).
    * - L8
      - The latency's start is undefined when the last closing word is an
@@ -263,3 +264,47 @@ run named ``test=...`` is a run of the top-level testbench.
      - Open: the duty cycle is the chip's to state; a 45/55 clock takes
        0.42 ns of about 2 ns of margin.
      - None yet.
+   * - T1
+     - Placing a word against the slot at its lane's cursor alone: once the
+       open events span 65,536 tags, two slots share a tag, and a lane's
+       word matches a slot that lies 65,536 on.
+     - high
+     - A slot opens only for a tag later than the newest event that has
+       left, so the open tags stay within half the tag space and the one
+       compare with the newest tag is exact (Span of the open events).
+     - ``test=directed``, ``tag_span``; the slot table's span assertion in
+       every bench run.
+   * - T2
+     - A core reset while the lanes stand more than 32,767 tags apart: the
+       lanes' first words are ordered only modulo 2^16, and an event can
+       leave twice.
+     - medium
+     - The interface states that the streams' first tags after a core reset
+       must lie within 32,767 of each other, and the specification names
+       the tie-break when new tags order in a circle.
+     - None.
+   * - T3
+     - Rule 4 and "later than every open tag" contradict the tag order
+       once the open events span half the tag space.
+     - low
+     - True again with the span limit of T1.
+     - As T1.
+   * - T4
+     - No outcome for a token at the tail, or for a marker that opens a
+       slot.
+     - low
+     - Both stated in the slot rules.
+     - ``test=directed`` (marker-only events), and each lane's first word
+       after a reset in every run.
+   * - T5
+     - The latency figures were left out after the hold was removed.
+     - medium
+     - Measured again and stated in the Latency section and the interface.
+     - Every bench run's ``marker_to_hit_cycles``.
+   * - T6
+     - A walk that compares with the slot at the cursor takes two cycles a
+       slot, which lengthens a returning lane's latency.
+     - low
+     - The walk compares with the newest tag again, one slot a cycle
+       (T1).
+     - ``test=slots``.

@@ -92,7 +92,8 @@ pin placer puts ``ring_clk`` (20 MHz) in the south band with the other
 south ports. The two clocks have no phase or frequency relation. All
 crossings between them lie inside the block and pass through its
 synchronizers, so the chip has no path that goes from one clock to the
-other through the block. The clock structure itself is described in the
+other through the block. ``ring_clk`` may stop while no frame or access is in
+progress and no reset is held. The clock structure itself is described in the
 specification, section Clock tree.
 
 The port budgets (see Port budgets) are counted from the clock edge as it

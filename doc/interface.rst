@@ -46,7 +46,9 @@ Streams
 
 A word is transferred on a rising edge of ``core_clk`` where ``cluN_valid``
 and ``cluN_ready`` are both high. The source must hold the word stable while
-``cluN_valid`` is high and ``cluN_ready`` is low. ``cluN_ready`` comes from a
+``cluN_valid`` is high and ``cluN_ready`` is low. A source may lower
+``cluN_valid`` before its word is taken, and the word is then not
+transferred. ``cluN_ready`` comes from a
 register and does not depend on ``cluN_valid`` in the same cycle. Each stream
 takes up to one word a cycle, so the four take four words a cycle together.
 
@@ -54,11 +56,11 @@ takes up to one word a cycle, so the four take four words a cycle together.
 
 - while the core reset is in effect, and for up to four cycles after
   ``core_rst_n`` rises;
-- when the lane waits in S2 for a free slot or for bank space and its skid
-  buffer is full;
+- when the lane waits in S2 for a free slot, for bank space, or for older
+  events to leave because its new tag lies 32,768 or more after the newest
+  event that has left, and its skid buffer is full;
 - for about one cycle when a table access needs the lane's SRAM while the
-  lane streams;
-- while the latency hold of the specification applies to the lane.
+  lane streams.
 
 A transferred word is never lost except as the tag rules and the slot rules
 drop it, each drop counted in the lane's FORMAT, STALE or TRUNC counter, or by
@@ -95,12 +97,12 @@ after the transfer of the word that closed it last (its last end marker, or
 the word whose later tag implied one), while ``hit_ready`` stays high over
 that interval. A first beat that leaves before that word counts as zero. The
 block meets this on the rotated workload (13 cycles) but does not guarantee
-it: it is exceeded when several lanes close an event together behind a
-backlog, when a lagging lane returns with the marker of an event queued
-behind held ones, and after ``hit_ready`` has been low long enough to leave a
-backlog (up to 188 cycles in the testbench). The specification's Latency
-hold section gives the cases, their figures, and why no hold can meet the
-bound on every stream at 4.0 words a cycle.
+it. It is exceeded when the lanes' loads differ from event to event, when
+several lanes close an event together behind a backlog, when a lagging lane
+returns and closes events queued behind it, and after ``hit_ready`` has been
+low long enough to leave a backlog (up to 317 cycles in the testbench). The
+specification's Latency section gives the cases, their figures, and why no
+hold can meet the bound on every stream at 4.0 words a cycle.
 
 Ring
 ----
@@ -137,6 +139,10 @@ Two or more lanes bring a new tag in one cycle       One slot opens. They share 
 Two lanes bring different new tags in one cycle      Both events open, in tag order. The older
                                                      opens first, and the later word may wait a
                                                      cycle.
+Lanes bring different new tags in different cycles   Which opens first, and so which of the
+                                                     lanes' later words are stale, is free. Each
+                                                     event that opens leaves once, in the order
+                                                     its slot opened.
 A lane's table read and a ring table access          They never share an SRAM cycle. A cluster
                                                      whose S3 cycle follows the write's uses the
                                                      new entry. Clusters transferred between the
@@ -145,6 +151,11 @@ A lane's table read and a ring table access          They never share an SRAM cy
                                                      the new entry (order free). Later clusters
                                                      use the new entry.
 Ring table read and a cluster reading one entry      Both get the stored value.
+Register write and words in the lanes                A CONTROL, THRESHOLD or TAG_STEP write: words
+                                                     transferred between the end of the write
+                                                     frame and the end of the next accepted frame
+                                                     to the node use the old or the new value
+                                                     (order free). Later words use the new value.
 Bank port A write and port B read                    Port B reads only entries below the committed
                                                      write pointer, so the two never meet on one
                                                      entry. Not visible at the ports.
@@ -176,7 +187,9 @@ Reset                          Ports
                                frames. Registers, counters and tables keep their values.
 ``core_rst_n`` rises           ``cluN_ready`` rises within four ``core_clk`` cycles. The first
                                word after the reset is taken with any tag, and the first event
-                               starts with ``hit_first``.
+                               starts with ``hit_first``. Events leave once each and in tag
+                               order only if the four streams' first tags after the reset lie
+                               within 32,767 of each other.
 ``ring_rst_n`` low             ``ring_out_valid`` falls at once and stays low. Bytes arriving
                                during the reset are lost. An access already handed to the core
                                may complete. Registers, counters and tables keep their values.

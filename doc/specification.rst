@@ -173,9 +173,11 @@ pending jump tag. S1 applies these rules in order to every word:
    taken and becomes the lane's current event. If the lane has not taken the
    marker of its previous event, or the step is more than one, an implied
    marker token enters S2 one cycle ahead of the word. In the slot table it
-   closes the lane's share of every open event older than the new tag, in
-   queue order, and flags each of them as missing this lane's marker (see
-   Slot table).
+   closes the lane's share of every open event older than the new tag and
+   flags each of them as missing this lane's marker, except where the new
+   tag falls between open tags and matches no slot: then the token closes
+   nothing, and the lane's next word closes the older slots (see Slot
+   table). Until that word comes, an idle lane keeps those events open.
 5. A word that is later by more than ``TAG_STEP`` is dropped and counted as a
    tag jump, and its tag is kept as the pending jump. If the next word on the
    same stream carries the pending tag, or a tag later than it by at most
@@ -220,47 +222,67 @@ table answers each lane in that cycle:
   dropped and counted, and the slot's flag for the lane is set.
 - A marker whose tag matches the slot at the cursor closes it and moves the
   cursor on.
-- A word or token whose tag matches a slot beyond the lane's cursor closes
+- A word or token whose tag matches a slot beyond the lane's cursor, or is
+  later than every open tag while the lane still has an open slot, closes
   the slot at the cursor with its missing-marker flag and waits, one slot a
-  cycle. A token whose tag matches the slot at the cursor leaves.
-- A word or token whose tag matches no slot, while its lane still has an
-  open slot, is compared with the tag of the slot at the cursor, which is
-  the oldest open event that the lane has not closed. The compare is
-  registered, so the word waits a cycle for it. When the tag is later, the
-  word closes that slot with its missing-marker flag and is compared again
-  with the next slot, one slot every two cycles. When it is not later, a
-  token leaves and a word is stale.
+  cycle. A word or token that matches no slot while its lane still has an
+  open slot waits one cycle for the compare with the newest tag, which is
+  registered. A token whose tag matches the slot at the cursor or lies
+  between open tags then leaves and closes nothing, and the lane's next word
+  that matches or is new closes the older slots, one a cycle.
 - A word whose tag matches no slot and whose lane has closed every open slot
-  opens one at the tail. Lanes that bring the same new tag share that one
-  new slot. When another lane at the tail holds a different new tag, no slot
-  opens in that cycle, and in the next cycle the oldest of the new tags
-  opens. When no slot is free, the word waits in S2, and the lane's skid
-  buffer lowers ``cluN_ready``.
-- A word whose tag matches a slot that its lane has already closed is stale.
+  opens one at the tail, once its tag is later than the newest event that
+  has left (see Span of the open events). A marker that opens a slot also
+  closes its lane's share of it. Lanes that bring the same new tag share
+  that one new slot. When another lane at the tail holds a different new
+  tag, no slot opens in that cycle, and in the next cycle the oldest of the
+  new tags opens. When no slot is free, or the tag lies too far on, the word
+  waits in S2, and the lane's skid buffer lowers ``cluN_ready``. A token at
+  the tail leaves and closes nothing.
+- Any other word is stale. It is dropped and counted.
 
-Stale words are dropped and counted.
+Span of the open events
+~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot therefore opens only for a tag that is later than every open tag and
-than the newest event that has left, and the table reaches that without a
-compare against the newest tag. Every compare is between a word and the slot
-at its lane's cursor. The lane has closed the slot before it, or that event
-has left, and slots open at most 32,767 tags apart, one after another. A
-lane's words step by at most 32,767 from word to word, so the word and the
-slot at the cursor lie within half the tag space of each other and the
-compare modulo 2^16 orders them correctly. This holds however far apart the
-open events lie. The open events, or the open events and the newest event
-that has left, may span half the tag space or more, and every event still
-leaves once, in the order in which its slot opened. A lane that has closed
-every open slot has passed the newest event in its own stream, so its word
-that matches no slot is later than the newest tag. The testbench asserts
-this at every opening.
+Tags are compared modulo 2^16, which orders two tags correctly only while
+they lie less than half the tag space (32,768) apart. Each stream steps by at
+most 32,767 from word to word, but nothing in the streams limits how far
+apart the open events lie, so the slot table limits it. A new slot opens only
+for a tag later than the newest event that has left, or, before the first
+event leaves after a core reset, than the first slot opened since. A word at
+the tail whose tag lies further on waits in S2 until enough older events have
+left. The compare is registered a cycle ahead, so such a word can wait a cycle
+longer than it needs.
 
-For example, with ``TAG_STEP`` at 32,767, events B+1000, B+15000, B+45000 and
-B+60000 are open and lane 3 has closed none of them. Lane 3 then brings a
-cluster and the marker of B+20000. Its implied marker closes B+1000 and
-B+15000 with lane 3's flag and leaves at B+45000, and both words of B+20000
-are stale, because that event lies before the open B+45000. Lane 3's markers
-of B+45000 and B+60000 then close those events.
+Every open tag therefore lies within 32,767 of the newest event that has
+left, the open tags are distinct, and each one is later than the one before
+it. A lane that still has an open slot has closed the events before its
+cursor, and its next word lies within 32,767 after its last one, so that word
+lies within half the tag space of the newest tag, and the one compare with
+the newest tag places it correctly. A lane that has closed every open slot
+has passed the newest event in its own stream, so its word that matches no
+slot is later than the newest tag. The slot table's simulation checks
+assert at every opening that the new tag is later than the newest, and in
+every cycle that every open tag is later than the newest event that has left.
+
+When the streams themselves move far apart, for example when a lane lags
+with an event open while the others run more than 32,767 tags ahead, the
+leading lanes stop at the first tag beyond the limit until the lagging lane
+closes the events that hold it, so that events leave in turn. Events still
+leave once each, in the order in which their slots opened. For example, with
+``TAG_STEP`` at 32,767, events B+1000 and B+15000 are open, and lane 3 has
+sent one cluster of B+1000 and nothing more. Lanes 0 to 2 then bring the
+marker of B+45000, which waits. When lane 3 brings a cluster and the marker
+of B+20000, its implied marker closes B+1000 and B+15000 with lane 3's flag,
+and both events leave. B+20000 and B+45000 then open in that order, and B+20000
+leaves flagged as missing lanes 0 to 2.
+
+After a core reset each lane's first word is taken whatever its tag (rule 2),
+and the first words of different lanes are ordered only by the modulo
+compare. Sources whose first tags after a core reset lie more than 32,767
+apart can therefore see events repeated or out of order until the lanes
+meet again. When three or more new tags at the tail order in a circle, the
+lowest lane opens alone.
 
 A lane that skips tags and runs ahead can open a later event before the other
 lanes open the skipped ones. Their words for those events are then stale and
@@ -277,82 +299,73 @@ S6 has written them, and removes the event. A pop from the merger is
 registered in the slot table, which moves its slots a cycle later and shows
 head and next as after the move.
 
-The two Murphi models of the reorder buffer describe the cursor form as
-built, at two lanes and two slots. In the message model every lane step,
-table answer and merger step happens on its own in any order. The pipeline
-model steps S0 to the merger one cycle at a time, with both lanes at the
-table in the same cycle. They check that each lane writes only its own
-counter at its cursor, that every counted hit leaves exactly once with its
-event, that events leave in tag order, and that the block never deadlocks.
-The deadlock result holds for every latency hold that stalls only lanes at
-the lowest reach, and only while an event below the lowest reach has not
-left. A hold that also counts the open event at the lowest reach deadlocks
-in both models. The models found the confirmation rule of rule 5. Without
-it, a lane that skips tags drops every later word and never closes its
-slots. The implied marker of rule 2 was needed by the flag-based table that
-came before. In the cursor form the first word after a core reset walks the
-cursor itself, and the queue drains without its token. The models leave out
-three slots, ``latency_single``, the merger's registered head copy, the
-output skid buffer and truncation (see the models' README).
+The two Murphi models of the reorder buffer describe the slot table as
+built, with the registered compare with the newest tag and the span limit,
+at two lanes and two slots. In the message model every lane step, table
+answer and merger step happens on its own in any order. The pipeline model
+steps S0 to the merger one cycle at a time, with both lanes at the table in
+the same cycle, and also runs at three slots. They check that each lane
+writes only its own counter at its cursor, that every counted hit leaves
+exactly once with its event, that events leave in tag order, that every open
+tag stays later than the newest event that has left, and that the block
+never deadlocks. With 16 tags the span limit never holds a word back at this
+size, so two further runs with 6 tags check it, and both fail the span check
+when the limit is removed. The models found the confirmation rule of rule 5.
+Without it, a lane that skips tags drops every later word and never closes
+its slots. They leave out the third and fourth lanes, more than one fault
+per run, the merger's registered head copy, the output skid buffer and
+truncation (see the models' README).
 
-Latency hold
-~~~~~~~~~~~~
+Latency
+~~~~~~~
 
 The first beat of an event should leave within 14 cycles of its last end
 marker's transfer while ``hit_ready`` stays high. With nothing ahead the
 first beat leaves at cycle 11 (see the latency table under Banks, prefetch
-and merger). The hits of older events leave first, so the lanes that can
-bring an event's last marker are held back while the events ahead of it would
-take too long to leave.
+and merger). The hits of older events leave first, so an event also waits for
+whatever the events ahead of it still have to send.
 
-Rule in the RTL
-^^^^^^^^^^^^^^^
+The block has no latency hold. A hold has to act on the lane that can bring
+an event's last marker, which is the lane that every other lane's events wait
+for. A lane held back after it loses a cycle to a table access, a low
+``hit_ready`` or an idle source never catches up, and the sustained rate is
+a requirement. ``cluN_ready`` therefore depends only on the lane's own skid
+buffer, and the bound is met on the rotated workload (13 cycles) but not
+guaranteed.
 
-A lane's reach is its cursor plus the markers that it has taken and that have
-not yet passed S2. Each cycle the merger flags whether the head event alone,
-and head and next together, need more than ``LATENCY_BEATS`` (19) cycles to
-leave. It counts each event's hits in beats of four (at least one), and each
-lane's hits that are not yet in its prefetch buffer one a cycle after four
-cycles of latency. With n the number of events below the lowest reach, a lane
-at the lowest reach lowers ``cluN_ready`` while at most two lanes are at that
-reach and n is 1 with the head flag, 2 with the pair flag, or 3 or more.
-The RTL also lowers it for every lane at the lowest reach while n exceeds
-``LATENCY_BEATS``, which compares a count of events with 19 and so never
-acts with 12 or 16 slots.A
-lane whose reach is two or more below every other lane's takes one word at a
-time (after a marker or a word with a new tag, the next word waits until that
-one left S2 two cycles before) while the events ahead of the last event of
-its run number more than five, or are two or more with the pair flag, or one
-with the head flag.
-
-This rule keeps the rotated workload at 4.0 words a cycle and 13 cycles, but
-it is not a guarantee. The value 19 was found by simulation, and budgets of 14
-to 17 stall the rotated workload to 2.2 to 2.6 words a cycle. The testbench
-measures every event whose interval from the word that closed it last (a
-marker, or the word whose tag implied one) to its first beat saw
+The testbench measures every event whose interval from the word that closed
+it last (a marker, or the word whose tag implied one) to its first beat saw
 ``hit_ready`` high, lists each miss and reports the worst as
-``marker_to_hit_cycles``. With ``SLOTS`` = 12 the misses are:
+``marker_to_hit_cycles``. With ``SLOTS`` = 12 the runs over 14 cycles are:
 
 ====================================================================  ======  ======
 Run or case                                                           Worst   Misses
 ====================================================================  ======  ======
-``test=slots``: events held for a lagging lane, closed by its         19      5
-implied marker
-``test=ring``: lanes close an event after ``hit_ready`` returns,      188     1
-behind about 400 hits queued while it was low
-``test=random +seed=1``                                               15      1
-``test=directed``, ``latency_backlog``: lanes close together behind   33
-a backlog
+``test=ring``: lanes close events after ``hit_ready`` returns,        317     2
+behind the hits queued while it was low
+``test=directed``, ``tag_span``: B+60000 waits for the span of        264
+the open events while lane 3 lags
+``test=random +seed=2``                                               77      3
 ``test=directed``, ``latency_lag_marker``: a lane returns with the    37
 marker of the twelfth held event first
-``test=directed``, ``latency_format_errors``: a lagging lane's        29
+``test=directed``, ``latency_format_errors``: a lagging lane's        36
 markers followed by format errors carrying the same tag
+``test=directed``, ``latency_backlog``: lanes close together behind   33
+a backlog
 ``test=directed``, ``case4_slots_full``                               18
+``test=slots``: events held for a lagging lane, closed by its         36      9
+implied marker, then the lagging lane of ``test_lag``
+``test=random +seed=1``                                               33      3
+``test=independent``: independent counts per lane                     25      9
+``test=backpressure``: a workload with ``hit_ready`` low for one      15      1
+cycle (``test_disturb``)
 ====================================================================  ======  ======
 
-The directed run has 23 misses in all. The other runs stay within 14 cycles.
-With 16 and 32 slots the slots run reaches 26 and 45 cycles. Every run passes
-its functional checks at 12, 16 and 32 slots (``make bench-slots``).
+The directed run has 31 misses in all. The rotated workload stays at 13
+cycles, and the error and reset runs within 13. With 16 and 32 slots the
+slots run reaches 36 and 46 cycles, the random runs up to 78 and 66, and
+the others give the same worst figures. Every run passes its functional
+checks at 12, 16 and 32 slots (``make bench-slots``).
 
 Why the bound cannot hold at 4.0 words a cycle
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -369,114 +382,13 @@ carry 64 hits, which need 16 beats after it, so the first beat of event 4g+3
 leaves at cycle 48 at the earliest, 17 cycles after its last marker, whatever
 the hold does. A stimulus with this stream measures exactly 17 cycles.
 
-Guaranteed hold
-^^^^^^^^^^^^^^^
-
-A hold that does guarantee the bound has been simulated against the testbench
-and the stimuli above. It is not in the RTL, because it costs most of the
-workload rate. We give it here with its argument and its figures.
-
-A word that a lane takes can close any number of open events, either as a
-marker or through the implied marker of a later tag. So if a set of lanes is
-ready in a cycle, the events that can become complete in that cycle are those
-below the lowest reach among the lanes that are held. Holding a single lane
-stops every completion at and above its reach. The rule therefore holds each
-lane on its own: lane L is held while the events older than the latest slot
-it could complete need too long, where that slot is the one just below the
-next reach above L's (or any new event, when no lane is above L). The drain
-time grows with the slot, so the ready lanes always lie below the held ones
-and the condition holds for every set of lanes that is ready together.
-
-The drain time is bounded by the in-order service recurrence over the queue
-
-``F(i) = max(F(i-1) + beats(i), due(i))``, with ``F(-1) = 0``,
-
-where ``beats(i)`` is the event's remaining hits in beats of four (at least
-one, the head reduced by the hits already taken) and ``due(i)`` is the cycle
-by which its last hit and its completion can reach the merger. This bounds
-the cycle of the event's last beat because each prefetch reader delivers at
-most one word a cycle, so four lanes never bring more than one beat's worth,
-and the merger falls behind only while it is busy with older beats. For an
-event that every lane has closed, ``due`` is 7 cycles after its last count in
-S2. For one that a lane has still to close, ``due`` is the latest of 12
-cycles (a hit taken in the last cycle before the decision takes effect, less
-the cycles the lane has already been held) and 7 cycles plus its distance
-from the lowest cursor, because an implied marker closes one slot a cycle.
-The decision is taken two cycles before the word that it admits, and an
-event's first beat is transferred two cycles after the last beat of the
-events before it. The bound therefore holds when ``F`` of the slot before the
-latest one the lane could complete is at most 14 cycles after the decision.
-
-Margins cover what the registers do not show yet. Counts are a cycle
-old, and clusters in S0 to S2 are not counted, which adds two beats for each
-lane that may still take words and one for a lane held two cycles or more.
-A token, or a word with another tag, between S0 and S2 can close an unknown
-number of slots, so such a lane counts as above every open slot, and two
-beats and a new due event are added for each such lane when no lane is above
-the one being judged. A lane that takes a marker or a word with a new tag is
-paused for two cycles, so the slot table sees that word in the skid buffer
-before the hold for the next one is decided. Lanes above the lowest reach are
-held four beats earlier than the lowest lane. The events that only the
-lowest lane can complete were therefore within the budget when the other
-lanes closed them, so the lowest lane waits only for the output and for
-time, never for another lane.
-
-All inputs are registered. The per-slot beats and arrival counts are
-registered from the slot counters, and the recurrence, the choice of slot and
-the compare feed the ``latency_hold`` registers in the next cycle. The
-recurrence is a chain over the queue and must be built as a prefix over two
-register stages to close timing. Its cost in cells has not been measured.
-
-The price is set by the implied marker. A lane with an event still open can
-take one hit of it and then, in the next cycle, a later marker that closes
-every event up to that one. The events it skips can leave only after that
-hit, so the other lanes may run only a few beats ahead of any lane that has
-not closed its event. A lane whose source is idle therefore stops the others
-after about one event. Measured with ``SLOTS`` = 16 (rate in words a cycle,
-latency in cycles):
-
-======================  ========  ===========  =========  =====  ======  ======
-Hold                    Workload  Independent  Bench max  Close  Lag     Errors
-======================  ========  ===========  =========  =====  ======  ======
-Rule in the RTL         4.000     3.873        14         17     35      38
-Guaranteed, budget 14   1.294     1.559        12         9      9       6
-Budget 20, pause        1.712     1.926                   5      10      10
-Budget 28, pause        2.679     2.400                   8      10      10
-Budget 28, no pause     3.086     2.984                   7      12      12
-Budget 40, no pause     4.000     3.540                   17     29      12
-======================  ========  ===========  =========  =====  ======  ======
-
-In the first two rows Close is the worse of the two closing stimuli and Lag
-the worse of the two lagging-lane stimuli (with and without hits). The rows
-with a budget above 14 were run on the workload, the independent run and the
-stimuli with hits only, so their bench column is empty. They bound the
-latency by about their budget at most, and without the pause even that bound
-is not covered by the argument. At budget 40 the independent run reaches 20
-cycles.
-
-With the guaranteed hold at budget 14, every event that left stayed within
-12 cycles.
-The workload run fails on its rate. The slots run fails because lanes 0 to 2
-stop with 2 open slots instead of filling the queue, and its lagging lane
-then never gets its words, because the source waits for the other lanes to
-go idle. The same wait stalls the format-error stimulus. The directed run
-fails on ``case4_slots_full`` and ``jump_markers``, whose expected events and
-stale counts depend on how far the lanes run ahead of each other, and the
-both-reset run fails because its 30 events are not through before the
-reset. ``SLOTS`` = 12 and 32 give the same figures as
-16, since the hold never lets more than a few slots fill.
-
-The derivation above misses one case, so this hold is not a guarantee as
-written either. ``due`` assumes that an event's hits reach the merger within
-7 cycles of their count, and ``beats`` that they are already in the prefetch
-buffers. After ``hit_ready`` has been low, a lane's bank can hold hundreds of
-hits of the head event, which its reader delivers at one a cycle. A lane at
-the lowest reach whose event has nothing older is never held, sends 200 hits
-of it while ``hit_ready`` is low and then its marker, and an empty event
-closed next by all lanes leaves 23 to 55 cycles later. The recurrence needs a
-third term, each lane's hits up to the event that are not yet in its prefetch
-buffer, at one a cycle plus the read latency. This was found in review and
-has not been simulated.
+A hold derived to guarantee the bound was simulated against the testbench
+outside the RTL (run L1), and its derivation misses one case, a backlog left
+in a bank while ``hit_ready`` was low. With a budget of 14 cycles it kept every
+event within 12 cycles, at 1.294 words a cycle on the rotated workload and
+1.559 with independent counts. An implied marker lets a lane with one event
+still open close every later event in one cycle, so such a hold lets the other
+lanes run only a few beats ahead of any lane that has not closed its event.
 
 Banks, prefetch and merger
 --------------------------
@@ -526,14 +438,15 @@ the event is complete carries the flags known when it leaves, so the beat with
 ``hit_last`` carries the event's final flags, and a flag never clears between
 beats of one event.
 
-================================================  =====
-From the last end marker's transfer (cycle 0)      Cycle
-================================================  =====
-marker in S0                                       1
-marker in S2, slot closed                          3
-head complete, head state next to merger           4 to 5
-last beat (or first, if none has left) valid       11
-================================================  =====
+================================================  ==============================================
+From the last end marker's transfer (cycle 0)     Cycle
+================================================  ==============================================
+marker in S0                                      1
+marker in S2, slot closed                         3
+head complete, head state next to merger          4 to 5
+last beat (or first, if none has left) valid      11 (6 when the event's hits are already in the
+                                                  prefetch buffers or it has none)
+================================================  ==============================================
 
 The last beat waits for the event's last hits to pass S6 and reach the
 prefetch buffers, which sets cycle 11.
@@ -606,16 +519,18 @@ Address         Name         Type   Contents
 16'h0003        TAG_STEP     RW     bits 15:0 largest forward tag step taken at once (reset 64)
 16'h0004        STATUS       RO     bits 5:0 open slots, bit 8 core in reset
 16'h0010+4L     FORMAT_L     RC     bits 15:0 format errors of lane L, saturating
-16'h0011+4L     STALE_L      RC     bits 15:0 stale words and tag jumps dropped on lane L
-16'h0012+4L     TRUNC_L      RC     bits 15:0 clusters dropped by truncation on lane L
-16'h0013+4L     IMPLIED_L    RC     bits 15:0 implied markers on lane L
+16'h0011+4L     STALE_L      RC     bits 15:0 stale words and tag jumps dropped on lane L, saturating
+16'h0012+4L     TRUNC_L      RC     bits 15:0 clusters dropped by truncation on lane L, saturating
+16'h0013+4L     IMPLIED_L    RC     bits 15:0 implied markers on lane L, saturating
 16'h1000+512L   TABLE_L      RW     512 entries of lane L's correction table
 +entry
 ==============  ===========  =====  ===============================================================
 
 RC counters are cleared by any write, and a drop in the cycle of the clearing
-write is counted after the clear. Fields narrower than 32 bits ignore the upper
-write-data bits and read them as zero. STATUS bit 8 reads 1 only when a read
+write is counted after the clear. An event counts among the open slots of
+STATUS until the merger has formed its last beat, which may still wait for
+``hit_ready``. Fields narrower than 32 bits ignore the upper write-data bits
+and read them as zero. STATUS bit 8 reads 1 only when a read
 accepted before a core reset is executed during it. Unmapped addresses read as zero and
 ignore writes. CONTROL, THRESHOLD, TAG_STEP and the counters are reset only
 when both resets are asserted together, so a reset of either domain alone
@@ -921,7 +836,6 @@ s2_keep             in    with s2_advance, the word goes on to S3 (else it is dr
 s2_empty            out   S2 holds nothing
 s1_valid            out   a word waits in S1
 s1_tag[15:0]        out   its tag, compared a cycle ahead with the slot tags
-latency_hold        in    lower ``cluN_ready`` (latency hold)
 ==================  ====  =====================================================================
 
 The slot table registers the compare of each lane's S2 tag with every slot
@@ -934,9 +848,7 @@ moves them with the slot queue, so the one-cycle match reads registers
 The slot table counts its own drops (stale at S2, truncation) for the core
 registers. The lane back end raises ``s6_close`` for one cycle when a marker
 or implied token reaches S6, which the slot table checks against its own
-record of the token. Each lane also sends ``markers_pending`` (markers taken
-and not yet through S2) and takes ``latency_single`` (one word at a time) for
-the latency hold, and the merger sends ``head_slow`` and ``pair_slow``.
+record of the token.
 
 Lane back end to bank and prefetch: ``bank_write``, ``bank_address[8:0]``,
 ``bank_data[31:0]`` in S6, and ``commit_pointer[9:0]`` (with a wrap bit),

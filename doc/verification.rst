@@ -9,6 +9,32 @@ checks the events that leave (tag, final flags and each lane's hits in order)
 and, where the case lists them, the registers against the model's files. Its
 own scoreboard checks every beat as well.
 
+Rate after a disturbance
+------------------------
+
+Two tests hold the sustained rate after a lane falls behind. ``test_lag``
+runs in the slots run (``test=slots``). For each lane in turn, 30 events carry
+16 clusters on that lane and 4 on each other lane, then 300 events carry 8 on
+every lane, with every source offering a word each cycle and ``hit_ready``
+high. The rate over the last 250 balanced events must be at least 4.0 words a
+cycle (``lag_words_per_cycle``). Over the first balanced events the leading
+lanes still wait for slots while the lagging lane's backlog leaves, so the
+window starts later.
+
+``test_disturb`` runs at the start of the backpressure run
+(``test=backpressure``). It plays the rotated workload of 240 events twice
+undisturbed, then once for each cycle 300 to 339 after its first word with
+one of three disturbances in that cycle: a ring write to ``TABLE_0`` entry 7
+timed so that ``clu0_ready`` is low in that cycle, ``hit_ready`` low, or one
+source idle. The words a cycle from the cycle after the disturbance to the
+workload's end cut must be at least 4.0 in each of the 121 runs
+(``disturb_words_per_cycle``). At four of the moments the table access meets
+a marker in lane 0's S2 and lowers no ready, and the test fails if more than
+ten writes show no stall. The ring write is placed from the two clocks' real
+times, and one offset is learnt from the first table run. Run after
+``test_backpressure`` in the same simulation, the writes did not land on
+their cycles, so ``test_disturb`` runs first.
+
 Directed cases
 --------------
 
@@ -23,6 +49,16 @@ event opens after it. The bases are chosen so that the OR of the two tags is
 a third tag. A wrong lane-pair compare in the slot table reports the two tags
 as equal, and the slot then opens for both words at once with that third tag,
 which shows at the hit port.
+
+``tag_span`` keeps the open events apart by more than half the tag space,
+with ``TAG_STEP`` at 32,767 and tags that wrap past 65,535. Lane 3 leaves
+B+1000 open with one cluster while lanes 0 to 2 close B+1000 and B+15000 and
+bring B+45000 and B+60000, which wait for the span of the open events. Lane 3
+comes back with B+20000, which the others skipped, and later with the markers
+of B+45000 and B+60000, and every lane ends with B+60001 to B+60004. Every
+event must leave once and in slot order, B+1000 and B+15000 flagged for lane
+3 and B+20000 for lanes 0 to 2, with no stale word on any lane. Before the
+span limit the RTL let B+45000 and B+60000 leave twice.
 
 Mutants
 -------

@@ -189,18 +189,21 @@ later stage follows one that reruns.
 flow run.
 
 `make eco` is the ECO stage on the routed database, written into the
-variant `base_eco`. It runs in three passes within one session. The first
-repairs drive, setup and hold, buffers output ports, legalizes only the cells
-that it added or changed, and routes again the changed nets and the nets
-whose wire lies over a changed cell, then repairs antennas. It times the
-nets that it changes on placement estimates. The second and third passes
-work on an extraction of the routed block, so they see those nets as
-routed, and only resize cells and buffer slew drivers that have no stronger
-size. The wire of every clock net is copied before the first pass. While the
-router runs, the nets' non-default rules are off and each clock wire is
-given to it as fixed wiring, with patches that show the trunks at their
-drawn width and the rule's spacing, since the router reads wires back at the
-default width (`runs/e11_fixed_clock_wires.rst`); the copies are put back
-after it. The stage fails while its own report lists violations, and
-`make signoff` signs off its variant (`SIGNOFF_VARIANT=base` signs off the
-flow's routed database instead, as in run R8).
+variant `base_eco`. It runs up to four passes within one session and stops
+after the first whose routed result is clean. The first repairs drive, setup and
+hold, buffers output ports, legalizes only the cells that it added or
+changed, and routes again the changed nets and the nets whose wire lies over
+a changed cell, then repairs antennas. It times the nets that it changes on
+placement estimates. The later passes work on an extraction of the routed
+block, so they see those nets as routed, and only resize cells and buffer
+slew drivers that have no stronger size, aiming 0.03 ns under the slew
+limit. The wire of every clock net with the trunk rule is copied before the
+first pass. While the router runs, the rules are off and each trunk wire is
+given to it as fixed wiring, with patches that show it at its drawn width
+and the rule's spacing, since the router reads wires back at the default
+width (`runs/e11_fixed_clock_wires.rst`); the copies are put back after it.
+Leaf clock nets are routed like signal nets where a changed cell lies under
+them (`runs/r14_eco_on_clock_first.rst`). The stage fails while its own
+report lists violations, and `make signoff` signs off its variant
+(`SIGNOFF_VARIANT=base` signs off the flow's routed database instead, as in
+run R8).
