@@ -69,7 +69,6 @@
   // Sustained workload: per group of four events the lanes carry 20, 4, 4, 4 clusters, rotated
 
   task automatic test_workload();
-    int counts [4];
     logic [15:0] tag;
     int groups;
     int first;
@@ -80,15 +79,7 @@
     ring_pause(4);
     tag = 16'(random32());
     clear_accepts();
-    for (int group = 0; group < groups; group++) begin
-      for (int busy = 0; busy < 4; busy++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          counts[lane] = lane == busy ? 20 : 4;
-        end
-        queue_event(tag, counts);
-        tag++;
-      end
-    end
+    rotated_workload(tag, groups);
     wait_drained(2000);
     first = accept_cycle[0][36 * 2];
     last = accept_cycle[0][36 * (groups - 2) - 1];
@@ -1503,9 +1494,9 @@
   int table_lead = 0;
   bit table_lead_known = 1'b0;
 
-  task automatic rotated_workload(logic [15:0] tag);
+  task automatic rotated_workload(logic [15:0] tag, int groups);
     int counts [4];
-    for (int step = 0; step < 4 * DISTURB_GROUPS; step++) begin
+    for (int step = 0; step < 4 * groups; step++) begin
       for (int lane = 0; lane < 4; lane++) begin
         counts[lane] = lane == step % 4 ? 20 : 4;
       end
@@ -1579,7 +1570,7 @@
         while (core_edges < push_edge) begin
           @(posedge core_clk);
         end
-        rotated_workload(tag);
+        rotated_workload(tag, DISTURB_GROUPS);
       end
     join
     wait_drained(4000);
@@ -1603,7 +1594,7 @@
       table_disturbance(moment, tag, landed);
     end else begin
       @(posedge core_clk);
-      rotated_workload(tag);
+      rotated_workload(tag, DISTURB_GROUPS);
       while (accept_cycle[0].size() == 0) begin
         @(posedge core_clk);
       end
@@ -1658,7 +1649,7 @@
     for (int run = 0; run < 2; run++) begin
       clear_accepts();
       @(posedge core_clk);
-      rotated_workload(tag);
+      rotated_workload(tag, DISTURB_GROUPS);
       wait_drained(2000);
       tag = tag + 16'(4 * DISTURB_GROUPS);
     end
