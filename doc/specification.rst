@@ -695,9 +695,13 @@ the trunk wires as FIXED wiring, with patches over the double-width segments
 widened by 0.21 um, and puts them back as drawn. On R12's global route this
 left 42.6 um of trunk wire below Metal4 beyond pin access on 16 nets,
 against 3,905.6 um on 624 without it, with insertion delay and skew within
-2 ps of R12's (run CT8d, routed database of the flow, before the ECO). What
-is left are short Metal3 runs inside the window of another net's large pin,
-the output of an ``sg13g2_buf_16``.
+2 ps of R12's (run CT8d, routed database of the flow, before the ECO). The
+ECO stage holds the trunk wires in the same way whenever it routes, and
+routes leaf clock nets like signal nets. On the ECO's layout of run R15,
+from a clean checkout, 45.5 um on 12 nets remain and no shape stands within
+0.42 um of a trunk, at most 6.8 um on any one net. In CT8d what was left
+were short Metal3 runs inside the window of another net's large pin, the
+output of an ``sg13g2_buf_16``. R15's were not examined one by one.
 
 The trunk report measures the rule's spacing as well. Every shape of another
 net on Metal4 and Metal5 (routed or special wiring, wire or the metal of a
