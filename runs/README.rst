@@ -201,6 +201,16 @@ CT8b   CT8a's trunks, flow's           GDS            --         --         --  
 CT8d   as CT8b, patches widened        GDS            --         --         --       --         0     trunk layers 42.6 um on 16
        by 0.21 um                                                                                     nets, trunk spacing passes;
                                                                                                       not through ECO or sign-off
+E14    ECO of commit 805efba on R13's  ECO, GDS       -0.040     --         --       --         0     2 endpoints; no slew pin;
+       routed database (6 threads)                                                                    3 leaf clock nets came out
+                                                                                                      unrouted and were released
+R14    route stage of bf7c72b via      GDS, ECO       -0.005     -0.005     +0.076   --         0     trunk layers 42.6 um on 16
+       make on R12's stages to the                                                                    nets, spacing passes; ECO
+       tree; ECO of 62689d4                                                                           layout not signed off
+R15    make signoff of 8022a8f from a  GDS, ECO,      +0.005     0          +0.107   --         0     56,124 placed; ECO +72
+       clean clone (no latency hold,   sign-off                                                       cells; trunk layers 45.5
+       span limit)                                                                                    um on 12 nets;
+                                                                                                      SIGNOFF OPEN (goals)
 CI1    commit 81c17ac (CI)             global place   --         --         --       --         --    floorplan 51.89%
 CI2    commit aaaa343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI3    commit 79edaa9 (CI)             global place   --         --         --       --         --    every CI step passed
@@ -217,6 +227,7 @@ CI13   commit 6217e73 (CI)             global place   --         --         --  
 CI14   commit 7cb0058 (CI)             global place   --         --         --       --         --    every CI step passed
 CI15   commit c372b95 (CI)             global place   --         --         --       --         --    every CI step passed
 CI16   commit ee09343 (CI)             global place   --         --         --       --         --    every CI step passed
+CI17   commit 394a089 (CI)             global place   --         --         --       --         --    every CI step passed
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
@@ -238,7 +249,8 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``r8_flow_signoff.rst``, ``e5_eco_clock_wires.rst``, ``e8_eco_sizing.rst``,
 ``e11_fixed_clock_wires.rst``, ``r11_r12_clean_checkout.rst``,
 ``ct7_clock_first_routing.rst``, ``r13_clock_first_signoff.rst``,
-``ct8_separate_windows.rst``, and
+``ct8_separate_windows.rst``, ``r14_eco_on_clock_first.rst``,
+``r15_latency_and_tag_span.rst``, and
 the studies
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``

@@ -9,72 +9,71 @@ puts the hits back in event order, and a merger sends up to four hits a cycle
 on a 128-bit port. The block runs at 120 MHz on IHP SG13G2 with eight kit SRAMs
 and is configured over the chip's register ring at 20 MHz.
 
-![Routed block (run E11, built again byte for byte from a clean checkout in R12): SRAM rows with the lane back ends and prefetch buffers in the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_routed.png)
+![Routed block (run R15, the ECO's layout): SRAM rows with the lane back ends and prefetch buffers in the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_routed.png)
 
-The block is **not signed off**. Run R12 took a clean checkout through every
-step of `make signoff`: the flow to GDS, the ECO stage, the own checks, the
-sign-off command with `--record` on the ECO's layout, and the hand-off views
-(`runs/r11_r12_clean_checkout.rst`). The sign-off command's verdict, read
-from its report, was OPEN: 27 groups passed, goals open, and lock, frozen,
-rebuilt, levels, faults and record not applicable. This is the verdict of
-run R10 (release 1.2), whose layout R12 built byte for byte.
+The block is **not signed off**. Run R15 took a clean checkout of commit
+8022a8f through `make signoff` (`runs/r15_latency_and_tag_span.rst`). Its RTL
+differs from release 1.3 in two places. The latency hold is removed, so a
+lane that falls behind catches up and the block returns to four words a
+cycle after a lost cycle. A new slot opens only within half the tag space of
+the newest event that has left, so events leave once and in order however
+far apart the streams' tags lie (specification, Span of the open events).
+The flow reached GDS in one hour, and the ECO stage repaired setup from
+-0.401 ns at 32 endpoints to +0.005 ns and 310 slew pins to none in three
+passes. The sign-off command, run with `--record` on the ECO's layout, gave
+SIGNOFF OPEN: 27 groups passed, goals open on the latency bound (317 cycles
+against 14), and lock, frozen, rebuilt, levels, faults and record not
+applicable (the clone had no lock folder beside it). `make signoff` failed
+only on `check-clock`, for the trunk layers, and built the hand-off views
+(31, none missing), whose abstract self-test passed.
 
-The one failing item of goals is the latency bound in the bench (188 cycles
-against 14), an open item. The own clock check passes every item but the
-trunk layers, 3,905.6 um of trunk wire on Metal2 and Metal3, so `make
-signoff` fails on `check-clock`. Open items are therefore the latency bound
-and the trunk wire below Metal4 (`signoff/pending`). Since release 1.3 the
-route stage routes the clock trunks first, on their own, with Metal2 and
-Metal3 closed beyond 1.0 um of their pins and the windows of different nets
-kept apart (`flow/route_clock_first.tcl`), and holds them while the other
-nets are routed. On R12's global route that left 42.6 um on 16 nets with no
-routing violation and the trunk spacing item passing (run CT8d,
-`runs/ct8_separate_windows.rst`), on the flow's database, run by hand. The
-first form, with shared windows, went through `make signoff` in run R13
-(`runs/r13_clock_first_signoff.rst`): 455.0 um on 194 nets, but its ECO left
-8 data slew pins at 1.002 ns and laid one Metal2 short that sign-off's
-routing check and LVS found, so R13 is not a release. R12 was not one
-uninterrupted run: its first sign-off run was stopped, the second was
-started on its own in the same clone, and the extended clock check and the
-hand-off were run by hand after it, with no flow or ECO input changed in
-between. A second ECO run at eight threads (E13) came out with other wiring
-from its second pass on (setup +0.031 ns), and the sign-off command gave it
-the same verdict (run R11). `make signoff` signs off the ECO's layout by
-default; `SIGNOFF_VARIANT=base` signs off the flow's database, as release
-1.1 did.
+Open items stand in `signoff/pending`. The latency bound is not guaranteed
+for every stream at 4.0 words a cycle, and without a hold the bench's worst
+case is 317 cycles, after `hit_ready` was low. The clock trunk wire below
+Metal4 is 45.5 um on 12 nets in R15, at most 6.8 um on one net, and no
+other shape lies within 0.42 um of the double-width trunks,
+so `make signoff` fails on `check-clock`. The route stage routes the clock
+trunks first, on their own, with Metal2 and Metal3 closed beyond 1.0 um of
+their pins and the windows of different nets kept apart
+(`flow/route_clock_first.tcl`), and holds them while the other nets are
+routed. `make signoff` signs off the ECO's layout by default;
+`SIGNOFF_VARIANT=base` signs off the flow's database.
 
-Every figure in the table below comes from R12 (flow and ECO from commit
-135b7e8, sign-off run at cc93e88, own checks at 9cf4c77 and the clock check
-at d6981ad), and equals R10's unless the row says otherwise. What is open is
-listed in the release notes and in `signoff/pending`.
+Release 1.3 (run R12) is the layout of the RTL before these changes. No
+hand-off of the present RTL has been released. Every figure in the table
+below comes from R15 unless the row says otherwise. The bench rows come from
+`make ci` at commit 394a089 (run CI17), whose testbench adds the rate tests
+and the directed case of these changes to the one that R15's sign-off run
+read, and the gate-level row from the same testbench on R15's layout.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | R12, bench `test=workload` |
-| Rate with independent lane counts | reported | 3.873 | R12, bench `test=independent` |
-| Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: worst 188 after `hit_ready` was low, 37 in the directed cases | R12, bench, every event measured |
-| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items | R12, `signoff` bench and gatesim |
-| Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | R12, `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: the reset of `u_config.decode`, which no check drawn from the specification can catch) | R12, `signoff` mutants |
-| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 45,624 after synthesis, 57,142 after placement, before the clock tree, padding, hold and repair buffers and diodes; the ECO added 77 cells and resized 60 | R8 flow stages; E11 |
-| Starting utilization | 52% | 52% set in the floorplan, 53.9% placed (cells and macros over the core less the keep-out) | R8 flow stages |
-| Routed setup slack, slow corner, aged | 0 | +0.039 ns in `func` (worst path a bank's read data to its falling-edge capture register), +6.729 ns in `shift`; no failing endpoint (R8, the flow's database: -0.439 ns at 20) | R12, `signoff` slack |
-| Routed hold slack | 0 | +0.105 ns at fast, +0.281 ns at slow unaged, every mode passes | R12, `signoff` slack |
-| Clock insertion delay | at most 2.7 ns | 2.441 ns (slow, aged), 1.078 ns (fast) | R12, `make check-clock` (func) |
-| Clock skew | at most 0.6 ns | 0.518 ns (slow), 0.232 ns (fast) | R12, `make check-clock` (func) |
-| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,511 tree pins over 0.4 ns (worst 0.296 ns); 59.5 ps at typical; sign-off's clock group passes | R12, `make check-clock` (func and shift) and `signoff` clocks |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 3,905.6 um of trunk wire on Metal2 and Metal3 beyond pin access on 624 nets, as in R8; no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (not measured in R10). With the trunks routed first: 455.0 um on 194 nets and 8 shapes at 0.415 um (R13, ECO layout); with their windows kept apart, 42.6 um on 16 nets and no shape within 0.42 um (CT8d, the flow's routed database) | R12, trunk report of `make check-clock`; R13 (commit 6b67fa3) and CT8d (commits 669c4a9 and dfe028b), the same |
-| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | no pin over 1 ns (worst 0.998 ns at slow; R8: 249 pins); capacitance and fanout pass; every port buffered | R12, `signoff` electrical |
-| Antenna ratio | kit rules | no net over the ratio | R12, `signoff` antenna |
-| Nothing on TopMetal2, TM2.bR | none | 0 shapes | R12, `make check-topmetal2` |
-| Static IR drop | at most 2% per rail | 1.49 mV (0.12%) on VDD, 1.21 mV (0.10%) on VSS, fed at the TopMetal1 crossings | R12, `signoff` ir |
-| Power on the workload | reported | 35.4 mW at typical, 20.1 mW of it in the clock network | R12, `signoff` power |
-| Routing | clean | 0 violations, opens or shorts in sign-off's routing check; the ECO's routings each ended at 0 violations (R9, on E8's layout: 309 spacing violations beside clock wires and one short) | R12, `signoff` routing |
-| DRC and LVS | clean | DRC passes (3 of 3 items, 862 rules, 8,452 s; R10 8,741 s), no waiver; LVS passes with the SRAMs as black boxes (R9: both failed) | R12, `signoff` drc and lvs |
-| Scan chains | at most 600 flops, ring flops alone | 16 chains of at most 474 core flops and a ring chain of 105, shifted on the final netlist | R12, `make scan-shift-final` |
-| No unknown control output after reset | none | passes | R12, `make xcheck` |
+| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | CI17, bench `test=workload` |
+| Rate after a lagging lane, and after one lost cycle | 4.0 words a cycle (sustained rate) | 4.0 after 30 events with one lane at four times the load, for each lane; 4.0 after each of 121 one-cycle disturbances of the workload (table write, `hit_ready` low, idle source), at 12 and 32 slots | CI17, bench `test_lag`, `test_disturb`; `make bench-slots` |
+| Rate with independent lane counts | reported | 4.0 | CI17, bench `test=independent` |
+| Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: 58 events over 14 in the bench, worst 317 after `hit_ready` was low, 264 in `tag_span`, 37 in the other directed cases | CI17, bench, every event measured |
+| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items | CI17, `signoff` bench; `signoff` gatesim on R15's ECO layout with the testbench of 394a089 |
+| Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | CI17, `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: the reset of `u_config.decode`, which no check drawn from the specification can catch) | CI17, `signoff` mutants |
+| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 45,117 after synthesis, 56,124 after placement, before the clock tree, padding, hold and repair buffers and diodes; the ECO added 72 cells and resized 90 | R15 flow stages and ECO |
+| Starting utilization | 52% | 52% set in the floorplan; the flow reports 50.5% design utilization after detailed placement (release 1.3: 53.9% of the core less the keep-out, by the floorplan check) | R15 flow stages; R8 |
+| Routed setup slack, slow corner, aged | 0 | +0.005 ns in `func` (worst path `u_prefetch0` to the merger's output data), +6.586 ns in `shift`; no failing endpoint (the flow's database: -0.401 ns at 32, own extraction) | R15, `signoff` slack |
+| Routed hold slack | 0 | +0.107 ns at fast, +0.293 ns at slow unaged, every mode passes | R15, `signoff` slack |
+| Clock insertion delay | at most 2.7 ns | 2.303 ns (slow, aged), 1.014 ns (fast) | R15, `make check-clock` (func) |
+| Clock skew | at most 0.6 ns | 0.513 ns (slow), 0.222 ns (fast) | R15, `make check-clock` (func) |
+| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,428 tree pins over 0.4 ns (worst 0.297 ns); 57.2 ps at typical; sign-off's clock group passes | R15, `make check-clock` (func and shift) and `signoff` clocks |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 45.5 um of trunk wire on Metal2 and Metal3 beyond pin access on 12 nets, at most 6.8 um on one net; no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (release 1.3: 3,905.6 um on 624 nets) | R15, trunk report of `make check-clock` |
+| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | no pin over its limit (worst 0.579 ns at an SRAM address pin, whose limit is 0.595 ns; the flow's database: 310 data pins over); capacitance and fanout pass; every port buffered | R15, `signoff` electrical |
+| Antenna ratio | kit rules | no net over the ratio | R15, `signoff` antenna |
+| Nothing on TopMetal2, TM2.bR | none | 0 shapes | R15, `make check-topmetal2` |
+| Static IR drop | at most 2% per rail | 1.87 mV (0.16%) on VDD, 1.52 mV (0.13%) on VSS, fed at the TopMetal1 crossings | R15, `signoff` ir |
+| Power on the workload | reported | 34.7 mW at typical | R15, `signoff` power |
+| Routing | clean | 0 violations, opens or shorts in sign-off's routing check (6 of 6 items); the ECO's routings each ended at 0 violations | R15, `signoff` routing |
+| DRC and LVS | clean | DRC passes (3 of 3 items, 6,015 s), no waiver; LVS passes (11 of 11 items) with the SRAMs as black boxes | R15, `signoff` drc and lvs |
+| Scan chains | at most 600 flops, ring flops alone | 15 core chains of at most 468 flops and a ring chain of 105, shifted on the final netlist | R15, `make scan-shift-final` |
+| No unknown control output after reset | none | passes | R15, `make xcheck` |
 
 The timing figures rest on the kit's SRAM Liberty views as given, whose fast
 view is characterized at -55 C while the fast corner is at -40 C.
