@@ -709,22 +709,20 @@ module colyton_cpe_tb;
   // open events. The RTL cannot place such a token, so it leaves S2 and closes nothing.
   function automatic int slot_implied(int lane, logic [15:0] tag, int taken_cycle);
     int closed;
+    cpe_tb_event older;
     closed = 0;
     lane_s2_valid[lane] = 1'b1;
     lane_s2_tag[lane] = tag;
     if (!tag_placed(tag)) begin
       return 0;
     end
-    foreach (events[i]) begin
-      if (events[i].tag == tag) begin
-        break;
-      end
-      if (!events[i].closed[lane]) begin
-        events[i].closed[lane] = 1'b1;
-        events[i].implied[lane] = 1'b1;
-        latency_start(events[i], taken_cycle);
-        closed++;
-      end
+    older = older_open(lane, tag);
+    while (older != null) begin
+      older.closed[lane] = 1'b1;
+      older.implied[lane] = 1'b1;
+      latency_start(older, taken_cycle);
+      closed++;
+      older = older_open(lane, tag);
     end
     return closed;
   endfunction
