@@ -1759,7 +1759,10 @@ module colyton_cpe_tb;
     power_on();
     case (test_name)
       "workload": test_workload();
-      "independent": test_independent();
+      "independent": begin
+        test_loads();
+        test_independent();
+      end
       "backpressure": begin
         test_disturb();
         test_backpressure();

@@ -112,6 +112,113 @@
     check_counters();
   endtask
 
+  // Rate against the lanes' loads: 1,200 events of 0 to 16 clusters per lane, hit_ready high
+
+  localparam int LOADS_EVENTS = 1200;
+  localparam int LATENCY_CYCLES = 11;
+
+  int load_counts [$];
+
+  task automatic test_loads();
+    int counts [4];
+    logic [15:0] tag;
+    int first;
+    int last;
+    int total;
+    int busiest;
+    real rate;
+    real allowance;
+    configure_lanes(2);
+    ring_pause(4);
+    tag = 16'(random32());
+    load_counts.delete();
+    clear_accepts();
+    for (int event_number = 0; event_number < LOADS_EVENTS; event_number++) begin
+      random_counts(counts, 0, 16);
+      queue_event(tag, counts);
+      for (int lane = 0; lane < 4; lane++) begin
+        load_counts.push_back(counts[lane]);
+      end
+      tag++;
+    end
+    wait_drained(2000);
+
+    first = workload_first();
+    last = first + workload_cycles() - 1;
+    rate = stream_rate(first, last);
+    total = 0;
+    busiest = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      total += accept_cycle[lane].size();
+      if (accept_cycle[lane].size() > busiest) begin
+        busiest = accept_cycle[lane].size();
+      end
+    end
+    if (total != load_words()) begin
+      fail($sformatf("loads: %0d words taken, %0d queued", total, load_words()));
+    end
+    allowance = real'(total) / real'(loads_cycles());
+    $display("FIGURE loads_words_per_cycle %0.3f", rate);
+    note($sformatf("loads: %0d words over cycles %0d to %0d, %0.3f words a cycle, allowed %0.3f (ratio %0.3f)",
+                   total, first, last, rate, allowance, rate / allowance));
+    note($sformatf("loads: busiest lane %0d words, bound %0.3f words a cycle", busiest, real'(total) / real'(busiest)));
+    if (rate < 0.98 * allowance) begin
+      fail($sformatf("loads: %0.3f words a cycle, below 98%% of the %0.3f that the loads and %0d slots allow", rate,
+                     allowance, SLOTS));
+    end
+  endtask
+
+  function automatic int load_words();
+    int words;
+    words = load_counts.size();
+    foreach (load_counts[i]) begin
+      words += load_counts[i];
+    end
+    return words;
+  endfunction
+
+  // Cycles from the first word to the last for the queued loads with SLOTS slots. The model is
+  // optimistic because it takes the output port and the prefetch readers as never limiting. It does
+  // not credit the few words that a skid buffer takes while its lane waits in S2 for a slot.
+  function automatic int loads_cycles();
+    int events;
+    int lane_next [4];
+    int complete;
+    int marker;
+    int beats;
+    int hits;
+    int last_word;
+    int last_beat [$];
+    int opens;
+    events = load_counts.size() / 4;
+    lane_next = '{0, 0, 0, 0};
+    last_word = 0;
+    for (int number = 0; number < events; number++) begin
+      opens = number < SLOTS ? 0 : last_beat[number - SLOTS] + 1;
+      complete = 0;
+      hits = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        marker = (lane_next[lane] > opens ? lane_next[lane] : opens) + load_counts[4 * number + lane];
+        lane_next[lane] = marker + 1;
+        hits += load_counts[4 * number + lane];
+        if (marker > complete) begin
+          complete = marker;
+        end
+      end
+      if (complete > last_word) begin
+        last_word = complete;
+      end
+
+      beats = hits == 0 ? 1 : (hits + 3) / 4;
+      if (number == 0 || complete + LATENCY_CYCLES > last_beat[number - 1] + beats) begin
+        last_beat.push_back(complete + LATENCY_CYCLES);
+      end else begin
+        last_beat.push_back(last_beat[number - 1] + beats);
+      end
+    end
+    return last_word + 1;
+  endfunction
+
   // Random hit_ready and source gaps
   task automatic test_backpressure();
     int counts [4];
