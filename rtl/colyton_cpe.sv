@@ -85,7 +85,7 @@ module colyton_cpe #(
   logic [3:0][8:0]        bank_read_address;
   logic [3:0][31:0]       bank_read_data;
   logic [3:0]             bank_free;
-  logic [3:0][4:0]        words_available;
+  logic [3:0][5:0]        words_available;
   logic [3:0][3:0]        words_at_least;
   logic [3:0][3:0][31:0]  words;
   logic [3:0][2:0]        take;

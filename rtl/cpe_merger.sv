@@ -23,7 +23,7 @@ module cpe_merger (
   input  logic [3:0]            next_done,
   input  logic [3:0]            next_flags,
   output logic                  pop,
-  input  logic [3:0][4:0]       words_available,
+  input  logic [3:0][5:0]       words_available,
   input  logic [3:0][3:0]       words_at_least,
   input  logic [3:0][3:0][31:0] words,
   output logic [3:0][2:0]       take,
@@ -425,7 +425,7 @@ module cpe_merger (
   for (genvar lane = 0; lane < 4; lane++) begin : g_take_check
     take_within_available: assert property (
       @(posedge clk) disable iff (!rst_n)
-      5'(take[lane]) <= words_available[lane])
+      6'(take[lane]) <= words_available[lane])
       else $error("lane %0d take %0d with %0d available", lane, take[lane], words_available[lane]);
   end
 

@@ -1,10 +1,10 @@
 // Prefetch reader and buffer of one hit bank
 //
 // We read the bank's port B one word a cycle in write order, only at entries
-// below the lane's committed pointer and only while the 16-word buffer has
+// below the lane's committed pointer and only while the 24-word buffer has
 // room for the word, counting reads still in flight. The merger sees the
 // oldest four words and removes up to four a cycle. They come from a
-// registered front of one word per column, refilled from a 12-word store
+// registered front of one word per column, refilled from a 20-word store
 // behind it, so no select by the head pointer reaches the merger. A word
 // arriving from the bank is shown in the same cycle when fewer than four are
 // stored, so an event's last hit costs no extra cycle on its way to the
@@ -18,32 +18,34 @@ module cpe_prefetch (
   output logic [8:0]       read_address,
   input  logic [31:0]      read_data,
   output logic             bank_free,
-  output logic [4:0]       words_available,
+  output logic [5:0]       words_available,
   output logic [3:0]       words_at_least,
   output logic [3:0][31:0] words,
   input  logic [2:0]       take
 );
 
-  localparam int DEPTH = 12;
+  localparam int WORDS = 24;
+  localparam int DEPTH = WORDS - 4;
+  localparam int ROWS  = DEPTH / 4;
 
   logic [9:0]  read_pointer;
   logic        read_pending;
   logic        read_arriving;
   logic        issue;
-  logic [4:0]  reserved;
-  logic [4:0]  available;
+  logic [5:0]  reserved;
+  logic [5:0]  available;
   logic [3:0]  at_least;
   logic [3:0]  held;
-  logic [3:0]  head;
-  logic [3:0]  tail;
+  logic [4:0]  head;
+  logic [4:0]  tail;
   logic [31:0] store [DEPTH];
 
-  function automatic logic [3:0] wrap(input logic [4:0] entry);
-    return (entry >= 5'(DEPTH)) ? 4'(entry - 5'(DEPTH)) : entry[3:0];
+  function automatic logic [4:0] wrap(input logic [5:0] entry);
+    return (entry >= 6'(DEPTH)) ? 5'(entry - 6'(DEPTH)) : entry[4:0];
   endfunction
 
   // Read issue
-  assign issue = (read_pointer != commit_pointer) && !reserved[4];
+  assign issue = (read_pointer != commit_pointer) && (reserved != 6'(WORDS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,12 +76,12 @@ module cpe_prefetch (
   // value and the take only selects. held is the thermometer of the stored
   // words alone, without the word arriving in this cycle.
   logic [4:0] take_is;
-  logic [4:0] reserved_next;
-  logic [4:0] available_next;
-  logic [3:0] head_next;
+  logic [5:0] reserved_next;
+  logic [5:0] available_next;
+  logic [4:0] head_next;
   logic [3:0] at_least_next;
   logic [3:0] held_next;
-  logic [4:0] available_step [5];
+  logic [5:0] available_step [5];
 
   always_comb begin
     take_is        = 5'b00001 << take;
@@ -89,15 +91,15 @@ module cpe_prefetch (
     at_least_next  = '0;
     held_next      = '0;
     for (int step = 0; step < 5; step++) begin
-      available_step[step] = available + 5'(read_pending) - 5'(step);
+      available_step[step] = available + 6'(read_pending) - 6'(step);
       if (take_is[step]) begin
-        reserved_next  = reserved_next | (reserved + 5'(issue) - 5'(step));
+        reserved_next  = reserved_next | (reserved + 6'(issue) - 6'(step));
         available_next = available_next | available_step[step];
-        head_next      = head_next | wrap(5'(head) + 5'(step));
+        head_next      = head_next | wrap(6'(head) + 6'(step));
         for (int k = 0; k < 4; k++)
-          at_least_next[k] = at_least_next[k] | (available_step[step] > 5'(k));
+          at_least_next[k] = at_least_next[k] | (available_step[step] > 6'(k));
         for (int k = 0; k < 4; k++)
-          held_next[k] = held_next[k] | (available > 5'(k + step));
+          held_next[k] = held_next[k] | (available > 6'(k + step));
       end
     end
   end
@@ -116,7 +118,7 @@ module cpe_prefetch (
       at_least  <= at_least_next;
       held      <= held_next;
       head      <= head_next;
-      tail      <= wrap(5'(tail) + 5'(read_arriving));
+      tail      <= wrap(6'(tail) + 6'(read_arriving));
     end
   end
 
@@ -131,7 +133,7 @@ module cpe_prefetch (
     logic        entry_clk;
     logic [31:0] entry_word;
 
-    assign entry_load = read_arriving && (tail == 4'(entry));
+    assign entry_load = read_arriving && (tail == 5'(entry));
 
     cpe_clock_gate u_gate (
       .clk         (clk),
@@ -152,22 +154,21 @@ module cpe_prefetch (
   // word in its column is one row further on. The store also keeps the
   // front's words until later arrivals overwrite them. A word four or more
   // places behind the head is never overwritten, because the buffer holds at
-  // most 16 words.
+  // most 24 words.
   logic [3:0][31:0] column_word;
 
   for (genvar column = 0; column < 4; column++) begin : g_column
-    logic [2:0] row_step;
-    logic [1:0] row;
+    logic [3:0] row_step;
+    logic [2:0] row;
 
-    assign row_step = 3'(head[3:2]) + 3'd1 + 3'(column < int'(head[1:0]));
-    assign row      = (row_step >= 3'd3) ? 2'(row_step - 3'd3) : row_step[1:0];
+    assign row_step = 4'(head[4:2]) + 4'd1 + 4'(column < int'(head[1:0]));
+    assign row      = (row_step >= 4'(ROWS)) ? 3'(row_step - 4'(ROWS)) : row_step[2:0];
 
     always_comb begin
-      case (row)
-        2'd0:    column_word[column] = store[column];
-        2'd1:    column_word[column] = store[column + 4];
-        default: column_word[column] = store[column + 8];
-      endcase
+      column_word[column] = store[column];
+      for (int index = 1; index < ROWS; index++)
+        if (row == 3'(index))
+          column_word[column] = store[column + 4 * index];
     end
   end
 
@@ -177,9 +178,9 @@ module cpe_prefetch (
   // the next word of its column, from the store or the arriving word. That
   // word does not depend on the take, so the late take only enables the load.
   logic [3:0][31:0] front;
-  logic [4:0]       stored_words;
+  logic [5:0]       stored_words;
 
-  assign stored_words = available - 5'(read_arriving);
+  assign stored_words = available - 6'(read_arriving);
 
   for (genvar column = 0; column < 4; column++) begin : g_front
     logic [1:0]  position;
@@ -189,9 +190,9 @@ module cpe_prefetch (
     logic [31:0] column_next;
 
     assign position      = 2'(column) - head[1:0];
-    assign from_arriving = (stored_words == 5'(position)) || (stored_words == 5'(position) + 5'd4);
+    assign from_arriving = (stored_words == 6'(position)) || (stored_words == 6'(position) + 6'd4);
     assign column_next   = from_arriving ? read_data : column_word[column];
-    assign column_load   = (take > 3'(position)) || (read_arriving && (stored_words == 5'(position)));
+    assign column_load   = (take > 3'(position)) || (read_arriving && (stored_words == 6'(position)));
 
     cpe_clock_gate u_gate (
       .clk         (clk),
@@ -247,24 +248,24 @@ module cpe_prefetch (
 
   take_within_available: assert property (
     @(posedge clk) disable iff (!rst_n)
-    5'(take) <= available)
+    6'(take) <= available)
     else $error("take %0d with %0d words available", take, available);
 
   at_least_matches: assert property (
     @(posedge clk) disable iff (!rst_n)
-    at_least == {available > 5'd3, available > 5'd2, available > 5'd1, available > 5'd0})
+    at_least == {available > 6'd3, available > 6'd2, available > 6'd1, available > 6'd0})
     else $error("thermometer %b with %0d words available", at_least, available);
 
   held_matches: assert property (
     @(posedge clk) disable iff (!rst_n)
-    held == {stored_words > 5'd3, stored_words > 5'd2, stored_words > 5'd1, stored_words > 5'd0})
+    held == {stored_words > 6'd3, stored_words > 6'd2, stored_words > 6'd1, stored_words > 6'd0})
     else $error("stored thermometer %b with %0d words stored", held, stored_words);
 
   // Reference queue of the stored words, oldest first
-  logic [31:0] expected [16];
+  logic [31:0] expected [WORDS];
 
   always_ff @(posedge clk) begin
-    for (int place = 0; place < 16; place++) begin
+    for (int place = 0; place < WORDS; place++) begin
       if (place + int'(take) < int'(stored_words))
         expected[place] <= expected[place + int'(take)];
       else
@@ -275,14 +276,14 @@ module cpe_prefetch (
   for (genvar position = 0; position < 4; position++) begin : g_word_check
     word_matches_queue: assert property (
       @(posedge clk) disable iff (!rst_n)
-      (5'(position) < stored_words) |-> (words[position] == expected[position]))
+      (6'(position) < stored_words) |-> (words[position] == expected[position]))
       else $error("word %0d is %h, expected %h", position, words[position], expected[position]);
   end
 
-  for (genvar position = 4; position < 16; position++) begin : g_store_check
+  for (genvar position = 4; position < WORDS; position++) begin : g_store_check
     store_matches_queue: assert property (
       @(posedge clk) disable iff (!rst_n)
-      (5'(position) < stored_words) |-> (store[(int'(head) + position) % DEPTH] == expected[position]))
+      (6'(position) < stored_words) |-> (store[(int'(head) + position) % DEPTH] == expected[position]))
       else $error("stored word %0d is %h, expected %h", position,
                   store[(int'(head) + position) % DEPTH], expected[position]);
   end
@@ -294,7 +295,7 @@ module cpe_prefetch (
 
   buffer_bounded: assert property (
     @(posedge clk) disable iff (!rst_n)
-    (reserved <= 5'd16) && (available <= reserved) && (head < 4'(DEPTH)) && (tail < 4'(DEPTH)))
+    (reserved <= 6'(WORDS)) && (available <= reserved) && (head < 5'(DEPTH)) && (tail < 5'(DEPTH)))
     else $error("buffer count out of range");
 `endif
 
