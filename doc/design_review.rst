@@ -276,12 +276,14 @@ run named ``test=...`` is a run of the top-level testbench.
        every bench run.
    * - T2
      - A core reset while the lanes stand more than 32,767 tags apart: the
-       lanes' first words are ordered only modulo 2^16, and an event can
-       leave twice.
+       lanes' first words are ordered only modulo 2^16.
      - medium
-     - The interface states that the streams' first tags after a core reset
-       must lie within 32,767 of each other, and the specification names
-       the tie-break when new tags order in a circle.
+     - None needed. After the reset the slot rules and the span limit decide
+       as at any other time, so a lane whose words lie before the open
+       events has them counted as stale and the open events wait for it
+       (specification, Span of the open events, which also names the
+       tie-break when new tags order in a circle). No case was shown in
+       which an event leaves twice or out of order.
      - None.
    * - T3
      - Rule 4 and "later than every open tag" contradict the tag order

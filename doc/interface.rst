@@ -187,9 +187,10 @@ Reset                          Ports
                                frames. Registers, counters and tables keep their values.
 ``core_rst_n`` rises           ``cluN_ready`` rises within four ``core_clk`` cycles. The first
                                word after the reset is taken with any tag, and the first event
-                               starts with ``hit_first``. Events leave once each and in tag
-                               order only if the four streams' first tags after the reset lie
-                               within 32,767 of each other.
+                               starts with ``hit_first``. The slot rules and the span limit
+                               then decide as at any other time. A lane's words that lie
+                               before the open events are stale, and an event stays open until
+                               every lane has closed it.
 ``ring_rst_n`` low             ``ring_out_valid`` falls at once and stays low. Bytes arriving
                                during the reset are lost. An access already handed to the core
                                may complete. Registers, counters and tables keep their values.

@@ -279,9 +279,10 @@ leaves flagged as missing lanes 0 to 2.
 
 After a core reset each lane's first word is taken whatever its tag (rule 2),
 and the first words of different lanes are ordered only by the modulo
-compare. Sources whose first tags after a core reset lie more than 32,767
-apart can therefore see events repeated or out of order until the lanes
-meet again. When three or more new tags at the tail order in a circle, the
+compare. From there the slot rules and the span limit decide as at any other
+time. A lane's words that lie before the open events are stale, and an event
+stays open until every lane has closed it, so the first tags may lie any
+distance apart. When three or more new tags at the tail order in a circle, the
 lowest lane opens alone.
 
 A lane that skips tags and runs ahead can open a later event before the other
