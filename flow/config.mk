@@ -60,6 +60,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # placed slack, against -2.1 ns at 20%; detailed placement legalizes the rest.
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/blockages_lift.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/regions_release.tcl
 

@@ -1,6 +1,11 @@
-# After global placement: blockages back, then scan chains
+# After global placement: held nets released, blockages back, then scan chains
 
 set top [ord::get_db_block]
+foreach name $::held_nets {
+    [$top findNet $name] setDoNotTouch 0
+}
+puts "placement: [llength $::held_nets] held nets released"
+
 set property [odb::dbStringProperty_find $top lifted_blockages]
 if {$property eq "NULL"} { error "blockages: nothing to restore" }
 foreach box [$property getValue] {
