@@ -933,6 +933,7 @@ module colyton_cpe_tb;
 
   int idle_output_cycles = 0;
   int last_progress_cycle = 0;
+  int last_beat_cycle = 0;
 
   // Directed runs record what leaves
   bit record_output = 1'b0;
@@ -1061,6 +1062,7 @@ module colyton_cpe_tb;
     previous_flags = hit_flags;
     if (hit_valid === 1'b1 && hit_ready) begin
       check_beat();
+      last_beat_cycle = cycle;
       idle_output_cycles = 0;
       last_progress_cycle = cycle;
     end else begin

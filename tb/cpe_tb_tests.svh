@@ -144,8 +144,7 @@
     wait_drained(2000);
 
     first = workload_first();
-    last = first + workload_cycles() - 1;
-    rate = stream_rate(first, last);
+    last = last_beat_cycle;
     total = 0;
     busiest = 0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -157,9 +156,10 @@
     if (total != load_words()) begin
       fail($sformatf("loads: %0d words taken, %0d queued", total, load_words()));
     end
+    rate = real'(total) / real'(last - first + 1);
     allowance = real'(total) / real'(loads_cycles());
     $display("FIGURE loads_words_per_cycle %0.3f", rate);
-    note($sformatf("loads: %0d words over cycles %0d to %0d, %0.3f words a cycle, allowed %0.3f (ratio %0.3f)",
+    note($sformatf("loads: %0d words, first word in cycle %0d, last beat in cycle %0d, %0.3f words a cycle, allowed %0.3f (ratio %0.3f)",
                    total, first, last, rate, allowance, rate / allowance));
     note($sformatf("loads: busiest lane %0d words, bound %0.3f words a cycle", busiest, real'(total) / real'(busiest)));
     if (rate < 0.98 * allowance) begin
@@ -177,9 +177,10 @@
     return words;
   endfunction
 
-  // Cycles from the first word to the last for the queued loads with SLOTS slots. The model is
-  // optimistic because it takes the output port and the prefetch readers as never limiting. It does
-  // not credit the few words that a skid buffer takes while its lane waits in S2 for a slot.
+  // Cycles from the first word to the last beat for the queued loads with SLOTS slots. The model
+  // takes the output port and the prefetch readers as never limiting, but it does not credit the
+  // few words that a skid buffer takes while its lane waits in S2 for a slot, so a run can come
+  // out slightly above it.
   function automatic int loads_cycles();
     int events;
     int lane_next [4];
@@ -187,12 +188,10 @@
     int marker;
     int beats;
     int hits;
-    int last_word;
     int last_beat [$];
     int opens;
     events = load_counts.size() / 4;
     lane_next = '{0, 0, 0, 0};
-    last_word = 0;
     for (int number = 0; number < events; number++) begin
       opens = number < SLOTS ? 0 : last_beat[number - SLOTS] + 1;
       complete = 0;
@@ -205,9 +204,6 @@
           complete = marker;
         end
       end
-      if (complete > last_word) begin
-        last_word = complete;
-      end
 
       beats = hits == 0 ? 1 : (hits + 3) / 4;
       if (number == 0 || complete + LATENCY_CYCLES > last_beat[number - 1] + beats) begin
@@ -216,7 +212,7 @@
         last_beat.push_back(last_beat[number - 1] + beats);
       end
     end
-    return last_word + 1;
+    return last_beat[events - 1] + 1;
   endfunction
 
   // Random hit_ready and source gaps
