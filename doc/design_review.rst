@@ -6,7 +6,8 @@ cases through it. The first review found R1 to R10 and the second S1 to S6.
 After the first full pass the latency argument was reviewed (L1 to L10) and
 the clock structure (C1 onwards), and after the latency hold was removed
 the slot table's tag order (T1 to T6), each from the requirements and the
-specification alone.
+specification alone. B1 was found by measurement, and its fix, 24-word
+prefetch buffers, was reviewed from the specification and the RTL (B2 to B5).
 Each case below held for the plan as it then stood. The fix is part of the
 specification, and the last column names the test or run that covers it. A
 run named ``test=...`` is a run of the top-level testbench.
@@ -96,7 +97,8 @@ run named ``test=...`` is a run of the top-level testbench.
      - One read per bank per cycle and eight prefetched words give 3.0 words
        a cycle with lane counts 20, 4, 4, 4.
      - high
-     - Prefetch buffers of 16 words, and the workload run at that imbalance.
+     - Prefetch buffers of 16 words, and the workload run at that imbalance
+       (24 words since B1).
      - ``test=workload``.
    * - S2
      - A lagging lane's markers complete events behind a large buffered event,
@@ -310,3 +312,37 @@ run named ``test=...`` is a run of the top-level testbench.
      - The walk compares with the newest tag again, one slot a cycle
        (T1).
      - ``test=slots``.
+   * - B1
+     - With 0 to 16 clusters a lane in each event, drawn independently, a
+       reader stops with a full 16-word buffer while the merger serves other
+       lanes, and later events leave one hit a beat: 3.72 to 3.76 words a
+       cycle at 12 slots, where the loads and the slots allow 3.85 to 3.92.
+     - high
+     - Prefetch buffers of 24 words (run W1).
+     - ``test=independent`` (``test_loads``, 1,200 events, at least 98% of
+       the allowance), at 12, 16 and 32 slots.
+   * - B2
+     - ``test_loads`` measured up to the last accepted word, so a queue of
+       beats left at the end of the run went unseen, and a 20-word buffer
+       passed.
+     - medium
+     - The rate is taken from the first word to the last beat, against the
+       model's last beat.
+     - ``test_loads``.
+   * - B3
+     - The sizing figures in the specification held for one seed only.
+     - low
+     - Figures for seeds 1 to 4 at 12 and 32 slots.
+     - ``test_loads`` with ``+seed=1`` to ``4``, run by hand (CI runs seed 1).
+   * - B4
+     - The Latency table gave the figures of the 16-word buffers.
+     - low
+     - Measured again at 24 words.
+     - Every bench run's ``marker_to_hit_cycles``.
+   * - B5
+     - The allowance of ``test_loads`` was called an upper bound, but a run
+       can exceed it slightly, because a skid buffer takes words while its
+       lane waits for a slot.
+     - low
+     - Comment corrected.
+     - None.

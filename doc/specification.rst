@@ -27,7 +27,7 @@ Instance               Module                       Copies  Contents
 ``u_bank0..3``         ``cpe_bank_sram``            4       RM_IHPSG13_2P_512x32_c2_bm_bist, port A writes,
                                                             port B reads
 ``u_slots``            ``cpe_slot_table``           1       ``SLOTS`` open events, one-cycle match for four lanes
-``u_prefetch0..3``     ``cpe_prefetch``             4       port B reader and 16-word prefetch buffer
+``u_prefetch0..3``     ``cpe_prefetch``             4       port B reader and 24-word prefetch buffer
 ``u_merger``           ``cpe_merger``               1       head event tracking, beat packing, output skid buffer
 ``u_config``           ``cpe_config``               1       core registers, counters, table access, core side of
                                                             the ring handshake
@@ -337,7 +337,8 @@ guaranteed.
 The testbench measures every event whose interval from the word that closed
 it last (a marker, or the word whose tag implied one) to its first beat saw
 ``hit_ready`` high, lists each miss and reports the worst as
-``marker_to_hit_cycles``. With ``SLOTS`` = 12 the runs over 14 cycles are:
+``marker_to_hit_cycles``. With ``SLOTS`` = 12 the runs over 14 cycles are
+(bench of commit 98a7c17):
 
 ====================================================================  ======  ======
 Run or case                                                           Worst   Misses
@@ -346,27 +347,30 @@ Run or case                                                           Worst   Mi
 behind the hits queued while it was low
 ``test=directed``, ``tag_span``: B+60000 waits for the span of        264
 the open events while lane 3 lags
-``test=random +seed=2``                                               77      3
+``test=independent``, ``test_loads``: complete events queue for the   67      628
+output while the lanes run at the rate that the slots allow
+``test=random +seed=2``                                               61      3
+``test=random +seed=1``                                               42      3
 ``test=directed``, ``latency_lag_marker``: a lane returns with the    37
 marker of the twelfth held event first
-``test=directed``, ``latency_format_errors``: a lagging lane's        36
+``test=directed``, ``latency_format_errors``: a lagging lane's        35
 markers followed by format errors carrying the same tag
-``test=directed``, ``latency_backlog``: lanes close together behind   33
+``test=slots``: events held for a lagging lane, closed by its         35      9
+implied marker, then the lagging lane of ``test_lag``
+``test=directed``, ``latency_backlog``: lanes close together behind   25
 a backlog
 ``test=directed``, ``case4_slots_full``                               18
-``test=slots``: events held for a lagging lane, closed by its         36      9
-implied marker, then the lagging lane of ``test_lag``
-``test=random +seed=1``                                               33      3
-``test=independent``: independent counts per lane                     25      9
-``test=backpressure``: a workload with ``hit_ready`` low for one      15      1
-cycle (``test_disturb``)
 ====================================================================  ======  ======
 
-The directed run has 31 misses in all. The rotated workload stays at 13
-cycles, and the error and reset runs within 13. With 16 and 32 slots the
-slots run reaches 36 and 46 cycles, the random runs up to 78 and 66, and
-the others give the same worst figures. Every run passes its functional
-checks at 12, 16 and 32 slots (``make bench-slots``).
+The directed run has 31 misses in all, and the bench 676. In ``test_loads``
+the lanes bring words about as fast as the output sends beats, so complete
+events queue for the output until every slot is held, and a lane then waits
+for a slot. The rotated workload
+stays at 13 cycles, the backpressure run at 14, and the error and reset runs
+within 13. With 16 slots the independent run reaches 91 cycles (759
+misses), the slots run 35 and the random runs 62. With 32 slots they reach
+148 (1,106 misses), 46 and 39. Every run passes its functional checks at 12,
+16 and 32 slots (``make bench-slots``).
 
 Why the bound cannot hold at 4.0 words a cycle
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -401,18 +405,28 @@ below the committed pointer, so it never reads an entry before or while it is
 written. The kit SRAM has no collision handling, so this rule is the only
 protection, and the testbench asserts it.
 
-Each prefetch buffer holds 16 words and reads ahead across event boundaries.
-Sixteen words keep the rate at four words a cycle with one lane carrying 20
-of an event's 32 hits: when such an event becomes the head, its busy lane
-has up to 16 hits waiting, and the other four arrive from the bank while the
-first beats leave.
+Each prefetch buffer holds 24 words and reads ahead across event boundaries. A
+reader takes one word a cycle from its bank, while the merger can take four a
+cycle from one lane, so the buffers carry the difference. While the merger
+serves the head event from other lanes, a lane's buffer fills with hits of
+later events, and a full buffer stops its reader although the bank holds more.
+When those events become the head, their hits then come one a cycle and leave
+in beats of one hit. The buffers are sized so that the readers keep up when
+the lanes' loads vary from event to event. With 0 to 16 clusters a lane in
+each event (``test_loads``, seeds 1 to 4), 24 words give 98.8 to 99.6% of the
+rate that the loads and the slots allow at 12 slots (3.820 to 3.871 words a
+cycle) and 98.7 to 100% at 32, where 16 words gave 96.0% (seed 1, 12 slots).
+Twenty words still let the output set the rate at 32 slots, and 32 words
+gave about the rate of 24 with a shorter queue, for about 80,000 um2 more
+synthesized area over the four readers (run W1). The rotated workload, with
+one lane carrying 20 of an event's 32 hits, needs 16.
 
-The 16 words are a store of 12 entries, written in arrival order (entry n in
+The 24 words are a store of 20 entries, written in arrival order (entry n in
 row n / 4 and column n mod 4), and a front of one register per column that
 holds the column's oldest word. When the merger takes a front word, its
 register loads the next word of the column, one row further on in the store,
 or the word arriving from the bank. A word four or more places behind the
-oldest is never overwritten, because the buffer never holds more than 16
+oldest is never overwritten, because the buffer never holds more than 24
 words, so that next word is always in the store. The loaded word does not
 depend on the merger's take, which arrives late in the cycle, so the take
 only enables the four loads. The merger sees the front in age order through
@@ -461,8 +475,10 @@ prefetch reader passes a word that arrives from the bank straight to the
 merger when fewer than four words are stored, so a hit written in S6 in cycle
 c can leave the buffer in cycle c+4.
 
-The output can send four hits a cycle, more than the streams can bring, so
-the output does not limit the rate.
+The output can send four hits a cycle, more than the streams bring on
+average. With the buffers above it does not limit the rate on the bench's
+varying loads either, although complete events can queue for it for a while
+(see Latency).
 
 Configuration ring
 ------------------
@@ -860,7 +876,7 @@ Lane back end to bank and prefetch: ``bank_write``, ``bank_address[8:0]``,
 registered after the write. The prefetch reader returns ``bank_free`` for one
 cycle per word read out, which gives the lane's bank space back.
 
-Prefetch to merger: ``words_available[4:0]`` (0 to 16), the same count as a
+Prefetch to merger: ``words_available[5:0]`` (0 to 24), the same count as a
 thermometer of its first four values (``words_at_least[3:0]``), and the oldest
 four words; the merger answers with ``take[2:0]`` (0 to 4), the words it removes at
 the next edge.
@@ -903,8 +919,10 @@ Units
 The units at ``SLOTS`` = 16, each synthesized on its own, with the prefetch
 reader as it was before its registered front (study S2). The reader with the
 front synthesizes to 2,313 cells on its own, and the block to 41,967 cells
-(672,477 um2) against 42,728 (672,825 um2) before it. The tables below have
-not been made again since.
+(672,477 um2) against 42,728 (672,825 um2) before it. With 24 words the
+reader synthesizes to 61,533 um2 and 824 flops on its own, against 43,504
+um2 and 564 flops with 16 (run W1). The tables below have not been made
+again since.
 
 ==================  ===================  ======  ======  ==========  =====  ===========  ==========
 Unit                Module               Copies  Cells   Area (um2)  Flops  Cells, all   Area, all

@@ -35,6 +35,26 @@ times, and one offset is learnt from the first table run. Run after
 ``test_backpressure`` in the same simulation, the writes did not land on
 their cycles, so ``test_disturb`` runs first.
 
+Rate with varying loads
+-----------------------
+
+``test_loads`` runs at the start of the independent run
+(``test=independent``). It sends 1,200 events with consecutive tags, each
+lane carrying 0 to 16 clusters in each event (drawn independently) and then
+its marker, with every source offering a word each cycle and ``hit_ready``
+high. The rate is the number of words over the cycles from the first word
+taken to the last beat sent (``loads_words_per_cycle``). It must be at least
+98% of an allowance that the test computes from the same loads. In that
+model each lane takes a word a cycle, and an event can open only when a
+slot is free. An event's last beat leaves 11 cycles after its last word, or
+later when the previous event's beats (one a cycle, up to four hits each)
+are still leaving, and its slot frees in the next cycle. The allowance takes the output and the
+readers as never limiting, so a shortfall shows where either does. It does
+not credit the words that a skid buffer takes while its lane waits for a
+slot, so a run can come out slightly above it. With 16-word prefetch
+buffers the test gives 3.706 words a cycle against 3.859 (seed 1, 12 slots)
+and fails.
+
 Directed cases
 --------------
 

@@ -228,6 +228,10 @@ CI14   commit 7cb0058 (CI)             global place   --         --         --  
 CI15   commit c372b95 (CI)             global place   --         --         --       --         --    every CI step passed
 CI16   commit ee09343 (CI)             global place   --         --         --       --         --    every CI step passed
 CI17   commit 394a089 (CI)             global place   --         --         --       --         --    every CI step passed
+CI18   commit ffa303e (CI)             global place   --         --         --       --         --    every CI step passed
+CI19   commit 852e6d8 (CI)             global place   --         --         --       --         --    every CI step passed
+CI20   commit 55199d8 (CI)             global place   --         --         --       --         --    stopped (RSZ-2008 in timing-driven
+                                                                                                      global placement)
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
