@@ -3,10 +3,10 @@
 # Pin access crowds Metal2 and Metal3, so they keep more capacity in reserve for the detailed
 # router, and the upper layers less. The channels are full of prefetch buffers, and their
 # horizontal tracks beside the SRAM rows overflowed after the repairs at global route with 40% of
-# Metal3 and 15% of Metal5 in reserve, so those two keep 30% and 5%.
+# Metal3 and 15% of Metal4 and Metal5 in reserve.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05
 
 # Clock trunks stay on Metal4 and Metal5.
