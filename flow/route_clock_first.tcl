@@ -228,6 +228,35 @@ proc violations {} {
     return $count
 }
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+# Where the router could not keep out of a strip between two windows, the strip is removed, so
+# the two windows become one, and the trunks are routed again. In R16 one trunk net crossed the
+# strip between the input and output pins of its own clock buffer, 0.675 um apart.
+set channel [open $drc_report]
+set crossed {}
+foreach {match x0 y0 x1 y1 name} [regexp -all -inline -line \
+        {^\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} [read $channel]] {
+    set layer [$tech findLayer $name]
+    foreach obstruction $obstructions {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne $layer || min([$box getDX], [$box getDY]) > $strip} continue
+        if {[$box xMin] > round($x1 * $dbu) || [$box xMax] < round($x0 * $dbu) ||
+            [$box yMin] > round($y1 * $dbu) || [$box yMax] < round($y0 * $dbu)} continue
+        if {$obstruction ni $crossed} { lappend crossed $obstruction }
+    }
+}
+close $channel
+if {[llength $crossed]} {
+    foreach obstruction $crossed {
+        odb::dbObstruction_destroy $obstruction
+        set obstructions [lsearch -all -inline -not -exact $obstructions $obstruction]
+    }
+    foreach net $trunks {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "route_clock_first: [llength $crossed] strips crossed by the router removed, trunks routed again"
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas
