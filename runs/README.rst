@@ -227,11 +227,25 @@ CI13   commit 6217e73 (CI)             global place   --         --         --  
 CI14   commit 7cb0058 (CI)             global place   --         --         --       --         --    every CI step passed
 CI15   commit c372b95 (CI)             global place   --         --         --       --         --    every CI step passed
 CI16   commit ee09343 (CI)             global place   --         --         --       --         --    every CI step passed
+W1     prefetch depth 16 to 32 words   bench only     --         --         --       --         --    24 words taken (unlanded copies)
+R16a   make signoff of 98a7c17         global place   --         --         --       --         --    stopped (RSZ-2008 on a merger
+                                                                                                      net of 128 loads)
+R16b   commit c14b237, merger nets     global route   -0.284     --         +0.080   3 gcells   --    62,053 placed, 56.7%; placed
+       held from the placer's repair                                                                  -4.098; stopped (GRT-0232)
+R16c   commit c4aabd9, Metal3 30%      global route   --         --         --       3 gcells   --    stopped (GRT-0116)
+R16d   commit b0071df, Metal5 5%       global route   --         --         --       0          --    stopped (RSZ-0074 in the repair)
+R16e   commit 2b654df, Metal3 25%,     trunk routing  +0.004     --         +0.100   0          1     short through a strip between
+       Metal4 10%                                                                                     trunk windows
+R16    commit 85011d2, trunk crossing  detail route   +0.004     --         +0.100   0          --    detailed routing unfinished at
+       of the obstructions listed                                                                     this commit (8,303 violations
+                                                                                                      after its third iteration)
 CI17   commit 394a089 (CI)             global place   --         --         --       --         --    every CI step passed
 CI18   commit ffa303e (CI)             global place   --         --         --       --         --    every CI step passed
 CI19   commit 852e6d8 (CI)             global place   --         --         --       --         --    every CI step passed
 CI20   commit 55199d8 (CI)             global place   --         --         --       --         --    stopped (RSZ-2008 in timing-driven
                                                                                                       global placement)
+CI21   commit c79f9b8 (CI)             global place   --         --         --       --         --    every CI step passed; utilization
+                                                                                                      54.20% open
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
@@ -254,8 +268,8 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``e11_fixed_clock_wires.rst``, ``r11_r12_clean_checkout.rst``,
 ``ct7_clock_first_routing.rst``, ``r13_clock_first_signoff.rst``,
 ``ct8_separate_windows.rst``, ``r14_eco_on_clock_first.rst``,
-``r15_latency_and_tag_span.rst``, and
-the studies
+``r15_latency_and_tag_span.rst``, ``r16_prefetch_depth.rst``, and
+the studies ``w1_prefetch_depth.rst`` (bench runs of four buffer depths),
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``
 (the registered front that is in the RTL) and ``s3_slot_paths.rst`` (the
@@ -320,3 +334,9 @@ RTL changes after the freeze:
   apart from two runs whose stimulus follows the access timing, and the
   mutants are 29 of 30 and 20 of 20 as before. It was placed (RC2) but not
   routed before it landed.
+- Prefetch buffers of 24 words in place of 16 (commit 98a7c17, run W1).
+  Reason: with 0 to 16 clusters a lane in each event the output set the rate
+  at 3.72 to 3.76 words a cycle at 12 slots, below what the loads and the
+  slots allow, and ``test_loads`` fails on the 16-word RTL (3.706 against
+  3.859 words a cycle). The bench passes at 12, 16 and 32 slots, and the
+  change was taken through the flow in run R16.

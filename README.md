@@ -9,57 +9,55 @@ puts the hits back in event order, and a merger sends up to four hits a cycle
 on a 128-bit port. The block runs at 120 MHz on IHP SG13G2 with eight kit SRAMs
 and is configured over the chip's register ring at 20 MHz.
 
-![Routed block (run R15, the ECO's layout): SRAM rows with the lane back ends and prefetch buffers in the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_routed.png)
+![Placed block (run R16, `make place-report`): SRAM rows with the lane back ends and prefetch buffers filling the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_placed.png)
 
-The block is **not signed off**. Run R15 took a clean checkout of commit
-8022a8f through `make signoff` (`runs/r15_latency_and_tag_span.rst`). Its RTL
-differs from release 1.3 in two places. The latency hold is removed, so a
-lane that falls behind catches up and the block returns to four words a
-cycle after a lost cycle. A new slot opens only within half the tag space of
-the newest event that has left, so events leave once and in order however
-far apart the streams' tags lie (specification, Span of the open events).
-The flow reached GDS in one hour, and the ECO stage repaired setup from
--0.401 ns at 32 endpoints to +0.005 ns and 310 slew pins to none in three
-passes. The sign-off command, run with `--record` on the ECO's layout, gave
-SIGNOFF OPEN: 27 groups passed, goals open on the latency bound (317 cycles
-against 14), and lock, frozen, rebuilt, levels, faults and record not
-applicable (the clone had no lock folder beside it). `make signoff` failed
-only on `check-clock`, for the trunk layers, and built the hand-off views
-(31, none missing), whose abstract self-test passed.
+The block is **not signed off**. The present RTL (commit 98a7c17) holds 24
+words in each prefetch buffer, where R15's held 16, so a lane's reader keeps
+reading while the merger serves the other lanes. With the lanes' loads
+varying from event to event the output then no longer sets the rate: 3.845
+words a cycle against the 3.859 that the loads and 12 slots allow, where 16
+words gave 3.706 (specification, Banks, prefetch and merger; run W1).
 
-Open items stand in `signoff/pending`. The latency bound is not guaranteed
-for every stream at 4.0 words a cycle, and without a hold the bench's worst
-case is 317 cycles, after `hit_ready` was low. The clock trunk wire below
-Metal4 is 45.5 um on 12 nets in R15, at most 6.8 um on one net, and no
-other shape lies within 0.42 um of the double-width trunks,
-so `make signoff` fails on `check-clock`. The route stage routes the clock
-trunks first, on their own, with Metal2 and Metal3 closed beyond 1.0 um of
-their pins and the windows of different nets kept apart
-(`flow/route_clock_first.tcl`), and holds them while the other nets are
-routed. `make signoff` signs off the ECO's layout by default;
-`SIGNOFF_VARIANT=base` signs off the flow's database.
+Run R16 takes this RTL through the flow from a clean checkout
+(`runs/r16_prefetch_depth.rst`). The larger buffers fill the channels' rows
+to 71% (57% in R15) and needed three flow changes: the merger's nets of more
+than eight loads are held out of the placer's timing repair, whose
+rebuffering stopped on them (RSZ-2008); global routing keeps less of Metal3
+to Metal5 in reserve; and the trunk routing lists, rather than fails on, a
+crossing of its own temporary obstructions by one trunk net. R16 reached global and trunk routing (commit 85011d2, the flow's estimate on the global routes +0.004 ns setup and +0.100 ns hold). Its detailed routing, ECO and sign-off had not finished when this commit was made, so the block's routed figures below are still R15's.
 
-Release 1.3 (run R12) is the layout of the RTL before these changes. No
-hand-off of the present RTL has been released. Every figure in the table
-below comes from R15 unless the row says otherwise. The bench rows come from
-`make ci` at commit 394a089 (run CI17), whose testbench adds the rate tests
-and the directed case of these changes to the one that R15's sign-off run
-read, and the gate-level row from the same testbench on R15's layout.
+Open items stand in `signoff/pending`. The starting utilization is 54.2%
+against 52% within one point, since the buffers grew after the outline was
+fixed. The latency bound is not guaranteed for every stream at 4.0 words a
+cycle, and the bench's worst case is 317 cycles, after `hit_ready` was low;
+with varying loads complete events queue for the output while every slot is
+held (67 cycles at 12 slots). The clock trunk wire below Metal4 was 45.5 um
+on 12 nets in R15, at most 6.8 um on one net, so `make signoff` fails on
+`check-clock`. The route stage routes the clock trunks first, on their own,
+with Metal2 and Metal3 closed beyond 1.0 um of their pins and the windows of
+different nets kept apart (`flow/route_clock_first.tcl`), and holds them
+while the other nets are routed. `make signoff` signs off the ECO's layout
+by default; `SIGNOFF_VARIANT=base` signs off the flow's database.
+
+Release 1.3 (run R12) is the layout of the RTL before the latency hold was
+removed. No hand-off of the present RTL has been released. Rows marked R15 come from R15's layout, whose prefetch buffers hold 16 words, and rows marked R16 from R16's flow stages. The
+bench rows come from `make ci` at commit c79f9b8 (run CI21).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | CI17, bench `test=workload` |
-| Rate after a lagging lane, and after one lost cycle | 4.0 words a cycle (sustained rate) | 4.0 after 30 events with one lane at four times the load, for each lane; 4.0 after each of 121 one-cycle disturbances of the workload (table write, `hit_ready` low, idle source), at 12 and 32 slots | CI17, bench `test_lag`, `test_disturb`; `make bench-slots` |
-| Rate with independent lane counts | reported | 4.0 | CI17, bench `test=independent` |
-| Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: 58 events over 14 in the bench, worst 317 after `hit_ready` was low, 264 in `tag_span`, 37 in the other directed cases | CI17, bench, every event measured |
-| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items | CI17, `signoff` bench; `signoff` gatesim on R15's ECO layout with the testbench of 394a089 |
-| Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | CI17, `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: the reset of `u_config.decode`, which no check drawn from the specification can catch) | CI17, `signoff` mutants |
-| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 45,117 after synthesis, 56,124 after placement, before the clock tree, padding, hold and repair buffers and diodes; the ECO added 72 cells and resized 90 | R15 flow stages and ECO |
-| Starting utilization | 52% | 52% set in the floorplan; the flow reports 50.5% design utilization after detailed placement (release 1.3: 53.9% of the core less the keep-out, by the floorplan check) | R15 flow stages; R8 |
-| Routed setup slack, slow corner, aged | 0 | +0.005 ns in `func` (worst path `u_prefetch0` to the merger's output data), +6.586 ns in `shift`; no failing endpoint (the flow's database: -0.401 ns at 32, own extraction) | R15, `signoff` slack |
+| Sustained rate, rotated 20, 4, 4, 4 workload | at least 4.0 words a cycle | 4.0 | CI21, bench `test=workload` |
+| Rate after a lagging lane, and after one lost cycle | 4.0 words a cycle (sustained rate) | 4.0 after 30 events with one lane at four times the load, for each lane; 4.0 after each of 121 one-cycle disturbances of the workload (table write, `hit_ready` low, idle source), at 12 and 32 slots | CI21, bench `test_lag`, `test_disturb`; `make bench-slots` at 98a7c17 |
+| Rate with independent lane counts | reported | 4.0 over the middle of 48 events | CI21, bench `test=independent` |
+| Rate with the lanes' loads varying (0 to 16 clusters a lane in each of 1,200 events, `hit_ready` high) | the sustained rate, as far as the loads and the slots allow (the bench asks at least 98% of that allowance) | 3.845 words a cycle against 3.859 (99.6%) at 12 slots; over seeds 1 to 4, 98.8 to 99.6% at 12 slots and 98.7 to 100% at 32; 16-word buffers: 3.706 (96.0%) | CI21, bench `test_loads`; seeds 2 to 4 and 32 slots run by hand at 369fbfa |
+| Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: 676 events over 14 in the bench, worst 317 after `hit_ready` was low, 264 in `tag_span`, 67 in `test_loads` (628 events), 37 in the other directed cases | CI21, bench, every event measured |
+| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items on R15's layout, whose buffers hold 16 words | CI21, `signoff` bench; `signoff` gatesim on R15's ECO layout with the testbench of 394a089 |
+| Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | CI21, `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: the reset of `u_config.decode`, which no check drawn from the specification can catch) | CI21, `signoff` mutants |
+| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 48,806 after synthesis (with ABC's buffers and ties), 62,053 after placement, before the clock tree, padding, hold and repair buffers and diodes (R15, 16-word buffers: 45,117 and 56,124) | R16 flow stages |
+| Starting utilization | 52% | 54.2% of the core less the keep-out at the floorplan, cells with scan flops and ties and the eight SRAMs (open, `signoff/pending`) | R16, `make check-floorplan` |
+| Routed setup slack, slow corner, aged | 0 | +0.005 ns in `func` (worst path `u_prefetch0` to the merger's output data), +6.586 ns in `shift`; no failing endpoint (the flow's database: -0.401 ns at 32, own extraction); R16: +0.004 ns, hold +0.100 ns, in the flow's estimate on the global routes, not yet measured routed | R15, `signoff` slack; R16 global route |
 | Routed hold slack | 0 | +0.107 ns at fast, +0.293 ns at slow unaged, every mode passes | R15, `signoff` slack |
 | Clock insertion delay | at most 2.7 ns | 2.303 ns (slow, aged), 1.014 ns (fast) | R15, `make check-clock` (func) |
 | Clock skew | at most 0.6 ns | 0.513 ns (slow), 0.222 ns (fast) | R15, `make check-clock` (func) |
