@@ -125,5 +125,5 @@ the flow's own estimates. The new acceptance in the trunk routing was not
 shown to fail on a violation between two nets. The starting utilization of
 54.2% misses the specification's 52% within one point and stands in
 ``signoff/pending``. The hold repair after the tree took 651 buffers against
-R15's 20, mostly on scan inputs (``SCE``) at the fast corner, and the cause
+R15's 20, on scan inputs (``SCE`` and ``SCD``) at the fast corner, and the cause
 was not looked into.
