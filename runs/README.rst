@@ -236,15 +236,17 @@ R16c   commit c4aabd9, Metal3 30%      global route   --         --         --  
 R16d   commit b0071df, Metal5 5%       global route   --         --         --       0          --    stopped (RSZ-0074 in the repair)
 R16e   commit 2b654df, Metal3 25%,     trunk routing  +0.004     --         +0.100   0          1     short through a strip between
        Metal4 10%                                                                                     trunk windows
-R16    commit 85011d2, trunk crossing  detail route   +0.004     --         +0.100   0          --    detailed routing unfinished at
-       of the obstructions listed                                                                     this commit (8,303 violations
-                                                                                                      after its third iteration)
+R16    commit 85011d2, trunk crossing  detail route   +0.004     --         +0.100   0          906   detailed routing unfinished:
+       of the obstructions listed                                                                     906 violations after the ninth
+                                                                                                      optimization iteration
 CI17   commit 394a089 (CI)             global place   --         --         --       --         --    every CI step passed
 CI18   commit ffa303e (CI)             global place   --         --         --       --         --    every CI step passed
 CI19   commit 852e6d8 (CI)             global place   --         --         --       --         --    every CI step passed
 CI20   commit 55199d8 (CI)             global place   --         --         --       --         --    stopped (RSZ-2008 in timing-driven
                                                                                                       global placement)
 CI21   commit c79f9b8 (CI)             global place   --         --         --       --         --    every CI step passed; utilization
+                                                                                                      54.20% open
+CI22   commit 9c73395 (CI)             global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.20% open
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 

@@ -118,9 +118,21 @@ What failed or went unchecked
 -----------------------------
 
 R16's detailed routing was still running when the documents of this change
-were committed (8,303 violations after its third iteration), so the routed
-layout, the ECO, the own checks on the layout and sign-off have not been
-measured for the 24-word RTL. The placed and global-route figures above are
+were committed. It converged slowly, and its iterations lengthened to about
+nine minutes each (R15 routed clean in 23 minutes in all):
+
+::
+
+    [INFO DRT-0199]   Number of violations = 36572.     (first pass)
+    [INFO DRT-0199]   Number of violations = 2724.      (third optimization iteration)
+    [INFO DRT-0199]   Number of violations = 906.       (ninth optimization iteration)
+    Viol/Layer      Metal2 Metal3 Metal4 Metal5
+    Metal Spacing      275     31      5      1
+    Short              432    115     33     14
+
+Where the violations lie was not read. The routed layout, the ECO, the own
+checks on the layout and sign-off have not been measured for the 24-word
+RTL. The placed and global-route figures above are
 the flow's own estimates. The new acceptance in the trunk routing was not
 shown to fail on a violation between two nets. The starting utilization of
 54.2% misses the specification's 52% within one point and stands in

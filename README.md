@@ -24,7 +24,7 @@ to 71% (57% in R15) and needed three flow changes: the merger's nets of more
 than eight loads are held out of the placer's timing repair, whose
 rebuffering stopped on them (RSZ-2008); global routing keeps less of Metal3
 to Metal5 in reserve; and the trunk routing lists, rather than fails on, a
-crossing of its own temporary obstructions by one trunk net. R16 reached global and trunk routing (commit 85011d2, the flow's estimate on the global routes +0.004 ns setup and +0.100 ns hold). Its detailed routing, ECO and sign-off had not finished when this commit was made, so the block's routed figures below are still R15's.
+crossing of its own temporary obstructions by one trunk net. R16 reached detailed routing (commit 85011d2, the flow's estimate on the global routes +0.004 ns setup and +0.100 ns hold). Its detailed routing was converging slowly when this commit was made (906 violations after the ninth optimization iteration, two thirds of them on Metal2), and its ECO and sign-off had not run, so the block's routed figures below are still R15's.
 
 Open items stand in `signoff/pending`. The starting utilization is 54.2%
 against 52% within one point, since the buffers grew after the outline was
@@ -41,7 +41,7 @@ by default; `SIGNOFF_VARIANT=base` signs off the flow's database.
 
 Release 1.3 (run R12) is the layout of the RTL before the latency hold was
 removed. No hand-off of the present RTL has been released. Rows marked R15 come from R15's layout, whose prefetch buffers hold 16 words, and rows marked R16 from R16's flow stages. The
-bench rows come from `make ci` at commit c79f9b8 (run CI21).
+bench rows come from `make ci` at commit c79f9b8 (run CI21); CI22 at 9c73395 gave the same figures.
 
 ## Targets and results
 
