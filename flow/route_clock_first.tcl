@@ -220,15 +220,7 @@ puts "route_clock_first: [llength $windows] pin windows, [llength $rects] obstru
 
 # Trunk routing, with the flow's antenna repair loop
 set drc_report $::env(REPORTS_DIR)/5_1_clock_drc.rpt
-proc violations {} {
-    global drc_report
-    set channel [open $drc_report]
-    set count [llength [regexp -all -inline -line {^violation type} [read $channel]]]
-    close $channel
-    return $count
-}
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas
@@ -236,26 +228,29 @@ while {[check_antennas] && $rounds < 3} {
     incr rounds
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_1_clock_antennas.log]
-set count [violations]
-puts "route_clock_first: trunk routing left $count routing violations; antenna repair rounds $rounds,\
-    antenna violations left $antenna_nets"
+set channel [open $drc_report]
+set report [read $channel]
+close $channel
+set count [llength [regexp -all -inline -line {^violation type} $report]]
 
 # A violation between one trunk net and the obstructions alone is gone once the obstructions are
 # removed below, so it is listed and not failed. Its wire lies outside the net's own window and
 # counts in the trunk layer report if it is on Metal2 or Metal3. In R16 one trunk net crossed the
 # strip between the input and output pins of its own clock buffer, 0.675 um apart, and removing
 # that strip and routing again left the same crossing.
-set channel [open $drc_report]
 set obstruction_only 0
-foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $channel]] {
-    if {[regexp {obstruction:} $sources] && ![regexp {inst:|iterm:|bterm:} $sources] && [llength [regexp -all -inline {net:\S+} $sources]] == 1} {
+foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $report] {
+    if {[regexp {obstruction:} $sources] && ![regexp {inst:|iterm:|bterm:} $sources] &&
+        [llength [regexp -all -inline {net:\S+} $sources]] == 1} {
         incr obstruction_only
         puts "route_clock_first: against the obstructions alone: $sources"
     }
 }
-close $channel
-set count [expr {$count - $obstruction_only}]
-if {$count} { fail "$count routing violations on the trunk nets, see $drc_report" }
+puts "route_clock_first: trunk routing left $count routing violations, $obstruction_only of them against the\
+    obstructions alone; antenna repair rounds $rounds, antenna violations left $antenna_nets"
+if {$count > $obstruction_only} {
+    fail "[expr {$count - $obstruction_only}] routing violations on the trunk nets, see $drc_report"
+}
 if {$antenna_nets} { fail "antenna violations on the trunk nets, see $::env(REPORTS_DIR)/5_1_clock_antennas.log" }
 foreach net $trunks {
     if {[$net getWire] eq "NULL"} { fail "trunk net [$net getName] has no wire" }

@@ -133,8 +133,10 @@ nine minutes each (R15 routed clean in 23 minutes in all):
 Where the violations lie was not read. The routed layout, the ECO, the own
 checks on the layout and sign-off have not been measured for the 24-word
 RTL. The placed and global-route figures above are
-the flow's own estimates. The new acceptance in the trunk routing was not
-shown to fail on a violation between two nets. The starting utilization of
+the flow's own estimates. The trunk routing's new acceptance was run alone
+in tclsh on R16's report, which passed, and on two planted reports, a short
+between two trunk nets and a short against an SRAM's obstruction, which
+both failed. It has no self-test in the Makefile. The starting utilization of
 54.2% misses the specification's 52% within one point and stands in
 ``signoff/pending``. The hold repair after the tree took 651 buffers against
 R15's 20, on scan inputs (``SCE`` and ``SCD``) at the fast corner, and the cause
