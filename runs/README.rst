@@ -236,9 +236,9 @@ R16c   commit c4aabd9, Metal3 30%      global route   --         --         --  
 R16d   commit b0071df, Metal5 5%       global route   --         --         --       0          --    stopped (RSZ-0074 in the repair)
 R16e   commit 2b654df, Metal3 25%,     trunk routing  +0.004     --         +0.100   0          1     short through a strip between
        Metal4 10%                                                                                     trunk windows
-R16    commit 85011d2, trunk crossing  detail route   +0.004     --         +0.100   0          906   detailed routing unfinished:
-       of the obstructions listed                                                                     906 violations after the ninth
-                                                                                                      optimization iteration
+R16    commit 85011d2, trunk crossing  detail route   +0.004     --         +0.100   0          625   stopped by hand at landing
+       of the obstructions listed                                                                     after the tenth optimization
+                                                                                                      iteration
 CI17   commit 394a089 (CI)             global place   --         --         --       --         --    every CI step passed
 CI18   commit ffa303e (CI)             global place   --         --         --       --         --    every CI step passed
 CI19   commit 852e6d8 (CI)             global place   --         --         --       --         --    every CI step passed

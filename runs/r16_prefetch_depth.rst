@@ -117,18 +117,19 @@ written from the committed files afterwards.
 What failed or went unchecked
 -----------------------------
 
-R16's detailed routing was still running when the documents of this change
-were committed. It converged slowly, and its iterations lengthened to about
-nine minutes each (R15 routed clean in 23 minutes in all):
+R16's detailed routing converged slowly, its iterations lengthening to nine
+and then 18 minutes each (R15 routed clean in 23 minutes in all), and it was
+stopped by hand at landing, one hour and 20 minutes in:
 
 ::
 
     [INFO DRT-0199]   Number of violations = 36572.     (first pass)
     [INFO DRT-0199]   Number of violations = 2724.      (third optimization iteration)
     [INFO DRT-0199]   Number of violations = 906.       (ninth optimization iteration)
+    [INFO DRT-0199]   Number of violations = 625.       (tenth optimization iteration)
     Viol/Layer      Metal2 Metal3 Metal4 Metal5
-    Metal Spacing      275     31      5      1
-    Short              432    115     33     14
+    Metal Spacing      231     17      7      1
+    Short              267     59     30     13
 
 Where the violations lie was not read. The routed layout, the ECO, the own
 checks on the layout and sign-off have not been measured for the 24-word

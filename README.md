@@ -24,7 +24,7 @@ to 71% (57% in R15) and needed three flow changes: the merger's nets of more
 than eight loads are held out of the placer's timing repair, whose
 rebuffering stopped on them (RSZ-2008); global routing keeps less of Metal3
 to Metal5 in reserve; and the trunk routing lists, rather than fails on, a
-crossing of its own temporary obstructions by one trunk net. R16 reached detailed routing (commit 85011d2, the flow's estimate on the global routes +0.004 ns setup and +0.100 ns hold). Its detailed routing was converging slowly when this commit was made (906 violations after the ninth optimization iteration, two thirds of them on Metal2), and its ECO and sign-off had not run, so the block's routed figures below are still R15's.
+crossing of its own temporary obstructions by one trunk net. R16 reached detailed routing (commit 85011d2, the flow's estimate on the global routes +0.004 ns setup and +0.100 ns hold). Its detailed routing converged slowly and was stopped by hand at landing (625 violations after the tenth optimization iteration, 498 of them on Metal2), and its ECO and sign-off have not run, so the block's routed figures below are still R15's.
 
 Open items stand in `signoff/pending`. The starting utilization is 54.2%
 against 52% within one point, since the buffers grew after the outline was
