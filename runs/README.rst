@@ -248,6 +248,8 @@ CI21   commit c79f9b8 (CI)             global place   --         --         --  
                                                                                                       54.20% open
 CI22   commit 9c73395 (CI)             global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.20% open
+CI23   commit e2aef00 (CI)             global place   --         --         --       --         --    every CI step passed; utilization
+                                                                                                      54.20% open
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
