@@ -269,13 +269,14 @@ place_pin -pin_name core_clk -layer Metal4 -location [list $clock_x 0.36] -pin_s
 puts [format "core_clk pin at x %.2f on Metal4" $clock_x]
 
 # Placement regions
-# The back end, the prefetch buffer and the SRAM interface registers of each lane go into the
-# half of the channel beside the lane's table and bank pins, lanes 0 and 2 in the lower half,
-# next to the upward pins. The read data capture registers have about 0.15 ns for their wire
-# at the slow corner, so they must stay at the pins. Regions
-# are inclusive, so repair buffers and other cells may still use the space. Each region is one
-# box on the row and site grid, because the detailed placer fails (DPL-0017) on a region of
-# several boxes, which the global placer spreads over their bounding box.
+# The back end and the SRAM interface registers of each lane, and the prefetch buffers of lanes 0
+# and 1, go into the half of the channel beside the lane's table and bank pins, lanes 0 and 2 in
+# the lower half, next to the upward pins. The read data capture registers have about 0.15 ns for
+# their wire at the slow corner, so they must stay at the pins. Regions are inclusive, so repair
+# buffers and other cells may still use the space. Each region is one box on the row and site
+# grid, because the detailed placer fails (DPL-0017) on a region of several boxes, which the
+# global placer spreads over their bounding box.
+set channel_a_lanes {0 1}
 proc add_region {name box patterns} {
     global block core_x0 core_y0 site_width row_height
     lassign $box x0 y0 x1 y1
@@ -307,7 +308,9 @@ foreach {lower upper} {0 1 2 3} {
     set y1 [expr {$row_y0($upper) - $halo}]
     set mid [expr {($y0 + $y1) / 2.0}]
     foreach lane [list $lower $upper] box [list [list $row_x0 $y0 $row_x1 $mid] [list $row_x0 $mid $row_x1 $y1]] {
-        add_region lane$lane $box [list u_lane$lane/u_back/* u_prefetch$lane/* u_table$lane/* u_bank$lane/*]
+        set patterns [list u_lane$lane/u_back/* u_table$lane/* u_bank$lane/*]
+        if {$lane in $channel_a_lanes} { lappend patterns u_prefetch$lane/* }
+        add_region lane$lane $box $patterns
     }
 }
 # The slot table is the largest unit, and every lane reaches it. It takes the eastern two thirds
@@ -318,4 +321,11 @@ set slot_x0 [expr {$core_x0 + ($west_x1 - $core_x0) / 3.0}]
 set slot_y0 [expr {$row_y0(0) + $row_span + $channel_height / 2.0}]
 set slot_y1 [expr {$row_y0(2) + $row_span + $channel_height / 2.0}]
 add_region slots [list $slot_x0 $slot_y0 $west_x1 $slot_y1] {u_slots/*}
-add_region merger [list $east_x0 $merger_y0 $core_x1 $merger_y1] {u_merger/*}
+
+# Channel B meets the east column only below the keep-out, so with their prefetch buffers in the
+# channel the words of lanes 2 and 3 would have to leave through 100 um beside the keep-out. Those
+# two buffers sit in the east column with the merger instead, and only each bank's read data and
+# address cross the channel's mouth. The merger's region reaches up to the keep-out's halo for them.
+set east_patterns {u_merger/*}
+foreach lane {2 3} { lappend east_patterns u_prefetch$lane/* }
+add_region merger [list $east_x0 $merger_y0 $core_x1 [expr {$keepout_y0 - $halo}]] $east_patterns
