@@ -617,9 +617,10 @@ tap        9       at the mean position of its sinks, one for each region below
 
 The regions are the south and north halves of the west column (lane front
 ends, slot table, core registers), the west and east halves of channel A and
-of channel B (lane back ends, prefetch readers, SRAM interface registers),
-the merger, and the SRAM clock inverters of each channel. No tap spreads its
-sinks over much more than 600 um. Every trunk net (a clock net that drives
+of channel B (lane back ends, SRAM interface registers and, in channel A, the
+prefetch readers of lanes 0 and 1), the east column (the merger and the
+prefetch readers of lanes 2 and 3), and the SRAM clock inverters of each
+channel. Every trunk net (a clock net that drives
 only clock buffers and inverters) takes the long-life rule of double width
 and double spacing and is routed on Metal4 and Metal5 only. A net into a
 clock gate's clock pin is a leaf, as in the long-life set-up. The longest
@@ -822,12 +823,20 @@ test ports sit on the south edge.
 The tables T0 to T3 (417 x 191 um) stand next to the west column and the banks
 B0 to B3 (686 x 220 um) east of them, in four rows. Rows 0 and 1 face channel
 A with their pin edges, and rows 2 and 3 face channel B. Each lane's back end
-and prefetch buffer sit in the channel beside its table and bank pins. The
-slot table sits at the west edge between lanes 1 and 2, so every lane reaches
-it in one register-to-register hop. The merger and the hit pins sit at the
-east edge between the middles of the two channels, which bring the prefetch
-buffers' words, and stop 100 um below the keep-out, whose corner leaves wires
-one side to pass.
+and bank interface registers sit in the channel beside its table and bank
+pins, and so do the prefetch buffers of lanes 0 and 1. The slot table sits at
+the west edge between lanes 1 and 2, so every lane reaches it in one
+register-to-register hop. The hit pins sit at the east edge between the
+middles of the two channels and stop 100 um below the keep-out, whose corner
+leaves wires one side to pass. The merger sits beside them, in a region that
+takes the east column from the south edge up to the keep-out's halo and also
+holds the prefetch buffers of lanes 2 and 3. Channel B meets the east column
+only in the 100 um below the keep-out, so buffers of lanes 2 and 3 placed in
+the channel pull their cells and front words toward that corner of the
+channel. In the east column only each bank's read data, address and
+handshake cross the channel's mouth. Each bank's read capture and retiming
+registers sit in a strip of three rows along its pin edge, since the read
+data leaves them about 0.15 ns for their wire at the slow corner.
 
 Signals route on Metal2 to Metal5. The grid uses Metal1 followpin rails,
 Metal5 straps (also across the SRAMs' Metal4 supply pins) and TopMetal1

@@ -244,11 +244,11 @@ foreach port [$block getBTerms] {
         error "floorplan: port $name has no side"
     }
 }
-# The hit pins and the merger keep clear of the keep-out's corner, where wires can pass on one
-# side only, and stay between the two channels, which bring the prefetch buffers' words.
-set merger_y0 [expr {$row_y0(0) + $row_span + $channel_height / 2.0}]
-set merger_y1 [expr {min($row_y0(2) + $row_span + $channel_height / 2.0, $keepout_y0 - 100.0)}]
-set_io_pin_constraint -pin_names $hit_names -region right:[expr {int($merger_y0)}]-[expr {int($merger_y1)}]
+# The hit pins keep clear of the keep-out's corner, where wires can pass on one side only, and
+# stay between the middles of the two channels.
+set hit_y0 [expr {$row_y0(0) + $row_span + $channel_height / 2.0}]
+set hit_y1 [expr {min($row_y0(2) + $row_span + $channel_height / 2.0, $keepout_y0 - 100.0)}]
+set_io_pin_constraint -pin_names $hit_names -region right:[expr {int($hit_y0)}]-[expr {int($hit_y1)}]
 set_io_pin_constraint -pin_names $south_names -region bottom:[expr {int($core_x0) + 5}]-[expr {int($west_x1)}]
 
 # core_clk enters below the gap between the table and bank columns, on a Metal4 track. From
@@ -271,11 +271,10 @@ puts [format "core_clk pin at x %.2f on Metal4" $clock_x]
 # Placement regions
 # The back end and the SRAM interface registers of each lane, and the prefetch buffers of lanes 0
 # and 1, go into the half of the channel beside the lane's table and bank pins, lanes 0 and 2 in
-# the lower half, next to the upward pins. The read data capture registers have about 0.15 ns for
-# their wire at the slow corner, so they must stay at the pins. Regions are inclusive, so repair
-# buffers and other cells may still use the space. Each region is one box on the row and site
-# grid, because the detailed placer fails (DPL-0017) on a region of several boxes, which the
-# global placer spreads over their bounding box.
+# the lower half, next to the upward pins. Regions are inclusive, so repair buffers and other cells
+# may still use the space. Each region is one box on the row and site grid, because the detailed
+# placer fails (DPL-0017) on a region of several boxes, which the global placer spreads over their
+# bounding box. A cell joins the first region that matches it.
 set channel_a_lanes {0 1}
 proc add_region {name box patterns} {
     global block core_x0 core_y0 site_width row_height
@@ -290,7 +289,7 @@ proc add_region {name box patterns} {
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
                 $group addInst $inst
@@ -300,12 +299,30 @@ proc add_region {name box patterns} {
         }
     }
     if {$count == 0} { error "floorplan: region $name matches no cell" }
-    puts [format "region %-7s %6d cells in (%.2f %.2f %.2f %.2f)" $name $count $x0 $y0 $x1 $y1]
+    puts [format "region %-9s %6d cells in (%.2f %.2f %.2f %.2f)" $name $count $x0 $y0 $x1 $y1]
+}
+
+# Bank read registers
+# A bank's read data reaches its capture registers 0.8 ns before the next SRAM clock at the slow
+# corner, which leaves about 0.15 ns for their wire. With the prefetch buffers of lanes 2 and 3
+# in the east column, the placer pulled bank 3's capture registers up to 614 um off their pins
+# (R17b). Each bank's capture and retiming registers therefore get the whole rows within four
+# row heights of the bank's pin edge, and the lane's region starts behind them.
+set strip_depth [expr {4 * $row_height}]
+foreach lane {0 1 2 3} {
+    if {[dict get $facing_of $lane] eq "up"} {
+        set edge [expr {$row_y0($lane) + $row_span + $halo}]
+        set strip [list $bank_x $edge [expr {$bank_x + $bank_width}] [expr {$edge + $strip_depth}]]
+    } else {
+        set edge [expr {$row_y0($lane) - $halo}]
+        set strip [list $bank_x [expr {$edge - $strip_depth}] [expr {$bank_x + $bank_width}] $edge]
+    }
+    add_region capture$lane $strip [list u_bank$lane/read_capture* u_bank$lane/read_data*]
 }
 
 foreach {lower upper} {0 1 2 3} {
-    set y0 [expr {$row_y0($lower) + $row_span + $halo}]
-    set y1 [expr {$row_y0($upper) - $halo}]
+    set y0 [expr {$row_y0($lower) + $row_span + $halo + $strip_depth}]
+    set y1 [expr {$row_y0($upper) - $halo - $strip_depth}]
     set mid [expr {($y0 + $y1) / 2.0}]
     foreach lane [list $lower $upper] box [list [list $row_x0 $y0 $row_x1 $mid] [list $row_x0 $mid $row_x1 $y1]] {
         set patterns [list u_lane$lane/u_back/* u_table$lane/* u_bank$lane/*]
@@ -313,6 +330,7 @@ foreach {lower upper} {0 1 2 3} {
         add_region lane$lane $box $patterns
     }
 }
+
 # The slot table is the largest unit, and every lane reaches it. It takes the eastern two thirds
 # of the west column from the middle of channel A to the middle of channel B. The global placer
 # keeps other cells out of a region, so the western third stays free for the front ends of lanes
@@ -325,7 +343,9 @@ add_region slots [list $slot_x0 $slot_y0 $west_x1 $slot_y1] {u_slots/*}
 # Channel B meets the east column only below the keep-out, so with their prefetch buffers in the
 # channel the words of lanes 2 and 3 would have to leave through 100 um beside the keep-out. Those
 # two buffers sit in the east column with the merger instead, and only each bank's read data and
-# address cross the channel's mouth. The merger's region reaches up to the keep-out's halo for them.
+# address cross the channel's mouth. The region takes the whole column below the keep-out's halo,
+# since in R17b a region from the middle of channel A was 70% full while the rows below it stayed
+# nearly empty.
 set east_patterns {u_merger/*}
 foreach lane {2 3} { lappend east_patterns u_prefetch$lane/* }
-add_region merger [list $east_x0 $merger_y0 $core_x1 [expr {$keepout_y0 - $halo}]] $east_patterns
+add_region merger [list $east_x0 $core_y0 $core_x1 [expr {$keepout_y0 - $halo}]] $east_patterns
