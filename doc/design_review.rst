@@ -8,6 +8,8 @@ the clock structure (C1 onwards), and after the latency hold was removed
 the slot table's tag order (T1 to T6), each from the requirements and the
 specification alone. B1 was found by measurement, and its fix, 24-word
 prefetch buffers, was reviewed from the specification and the RTL (B2 to B5).
+The move of prefetch buffers to the east column was reviewed on the placed
+and clock-tree databases of run R17b, which moved two of them (F1 to F3).
 Each case below held for the plan as it then stood. The fix is part of the
 specification, and the last column names the test or run that covers it. A
 run named ``test=...`` is a run of the top-level testbench.
@@ -345,4 +347,28 @@ run named ``test=...`` is a run of the top-level testbench.
        lane waits for a slot.
      - low
      - Comment corrected.
+     - None.
+   * - F1
+     - With the prefetch buffer of lane 3 in the east column, nothing held
+       bank 3's read capture registers at their pins. They lay up to 614 um
+       from ``B_DOUT`` and the capture paths, which have about 0.15 ns for
+       their wire, failed setup by up to 0.167 ns at the slow corner in an
+       estimate on placement parasitics.
+     - high
+     - Each bank's capture and retiming registers get the rows within four
+       row heights of its pin edge as their own region.
+     - Runs R17d and R17e, setup at every ``u_bank*/read_capture*``
+       endpoint in the flow and in ``signoff`` timing.
+   * - F2
+     - The merger's region, from the middle of channel A to the keep-out,
+       held the merger and two buffers at 70% of its rows, while the rows
+       below it held 6.6%.
+     - medium
+     - The region takes the whole east column below the keep-out's halo.
+     - Runs R17d and R17e, placement densities and detailed routing.
+   * - F3
+     - The specification still placed every prefetch buffer in the channels
+       and every tap within about 600 um.
+     - medium
+     - Floorplan and clock tree sections rewritten.
      - None.

@@ -617,9 +617,8 @@ tap        9       at the mean position of its sinks, one for each region below
 
 The regions are the south and north halves of the west column (lane front
 ends, slot table, core registers), the west and east halves of channel A and
-of channel B (lane back ends, SRAM interface registers and, in channel A, the
-prefetch readers of lanes 0 and 1), the east column (the merger and the
-prefetch readers of lanes 2 and 3), and the SRAM clock inverters of each
+of channel B (lane back ends and SRAM interface registers), the east column
+(the merger and the prefetch readers), and the SRAM clock inverters of each
 channel. Every trunk net (a clock net that drives
 only clock buffers and inverters) takes the long-life rule of double width
 and double spacing and is routed on Metal4 and Metal5 only. A net into a
@@ -824,17 +823,17 @@ The tables T0 to T3 (417 x 191 um) stand next to the west column and the banks
 B0 to B3 (686 x 220 um) east of them, in four rows. Rows 0 and 1 face channel
 A with their pin edges, and rows 2 and 3 face channel B. Each lane's back end
 and bank interface registers sit in the channel beside its table and bank
-pins, and so do the prefetch buffers of lanes 0 and 1. The slot table sits at
+pins. The slot table sits at
 the west edge between lanes 1 and 2, so every lane reaches it in one
 register-to-register hop. The hit pins sit at the east edge between the
 middles of the two channels and stop 100 um below the keep-out, whose corner
 leaves wires one side to pass. The merger sits beside them, in a region that
 takes the east column from the south edge up to the keep-out's halo and also
-holds the prefetch buffers of lanes 2 and 3. Channel B meets the east column
-only in the 100 um below the keep-out, so buffers of lanes 2 and 3 placed in
-the channel pull their cells and front words toward that corner of the
-channel. In the east column only each bank's read data, address and
-handshake cross the channel's mouth. Each bank's read capture and retiming
+holds the four prefetch buffers. Only each bank's read data, address and
+handshake then run along the channels, and the merger's late take and the
+buffers' front words stay within the column. Channel B meets the east column
+only in the 100 um below the keep-out, which buffers placed in that channel
+crowd. Each bank's read capture and retiming
 registers sit in a strip of three rows along its pin edge, since the read
 data leaves them about 0.15 ns for their wire at the slow corner.
 

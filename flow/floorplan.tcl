@@ -269,13 +269,12 @@ place_pin -pin_name core_clk -layer Metal4 -location [list $clock_x 0.36] -pin_s
 puts [format "core_clk pin at x %.2f on Metal4" $clock_x]
 
 # Placement regions
-# The back end and the SRAM interface registers of each lane, and the prefetch buffers of lanes 0
-# and 1, go into the half of the channel beside the lane's table and bank pins, lanes 0 and 2 in
-# the lower half, next to the upward pins. Regions are inclusive, so repair buffers and other cells
-# may still use the space. Each region is one box on the row and site grid, because the detailed
-# placer fails (DPL-0017) on a region of several boxes, which the global placer spreads over their
-# bounding box. A cell joins the first region that matches it.
-set channel_a_lanes {0 1}
+# The back end and the SRAM interface registers of each lane go into the half of the channel
+# beside the lane's table and bank pins, lanes 0 and 2 in the lower half, next to the upward pins.
+# Regions are inclusive, so repair buffers and other cells may still use the space. Each region is
+# one box on the row and site grid, because the detailed placer fails (DPL-0017) on a region of
+# several boxes, which the global placer spreads over their bounding box. A cell joins the first
+# region that matches it.
 proc add_region {name box patterns} {
     global block core_x0 core_y0 site_width row_height
     lassign $box x0 y0 x1 y1
@@ -304,10 +303,10 @@ proc add_region {name box patterns} {
 
 # Bank read registers
 # A bank's read data reaches its capture registers 0.8 ns before the next SRAM clock at the slow
-# corner, which leaves about 0.15 ns for their wire. With the prefetch buffers of lanes 2 and 3
-# in the east column, the placer pulled bank 3's capture registers up to 614 um off their pins
-# (R17b). Each bank's capture and retiming registers therefore get the whole rows within four
-# row heights of the bank's pin edge, and the lane's region starts behind them.
+# corner, which leaves about 0.15 ns for their wire. With prefetch buffers in the east column,
+# the placer pulled bank 3's capture registers up to 614 um off their pins (R17b). Each bank's
+# capture and retiming registers therefore get the whole rows within four row heights of the
+# bank's pin edge, and the lane's region starts behind them.
 set strip_depth [expr {4 * $row_height}]
 foreach lane {0 1 2 3} {
     if {[dict get $facing_of $lane] eq "up"} {
@@ -325,9 +324,7 @@ foreach {lower upper} {0 1 2 3} {
     set y1 [expr {$row_y0($upper) - $halo - $strip_depth}]
     set mid [expr {($y0 + $y1) / 2.0}]
     foreach lane [list $lower $upper] box [list [list $row_x0 $y0 $row_x1 $mid] [list $row_x0 $mid $row_x1 $y1]] {
-        set patterns [list u_lane$lane/u_back/* u_table$lane/* u_bank$lane/*]
-        if {$lane in $channel_a_lanes} { lappend patterns u_prefetch$lane/* }
-        add_region lane$lane $box $patterns
+        add_region lane$lane $box [list u_lane$lane/u_back/* u_table$lane/* u_bank$lane/*]
     }
 }
 
@@ -340,12 +337,13 @@ set slot_y0 [expr {$row_y0(0) + $row_span + $channel_height / 2.0}]
 set slot_y1 [expr {$row_y0(2) + $row_span + $channel_height / 2.0}]
 add_region slots [list $slot_x0 $slot_y0 $west_x1 $slot_y1] {u_slots/*}
 
-# Channel B meets the east column only below the keep-out, so with their prefetch buffers in the
-# channel the words of lanes 2 and 3 would have to leave through 100 um beside the keep-out. Those
-# two buffers sit in the east column with the merger instead, and only each bank's read data and
-# address cross the channel's mouth. The region takes the whole column below the keep-out's halo,
-# since in R17b a region from the middle of channel A was 70% full while the rows below it stayed
-# nearly empty.
+# Prefetch buffers and merger
+# The prefetch buffers sit in the east column with the merger, so only each bank's read data,
+# address and handshake run along the channels, and the merger's late take and the buffers' front
+# words stay local. Channel B meets the east column only below the keep-out, and in R16 the
+# buffers of lanes 2 and 3 crowded that end of the channel. In R17d the buffers of lanes 0 and 1
+# still crowded channel A, where the global route after the repairs stopped on a clock net
+# (GRT-0183).
 set east_patterns {u_merger/*}
-foreach lane {2 3} { lappend east_patterns u_prefetch$lane/* }
+foreach lane {0 1 2 3} { lappend east_patterns u_prefetch$lane/* }
 add_region merger [list $east_x0 $core_y0 $core_x1 [expr {$keepout_y0 - $halo}]] $east_patterns
