@@ -9,7 +9,8 @@ the slot table's tag order (T1 to T6), each from the requirements and the
 specification alone. B1 was found by measurement, and its fix, 24-word
 prefetch buffers, was reviewed from the specification and the RTL (B2 to B5).
 The move of prefetch buffers to the east column was reviewed on the placed
-and clock-tree databases of run R17b, which moved two of them (F1 to F3).
+and clock-tree databases of run R17b, which moved two of them (F1 to F3),
+and the wider east column on those of run R17f against R17e (F4 to F8).
 Each case below held for the plan as it then stood. The fix is part of the
 specification, and the last column names the test or run that covers it. A
 run named ``test=...`` is a run of the top-level testbench.
@@ -372,3 +373,45 @@ run named ``test=...`` is a run of the top-level testbench.
      - medium
      - Floorplan and clock tree sections rewritten.
      - None.
+   * - F4
+     - With the macro block 100 um further west, the merger's region still
+       held 73.2% of its rows in cells after the tree (R17e 88.5%), above the
+       placement density of 62%. Its densest 50 um squares moved from beside
+       the hit pins to y = 800 to 950 um, at up to 97.8%, with cells of
+       ``u_prefetch2`` and ``u_prefetch3``.
+     - high
+     - None yet. The column is planned on the area after placement, while
+       the tree's hold buffers add about 60,000 um2 more.
+     - Run R17f, detailed routing.
+   * - F5
+     - ``scan_en`` has its input delay at the ideal clock edge, while every
+       other ``core_clk`` port is timed from the clock as it reaches the
+       registers. Every scan enable pin must then make up about 0.9 ns of
+       clock insertion at the fast corner, and the hold repair after the tree
+       inserted 1,424 buffers in R17e and 1,163 in R17f, most of them on
+       ``SCE`` pins.
+     - medium
+     - None yet. Timing the minimum input delay from the registers' clock, as
+       for the other ports, removed every ``SCE`` hold miss in an estimate on
+       both databases.
+     - None.
+   * - F6
+     - The floorplan's figure for the east column counted the rows east of
+       channel B and west of the keep-out, outside the merger's region,
+       which hold 1.2% cells.
+     - low
+     - Comment corrected.
+     - None.
+   * - F7
+     - The specification still put ``core_clk`` at x = 1066 um, and the
+       integration notes the south ports up to x = 619 um.
+     - low
+     - Both corrected from R17f's placed database.
+     - None.
+   * - F8
+     - The west column's western third, which holds the front ends of lanes 1
+       and 2, is 70.6% used after the tree (R17e 68.4%), since the column
+       narrowed by 100 um.
+     - low
+     - None.
+     - Run R17f, detailed routing.

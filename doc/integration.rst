@@ -57,36 +57,36 @@ inside it, so the exact places can move from run to run (the hand-off
 abstract has the final ones). Positions are pin centres along the edge.
 
 =====================================  =====  ======  =====  =====================  =====================
-Ports                                  Side   Layer   Pins   Band (um)              R2c pins (um)
+Ports                                  Side   Layer   Pins   Band (um)              R17f pins (um)
 =====================================  =====  ======  =====  =====================  =====================
-``clu0_*``                             west   Metal3  98     y 16 to 401            y 72.24 to 398.16
-``clu1_*``                             west   Metal3  98     y 411 to 805           y 411.60 to 737.52
+``clu0_*``                             west   Metal3  98     y 16 to 401            y 18.48 to 398.16
+``clu1_*``                             west   Metal3  98     y 411 to 805           y 411.60 to 804.72
 ``clu2_*``                             west   Metal3  98     y 815 to 1210          y 882.00 to 1207.92
-``clu3_*``                             west   Metal3  98     y 1220 to 1601         y 1221.36 to 1554.00
-``hit_*``                              east   Metal3  156    y 406 to 1064          y 468.72 to 1063.44
-``core_clk``                           south  Metal4  1      fixed                  x 1066.08
-clocks, resets, ring and test ports    south  Metal4  55     x 15 to 619            x 15.36 to 616.80
+``clu3_*``                             west   Metal3  98     y 1220 to 1601         y 1221.36 to 1597.68
+``hit_*``                              east   Metal3  156    y 406 to 1064          y 408.24 to 1002.96
+``core_clk``                           south  Metal4  1      fixed                  x 966.24
+clocks, resets, ring and test ports    south  Metal4  55     x 15 to 519            x 15.36 to 405.12
 =====================================  =====  ======  =====  =====================  =====================
 
 Each stream enters in the band of its lane, lane 0 at the south, and the hit
-pins stop 100 um below the keep-out. In R2c the south ports lie as follows:
+pins stop 100 um below the keep-out. In R17f the south ports lie as follows:
 
 =======================================  =====================
-Ports                                    R2c pins, x (um)
+Ports                                    R17f pins, x (um)
 =======================================  =====================
 ``scan_in[15:0]``, ``scan_en``           15.36 to 69.12
-``core_rst_n``                           465.60
-``test_mode``                            468.96
-``scan_out[15:0]``, ``ring_rst_n``       472.32 to 526.08
-``ring_clk``                             529.44
-``ring_in_*``, ``ring_out_*``            559.68 to 616.80
+``core_rst_n``                           243.84
+``test_mode``                            257.28
+``scan_out[15:0]``, ``ring_rst_n``       277.44 to 398.40
+``ring_clk``                             284.16
+``ring_in_*``, ``ring_out_*``            287.52 to 405.12
 =======================================  =====================
 
 Clocks
 ------
 
 ``core_clk`` (120 MHz) enters on the south edge on Metal4 at
-x = 1066.08 um, below the gap between the table and bank columns. The
+x = 966.24 um, below the gap between the table and bank columns. The
 floorplan places this pin itself, so it does not move between runs. The
 pin placer puts ``ring_clk`` (20 MHz) in the south band with the other
 south ports. The two clocks have no phase or frequency relation. All

@@ -601,7 +601,7 @@ Clock tree
 ~~~~~~~~~~
 
 ``core_clk`` enters on the south edge below the 40 um gap between the table
-and bank columns (x = 1066 um). From there a vertical Metal4 run in the gap
+and bank columns (x = 966 um). From there a vertical Metal4 run in the gap
 reaches both channels without crossing a macro, and the west column and the
 merger are about as far on either side. The upper part of the tree is built
 by our own script before the tool's tree, and is the same three stages of
@@ -820,7 +820,12 @@ lane 0 at the south, hits leave on the east, and clocks, resets, ring and
 test ports sit on the south edge.
 
 The tables T0 to T3 (417 x 191 um) stand next to the west column and the banks
-B0 to B3 (686 x 220 um) east of them, in four rows. Rows 0 and 1 face channel
+B0 to B3 (686 x 220 um) east of them, in four rows. The banks end 130 um west
+of the keep-out, so the east column is 583 um wide and the west column 519 um.
+The east column's cells take about 418,000 um2 after placement and 479,000 um2
+after the clock tree and its hold repair, and at the first width of 483 um
+they filled it to 74% at placement and stalled detailed routing beside the
+hit pins (run R17e). Rows 0 and 1 face channel
 A with their pin edges, and rows 2 and 3 face channel B. Each lane's back end
 and bank interface registers sit in the channel beside its table and bank
 pins. The slot table sits at

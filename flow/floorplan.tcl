@@ -113,11 +113,14 @@ set bank_height [um [$bank_master getHeight]]
 set row_span [expr {max($table_height, $bank_height)}]
 
 # Columns
-# The macro block ends one halo and a routing gap short of the keep-out, so the top row clears
-# it. What is left to the west is the column of the lanes' front ends and the slot table, and
-# what lies east below the keep-out holds the merger.
+# The macro block ends one halo and a gap short of the keep-out. What is left to the west is the
+# column of the lanes' front ends and the slot table, and what lies east below the keep-out holds
+# the merger and the four prefetch buffers. Those take about 418,000 um2 after placement, so the
+# gap of 130 um gives their region 654,000 um2 of rows (64% used) and leaves the west column 46%
+# used. With a 30 um gap the column was 74% full and detailed routing stalled beside the hit pins
+# (run R17e).
 set halo 10.0
-set keepout_gap 30.0
+set keepout_gap 130.0
 set macro_gap 40.0
 set bank_x [expr {floor(($keepout_x0 - $keepout_gap - $halo - $bank_width) / $site_width) * $site_width}]
 set table_x [expr {floor(($bank_x - $macro_gap - $table_width) / $site_width) * $site_width}]

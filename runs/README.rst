@@ -239,6 +239,29 @@ R16e   commit 2b654df, Metal3 25%,     trunk routing  +0.004     --         +0.1
 R16    commit 85011d2, trunk crossing  detail route   +0.004     --         +0.100   0          625   stopped by hand at landing
        of the obstructions listed                                                                     after the tenth optimization
                                                                                                       iteration
+R17a   commit 641232b without its      global place   --         --         --       --         --    stopped (RSZ-2008 on a prefetch
+       prefetch-net hold (unlanded)                                                                   net)
+R17b   commit 641232b, buffers of      global route   -1.009     --         +0.083   0          --    61,920 placed, 56.6%; placed
+       lanes 2 and 3 in the east                                                                      -3.584; slacks at the end of
+       column                                                                                         the tree stage; stopped
+                                                                                                      (DRT-9419 in the repair after
+                                                                                                      global route)
+R17c   all four buffers east, no       ECO            -6.235     --         +0.062   0          3     61,024 placed, 56.3%; placed
+       strips (patch on 579d40c)                                                                      -2.564; slacks read by the ECO
+                                                                                                      on the flow's extraction; ECO
+                                                                                                      routing at 7,663 violations
+                                                                                                      when the session stopped
+R17d   commit bdb342d, bank read       global route   -0.818     --         +0.051   --         --    60,476 placed, 56.2%; placed
+       strips, region over the column                                                                 -2.415; slacks at the end of
+                                                                                                      the tree stage; stopped
+                                                                                                      (GRT-0183 in the repair after
+                                                                                                      global route)
+R17e   commit d2db4fb, all four        detail route   -0.863     --         +0.097   0          40    60,151 placed, 56.0%; placed
+       buffers east with the strips                                                                   -3.432; slacks on the global
+                                                                                                      routes; 40 violations after
+                                                                                                      iterations 22 to 24, 631 after
+                                                                                                      25, stopped by the session's
+                                                                                                      end in the 26th
 CI17   commit 394a089 (CI)             global place   --         --         --       --         --    every CI step passed
 CI18   commit ffa303e (CI)             global place   --         --         --       --         --    every CI step passed
 CI19   commit 852e6d8 (CI)             global place   --         --         --       --         --    every CI step passed
@@ -249,6 +272,8 @@ CI21   commit c79f9b8 (CI)             global place   --         --         --  
 CI22   commit 9c73395 (CI)             global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.20% open
 CI23   commit e2aef00 (CI)             global place   --         --         --       --         --    every CI step passed; utilization
+                                                                                                      54.20% open
+CI24   commit bdb342d (CI)             global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.20% open
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
@@ -272,7 +297,7 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``e11_fixed_clock_wires.rst``, ``r11_r12_clean_checkout.rst``,
 ``ct7_clock_first_routing.rst``, ``r13_clock_first_signoff.rst``,
 ``ct8_separate_windows.rst``, ``r14_eco_on_clock_first.rst``,
-``r15_latency_and_tag_span.rst``, ``r16_prefetch_depth.rst``, and
+``r15_latency_and_tag_span.rst``, ``r16_prefetch_depth.rst``, ``r17_east_prefetch.rst``, and
 the studies ``w1_prefetch_depth.rst`` (bench runs of four buffer depths),
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``
