@@ -303,10 +303,12 @@ proc stronger_cell {master} {
     return [lindex $best 0]
 }
 
-# The data nets over the slew limit less a margin, each once.
-# The margin covers a net that a later pass routes again as a neighbour: in run R13 the last
-# pass left one inverter's net of seven loads at 1.002 ns, which the pass before had read just
-# under the limit.
+# The data nets over the slew limit less a margin, or over their driver's capacitance limit,
+# each once. The margin covers a net that a later pass routes again as a neighbour: in run R13
+# the last pass left one inverter's net of seven loads at 1.002 ns, which the pass before had
+# read just under the limit. A net over the capacitance limit takes the same repair, a stronger
+# driver or a buffer at the driver, since in run R17f an SRAM output (u_table3 A_DOUT[1], 70.6 fF
+# against 64 fF at the slow corner) had no other repair.
 set slew_margin 0.03
 
 proc slew_nets {} {
@@ -314,8 +316,9 @@ proc slew_nets {} {
     set_max_transition [expr {$::longlife_data_transition - $slew_margin}] [current_design]
     set violators [limit_violators -max_slew]
     set_max_transition $::longlife_data_transition [current_design]
+    set over_capacitance [limit_violators -max_capacitance]
     set nets {}
-    foreach entry [dict get $violators data] {
+    foreach entry [concat [dict get $violators data] [dict get $over_capacitance data]] {
         set net [pin_net [lindex $entry 0]]
         if {$net ne "NULL" && $net ni $nets} { lappend nets $net }
     }

@@ -275,6 +275,8 @@ CI23   commit e2aef00 (CI)             global place   --         --         --  
                                                                                                       54.20% open
 CI24   commit bdb342d (CI)             global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.20% open
+CI25   commit e599521 (CI)             global place   --         --         --       --         --    every CI step passed; utilization
+                                                                                                      54.20% open; west column 45.8%
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global

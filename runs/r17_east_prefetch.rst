@@ -118,22 +118,25 @@ Detailed routing of R17e
 ------------------------
 
 R17e's global routes gave -0.863 ns setup and +0.097 ns hold after the
-flow's repair, against R17c's -4.838 ns. Its detailed routing then converged slowly. The first ten
-iterations ran on eight threads in 11 to 6 minutes each, but from the
-eleventh on the router worked on one patch at a time, cpu time equal to
-elapsed, 9 to 23 minutes an iteration:
+flow's repair, against R17c's -4.838 ns. Its detailed routing then
+converged slowly. Iterations 0 to 8 (the router's numbering) ran on eight
+threads in 6 to 11 minutes each, but from the 9th on the router worked on
+one patch at a time, cpu time equal to elapsed, 7 to 23 minutes an
+iteration:
 
 ======================  =======  =======  =======  =======  =======  =======
 Iteration               0        5        10       15       20       25
 ======================  =======  =======  =======  =======  =======  =======
-violations              37,518   1,832    368      237      84       631
-minutes (elapsed)       11.4     8.5      15.8     12.8     3.7      1.8
+violations              37,518   1,414    368      170      84       631
+minutes (elapsed)       11.4     7.8      22.9     9.3      3.7      1.8
 ======================  =======  =======  =======  =======  =======  =======
 
 Iterations 22 to 24 ended at 40 violations each, the 25th at 631, and the
-session stopped in the 26th, four hours into the stage. The router's reports
-put 366 of the 368 violations after the tenth iteration, and 629 of the 631
-after the 25th, in one patch of the east column at x = 2,023 to 2,174 um and
+session stopped in the 26th, four hours into the stage. Started again from
+the same global routes, the stage gave the same counts up to iteration 4
+(1,832) and was then stopped by hand for R17f. The router's reports
+put 366 of the 368 violations after iteration 10, and 629 of the 631
+after iteration 25, in one patch of the east column at x = 2,023 to 2,174 um and
 y = 613 to 725 um, beside the hit pins. The nets are the merger's and
 ``u_prefetch3``'s, with the buffers' front words (``words[...]``):
 
@@ -165,3 +168,20 @@ placed WNS, ideal clocks (ns)          -3.432        -3.502
 west column rows used                  39.2%         45.8%
 east column rows used                  74.4%         60.1%
 =====================================  ============  ============
+
+R17f's tree stage ended at -0.099 ns setup and +0.089 ns hold, with 1,163
+hold buffers, and its global routes gave +0.002 ns setup and +0.100 ns hold
+after the flow's repair. The trunk routing left 2 violations, both against
+its own temporary obstructions. Detailed routing then converged in five
+iterations:
+
+======================  =======  =======  =======  =======  =======  =======
+Iteration               0        1        2        3        4        6
+======================  =======  =======  =======  =======  =======  =======
+R17e violations         37,518   11,619   9,172    3,172    1,832    1,172
+R17f violations         26,682   6,777    4,916    271      2        0
+======================  =======  =======  =======  =======  =======  =======
+
+The stage took 12.9 minutes on eight threads. The router's antenna check
+then found 31 nets over the ratio, and after the diodes a second routing
+went from 586 violations to 0 in 1.9 minutes.
