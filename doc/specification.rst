@@ -823,9 +823,8 @@ The tables T0 to T3 (417 x 191 um) stand next to the west column and the banks
 B0 to B3 (686 x 220 um) east of them, in four rows. The banks end 130 um west
 of the keep-out, so the east column is 583 um wide and the west column 519 um.
 The east column's cells take about 418,000 um2 after placement and 479,000 um2
-after the clock tree and its hold repair, and at the first width of 483 um
-they filled it to 74% at placement and stalled detailed routing beside the
-hit pins (run R17e). Rows 0 and 1 face channel
+after the clock tree and its hold repair, and a column filled much beyond 60%
+at placement stalls detailed routing beside the hit pins. Rows 0 and 1 face channel
 A with their pin edges, and rows 2 and 3 face channel B. Each lane's back end
 and bank interface registers sit in the channel beside its table and bank
 pins. The slot table sits at

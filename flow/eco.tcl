@@ -307,8 +307,7 @@ proc stronger_cell {master} {
 # each once. The margin covers a net that a later pass routes again as a neighbour: in run R13
 # the last pass left one inverter's net of seven loads at 1.002 ns, which the pass before had
 # read just under the limit. A net over the capacitance limit takes the same repair, a stronger
-# driver or a buffer at the driver, since in run R17f an SRAM output (u_table3 A_DOUT[1], 70.6 fF
-# against 64 fF at the slow corner) had no other repair.
+# driver or a buffer at the driver, which is the only repair for an SRAM output.
 set slew_margin 0.03
 
 proc slew_nets {} {

@@ -115,10 +115,9 @@ set row_span [expr {max($table_height, $bank_height)}]
 # Columns
 # The macro block ends one halo and a gap short of the keep-out. What is left to the west is the
 # column of the lanes' front ends and the slot table, and what lies east below the keep-out holds
-# the merger and the four prefetch buffers. Those take about 418,000 um2 after placement, so the
-# gap of 130 um gives their region 654,000 um2 of rows (64% used) and leaves the west column 46%
-# used. With a 30 um gap the column was 74% full and detailed routing stalled beside the hit pins
-# (run R17e).
+# the merger and the four prefetch buffers. Those take about 418,000 um2 after placement, and the
+# gap of 130 um gives their region 654,000 um2 of rows, 64% used, and leaves the west column 46%
+# used. A column much fuller than that stalls detailed routing beside the hit pins.
 set halo 10.0
 set keepout_gap 130.0
 set macro_gap 40.0
@@ -306,10 +305,9 @@ proc add_region {name box patterns} {
 
 # Bank read registers
 # A bank's read data reaches its capture registers 0.8 ns before the next SRAM clock at the slow
-# corner, which leaves about 0.15 ns for their wire. With prefetch buffers in the east column,
-# the placer pulled bank 3's capture registers up to 614 um off their pins (R17b). Each bank's
-# capture and retiming registers therefore get the whole rows within four row heights of the
-# bank's pin edge, and the lane's region starts behind them.
+# corner, which leaves about 0.15 ns for their wire, but the prefetch buffers in the east column
+# pull them away from the pins. Each bank's capture and retiming registers therefore get the whole
+# rows within four row heights of the bank's pin edge, and the lane's region starts behind them.
 set strip_depth [expr {4 * $row_height}]
 foreach lane {0 1 2 3} {
     if {[dict get $facing_of $lane] eq "up"} {
@@ -343,10 +341,8 @@ add_region slots [list $slot_x0 $slot_y0 $west_x1 $slot_y1] {u_slots/*}
 # Prefetch buffers and merger
 # The prefetch buffers sit in the east column with the merger, so only each bank's read data,
 # address and handshake run along the channels, and the merger's late take and the buffers' front
-# words stay local. Channel B meets the east column only below the keep-out, and in R16 the
-# buffers of lanes 2 and 3 crowded that end of the channel. In R17d the buffers of lanes 0 and 1
-# still crowded channel A, where the global route after the repairs stopped on a clock net
-# (GRT-0183).
+# words stay local. The channels have no room for the buffers beside the lanes' back ends, and
+# channel B meets the east column only below the keep-out.
 set east_patterns {u_merger/*}
 foreach lane {0 1 2 3} { lappend east_patterns u_prefetch$lane/* }
 add_region merger [list $east_x0 $core_y0 $core_x1 [expr {$keepout_y0 - $halo}]] $east_patterns
