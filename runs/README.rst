@@ -262,6 +262,14 @@ R17e   commit d2db4fb, all four        detail route   -0.863     --         +0.0
                                                                                                       iterations 22 to 24, 631 after
                                                                                                       25, stopped by the session's
                                                                                                       end in the 26th
+R17f   commit e599521, macro block     sign-off       +0.039     0          +0.109   0          0     60,274 placed, 56.1%; ECO in
+       100 um further west (flow,                                                                     three passes, one SRAM output
+       ECO of e599521, make signoff)                                                                  left over its capacitance
+                                                                                                      limit; DRC passes (3,904 s);
+                                                                                                      SIGNOFF FAIL (electrical)
+R17g   ECO of ba49bae on R17f's        sign-off       +0.037     0          +0.109   0          0     capacitance miss buffered;
+       routed database, make signoff                                                                  DRC passes (3,912 s);
+                                                                                                      SIGNOFF OPEN (goals)
 CI17   commit 394a089 (CI)             global place   --         --         --       --         --    every CI step passed
 CI18   commit ffa303e (CI)             global place   --         --         --       --         --    every CI step passed
 CI19   commit 852e6d8 (CI)             global place   --         --         --       --         --    every CI step passed
@@ -276,6 +284,8 @@ CI23   commit e2aef00 (CI)             global place   --         --         --  
 CI24   commit bdb342d (CI)             global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.20% open
 CI25   commit e599521 (CI)             global place   --         --         --       --         --    every CI step passed; utilization
+                                                                                                      54.20% open; west column 45.8%
+CI26   commit 339dedb (CI)             global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.20% open; west column 45.8%
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 

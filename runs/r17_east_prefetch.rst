@@ -1,5 +1,5 @@
 R17: prefetch buffers in the east column
-=======================================
+========================================
 
 R16 took the RTL with 24-word prefetch buffers through placement and global
 routing, but its detailed routing was still at 625 violations after the
@@ -233,9 +233,16 @@ clock insertion / skew, slow (ns)      2.219 / 0.443
 trunk wire off Metal4 and Metal5       100.5 um on 15 nets
 power on the workload, typical         34.61 mW
 IR drop VDD / VSS                      0.11% / 0.09%
-DRC                                    DRCREC
-verdict                                VERDICTREC
+DRC                                    passes, 3 of 3 items (3,912 s)
+verdict                                SIGNOFF OPEN (goals)
 =====================================  ==============================
+
+R17f's own sign-off run gave SIGNOFF FAIL on the electrical group alone, with
+the same timing and DRC passing (3,904 s). In both runs ``make signoff``
+fails on the trunk-layer item of ``make check-clock`` and on the open goal
+(both listed in ``signoff/pending``), and R17f also on its ECO's own report.
+R17g ran at ba49bae's scripts in a copy of R17f's build. The next commit
+changed only comments in ``flow/floorplan.tcl`` and ``flow/eco.tcl``.
 
 What failed or went unchecked
 -----------------------------

@@ -9,39 +9,54 @@ puts the hits back in event order, and a merger sends up to four hits a cycle
 on a 128-bit port. The block runs at 120 MHz on IHP SG13G2 with eight kit SRAMs
 and is configured over the chip's register ring at 20 MHz.
 
-![Placed block (run R16, `make place-report`): SRAM rows with the lane back ends and prefetch buffers filling the two channels between them, lanes and slot table in the west column, merger at the east edge, the empty keep-out at the northeast](doc/images/colyton_cpe_placed.png)
+![Placed block (run R17f, `make place-report`): SRAM rows with the lane back ends and SRAM interface registers in the two channels, lane front ends and slot table in the west column, merger and the four prefetch buffers in the east column, the empty keep-out at the northeast](doc/images/colyton_cpe_placed.png)
 
-The block is **not signed off**. The present RTL (commit 98a7c17) holds 24
-words in each prefetch buffer, where R15's held 16, so a lane's reader keeps
-reading while the merger serves the other lanes. With the lanes' loads
-varying from event to event the output then no longer sets the rate: 3.845
-words a cycle against the 3.859 that the loads and 12 slots allow, where 16
-words gave 3.706 (specification, Banks, prefetch and merger; run W1).
+The block is **not signed off**. Its present layout is run R17g: the RTL with
+24-word prefetch buffers, taken through the flow at commit e599521 (run R17f)
+and through the ECO stage of commit ba49bae, whose only change is that a net
+over its driver's capacitance limit gets the same repair as one over the slew
+limit (`runs/r17_east_prefetch.rst`). The sign-off command gives SIGNOFF OPEN
+on that layout: 27 check groups pass, DRC with no waiver among them, and the
+one group left open is the goals', on the latency bound listed in
+`signoff/pending`. `make signoff` as a whole still fails, on the project's own
+trunk-layer check (`check-clock`), which is listed there too.
 
-Run R16 takes this RTL through the flow from a clean checkout
-(`runs/r16_prefetch_depth.rst`). The larger buffers fill the channels' rows
-to 71% (57% in R15) and needed three flow changes: the merger's nets of more
-than eight loads are held out of the placer's timing repair, whose
-rebuffering stopped on them (RSZ-2008); global routing keeps less of Metal3
-to Metal5 in reserve; and the trunk routing lists, rather than fails on, a
-crossing of its own temporary obstructions by one trunk net. R16 reached detailed routing (commit 85011d2, the flow's estimate on the global routes +0.004 ns setup and +0.100 ns hold). Its detailed routing converged slowly and was stopped by hand at landing (625 violations after the tenth optimization iteration, 498 of them on Metal2), and its ECO and sign-off have not run, so the block's routed figures below are still R15's.
+The 24-word buffers keep each lane's reader going while the merger serves the
+other lanes, so with the lanes' loads varying from event to event the output
+no longer limits the rate: 3.845 words a cycle against the 3.859 that the
+loads and 12 slots allow, where 16 words gave 3.706 (specification, Banks,
+prefetch and merger; run W1). The buffers did not fit the channels (R16's
+detailed routing stalled where lanes 2 and 3 meet), so all four sit in the
+east column with the merger, and the macro block stands 130 um west of the
+keep-out so that the column is 60% used at placement. With a 30 um gap it was
+74% used and detailed routing stalled beside the hit pins (R17e). R17f's
+detailed routing ended at 0 violations in 13 minutes.
 
 Open items stand in `signoff/pending`. The starting utilization is 54.2%
 against 52% within one point, since the buffers grew after the outline was
 fixed. The latency bound is not guaranteed for every stream at 4.0 words a
 cycle, and the bench's worst case is 317 cycles, after `hit_ready` was low;
 with varying loads complete events queue for the output while every slot is
-held (67 cycles at 12 slots). The clock trunk wire below Metal4 was 45.5 um
-on 12 nets in R15, at most 6.8 um on one net, so `make signoff` fails on
-`check-clock`. The route stage routes the clock trunks first, on their own,
-with Metal2 and Metal3 closed beyond 1.0 um of their pins and the windows of
-different nets kept apart (`flow/route_clock_first.tcl`), and holds them
-while the other nets are routed. `make signoff` signs off the ECO's layout
-by default; `SIGNOFF_VARIANT=base` signs off the flow's database.
+held (67 cycles at 12 slots). The clock trunk wire below Metal4 is 100.5 um on
+15 nets, 61.9 um of it on one net between clock balancing buffers placed
+against the west core edge, so `make signoff` fails on `check-clock`. The
+route stage routes the clock trunks first, on their own, with Metal2 and
+Metal3 closed beyond 1.0 um of their pins and the windows of different nets
+kept apart (`flow/route_clock_first.tcl`), and holds them while the other
+nets are routed. `make signoff` signs off the ECO's layout by default;
+`SIGNOFF_VARIANT=base` signs off the flow's database.
+
+A review of R17f's tree found that `scan_en` is timed from the ideal clock
+edge while every other `core_clk` port is timed from the clock at the
+registers, so the hold repair after the tree adds 1,163 buffers, most of them for scan
+enable pins (`doc/design_review.rst`, F5). The constraint has not been
+changed.
 
 Release 1.3 (run R12) is the layout of the RTL before the latency hold was
-removed. No hand-off of the present RTL has been released. Rows marked R15 come from R15's layout, whose prefetch buffers hold 16 words, and rows marked R16 from R16's flow stages. The
-bench rows come from `make ci` at commit c79f9b8 (run CI21); CI22 at 9c73395 gave the same figures.
+removed. No hand-off of the present RTL has been released. The bench rows
+come from `make ci` at commit c79f9b8 (run CI21); the RTL and testbench have
+not changed since, and CI25 at e599521 gave the same rates. The layout rows
+come from R17g's sign-off and own checks.
 
 ## Targets and results
 
@@ -52,26 +67,26 @@ bench rows come from `make ci` at commit c79f9b8 (run CI21); CI22 at 9c73395 gav
 | Rate with independent lane counts | reported | 4.0 over the middle of 48 events | CI21, bench `test=independent` |
 | Rate with the lanes' loads varying (0 to 16 clusters a lane in each of 1,200 events, `hit_ready` high) | the sustained rate, as far as the loads and the slots allow (the bench asks at least 98% of that allowance) | 3.845 words a cycle against 3.859 (99.6%) at 12 slots; over seeds 1 to 4, 98.8 to 99.6% at 12 slots and 98.7 to 100% at 32; 16-word buffers: 3.706 (96.0%) | CI21, bench `test_loads`; seeds 2 to 4 and 32 slots run by hand at 369fbfa |
 | Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: 676 events over 14 in the bench, worst 317 after `hit_ready` was low, 264 in `tag_span`, 67 in `test_loads` (628 events), 37 in the other directed cases | CI21, bench, every event measured |
-| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items on R15's layout, whose buffers hold 16 words | CI21, `signoff` bench; `signoff` gatesim on R15's ECO layout with the testbench of 394a089 |
+| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items on R17g's layout | R17g, `signoff` bench and gatesim |
 | Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | CI21, `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: the reset of `u_config.decode`, which no check drawn from the specification can catch) | CI21, `signoff` mutants |
-| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 48,806 after synthesis (with ABC's buffers and ties), 62,053 after placement, before the clock tree, padding, hold and repair buffers and diodes (R15, 16-word buffers: 45,117 and 56,124) | R16 flow stages |
-| Starting utilization | 52% | 54.2% of the core less the keep-out at the floorplan, cells with scan flops and ties and the eight SRAMs (open, `signoff/pending`) | R16, `make check-floorplan` |
-| Routed setup slack, slow corner, aged | 0 | +0.005 ns in `func` (worst path `u_prefetch0` to the merger's output data), +6.586 ns in `shift`; no failing endpoint (the flow's database: -0.401 ns at 32, own extraction); R16: +0.004 ns, hold +0.100 ns, in the flow's estimate on the global routes, not yet measured routed | R15, `signoff` slack; R16 global route |
-| Routed hold slack | 0 | +0.107 ns at fast, +0.293 ns at slow unaged, every mode passes | R15, `signoff` slack |
-| Clock insertion delay | at most 2.7 ns | 2.303 ns (slow, aged), 1.014 ns (fast) | R15, `make check-clock` (func) |
-| Clock skew | at most 0.6 ns | 0.513 ns (slow), 0.222 ns (fast) | R15, `make check-clock` (func) |
-| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 13,428 tree pins over 0.4 ns (worst 0.297 ns); 57.2 ps at typical; sign-off's clock group passes | R15, `make check-clock` (func and shift) and `signoff` clocks |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 45.5 um of trunk wire on Metal2 and Metal3 beyond pin access on 12 nets, at most 6.8 um on one net; no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (release 1.3: 3,905.6 um on 624 nets) | R15, trunk report of `make check-clock` |
-| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | no pin over its limit (worst 0.579 ns at an SRAM address pin, whose limit is 0.595 ns; the flow's database: 310 data pins over); capacitance and fanout pass; every port buffered | R15, `signoff` electrical |
-| Antenna ratio | kit rules | no net over the ratio | R15, `signoff` antenna |
-| Nothing on TopMetal2, TM2.bR | none | 0 shapes | R15, `make check-topmetal2` |
-| Static IR drop | at most 2% per rail | 1.87 mV (0.16%) on VDD, 1.52 mV (0.13%) on VSS, fed at the TopMetal1 crossings | R15, `signoff` ir |
-| Power on the workload | reported | 34.7 mW at typical | R15, `signoff` power |
-| Routing | clean | 0 violations, opens or shorts in sign-off's routing check (6 of 6 items); the ECO's routings each ended at 0 violations | R15, `signoff` routing |
-| DRC and LVS | clean | DRC passes (3 of 3 items, 6,015 s), no waiver; LVS passes (11 of 11 items) with the SRAMs as black boxes | R15, `signoff` drc and lvs |
-| Scan chains | at most 600 flops, ring flops alone | 15 core chains of at most 468 flops and a ring chain of 105, shifted on the final netlist | R15, `make scan-shift-final` |
-| No unknown control output after reset | none | passes | R15, `make xcheck` |
+| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 48,806 after synthesis (with ABC's buffers and ties), 60,274 after placement, before the clock tree, hold and repair buffers and diodes; 45,358 in the final netlist, buffers and ties aside | R17f flow stages; R17g, `signoff` size |
+| Starting utilization | 52% | 54.2% of the core less the keep-out at the floorplan, cells with scan flops and ties and the eight SRAMs (open, `signoff/pending`) | R17f and CI25, `make check-floorplan` |
+| Routed setup slack, slow corner, aged | 0 | +0.037 ns in `func` (worst path `u_merger/skid_valid` to `u_merger/hit_data[86]`), +7.180 ns in `shift`; no failing endpoint (the flow's database: -0.209 ns at 21, the ECO's extraction) | R17g, `signoff` slack |
+| Routed hold slack | 0 | +0.109 ns at fast, +0.300 ns at slow unaged, every mode passes | R17g, `signoff` slack |
+| Clock insertion delay | at most 2.7 ns | 2.219 ns (slow, aged), 0.993 ns (fast) | R17g, `make check-clock` (func) |
+| Clock skew | at most 0.6 ns | 0.443 ns (slow), 0.177 ns (fast) | R17g, `make check-clock` (func) |
+| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 15,078 tree pins over 0.4 ns (worst 0.200 ns); 62.4 ps at typical; sign-off's clock group passes | R17g, `make check-clock` (func and shift) and `signoff` clocks |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 100.5 um of trunk wire on Metal2 and Metal3 beyond pin access on 15 nets, 61.9 um of it on one net (open, `signoff/pending`); no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (R15: 45.5 um on 12 nets) | R17g, trunk report of `make check-clock` |
+| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | no pin over its limit (worst slew 0.592 ns at an SRAM data pin, whose limit is 0.595 ns; R17f's ECO left one SRAM output at 70.6 fF against 64 fF); every port buffered | R17g, `signoff` electrical |
+| Antenna ratio | kit rules | no net over the ratio | R17g, `signoff` antenna |
+| Nothing on TopMetal2, 0 shapes.bR | none | 0 shapes | R17g, `make check-topmetal2` |
+| Static IR drop | at most 2% per rail | 1.34 mV (0.11%) on VDD, 1.10 mV (0.09%) on VSS, fed at the TopMetal1 crossings | R17g, `signoff` ir |
+| Power on the workload | reported | 34.6 mW at typical | R17g, `signoff` power |
+| Routing | clean | 0 violations, opens or shorts in sign-off's routing check (6 of 6 items); the flow's and the ECO's routings each ended at 0 violations | R17g, `signoff` routing |
+| DRC and LVS | clean | DRC passes (3 of 3 items, 3,912 s), no waiver; LVS passes (11 of 11 items) with the SRAMs as black boxes | R17g, `signoff` drc and lvs |
+| Scan chains | at most 600 flops, ring flops alone | 15 core chains of at most 538 flops and a ring chain of 105, shifted on the final netlist | R17g, `make scan-shift-final` |
+| No unknown control output after reset | none | passes | R17g, `make xcheck` |
 
 The timing figures rest on the kit's SRAM Liberty views as given, whose fast
 view is characterized at -55 C while the fast corner is at -40 C.
