@@ -250,8 +250,10 @@ What failed or went unchecked
 R17f and R17g still fail the trunk-layer item of ``make check-clock``:
 100.5 um of trunk wire on Metal2 and Metal3 on 15 nets, 61.9 um of it on
 ``clock_split_net_1_019133``, whose clock balancing buffers the tree placed
-against the west core edge (x = 11 to 51 um). That net was not studied
-further. The review of R17f's tree (F4 to F8) found ``scan_en``'s input
+against the west core edge (x = 11 to 51 um). A walk of its wire in R17g's
+database finds it on Metal2 and Metal3 at x = 9.1 to 9.6 um, in the margin
+west of the core, from y = 442 to 497 um. Why the router left Metal4 and
+Metal5 there was not studied. The review of R17f's tree (F4 to F8) found ``scan_en``'s input
 delay at the ideal clock edge, which costs about 1,160 hold buffers, and
 its densest 50 um squares after the tree at up to 97.8%. Neither was
 changed, and detailed routing met no difficulty there. R17c's ECO was still
