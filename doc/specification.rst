@@ -411,15 +411,19 @@ cycle from one lane, so the buffers carry the difference. While the merger
 serves the head event from other lanes, a lane's buffer fills with hits of
 later events, and a full buffer stops its reader although the bank holds more.
 When those events become the head, their hits then come one a cycle and leave
-in beats of one hit. The buffers are sized so that the readers keep up when
-the lanes' loads vary from event to event. With 0 to 16 clusters a lane in
-each event (``test_loads``, seeds 1 to 4), 24 words give 98.8 to 99.6% of the
-rate that the loads and the slots allow at 12 slots (3.820 to 3.871 words a
-cycle) and 98.7 to 100% at 32, where 16 words gave 96.0% (seed 1, 12 slots).
-Twenty words still let the output set the rate at 32 slots, and 32 words
-gave about the rate of 24 with a shorter queue, for about 80,000 um2 more
-synthesized area over the four readers (run W1). The rotated workload, with
-one lane carrying 20 of an event's 32 hits, needs 16.
+in beats of one hit. The 24 words keep the readers up while each lane
+carries 0 to 16 clusters an event, drawn independently for every lane and
+event. On such loads (``test_loads``, seeds 1 to 4), 24 words give 98.8 to
+99.6% of the rate that the loads and the slots allow at 12 slots (3.820 to
+3.871 words a cycle) and 98.7 to 100% at 32, where 16 words gave 96.0% (seed
+1, 12 slots). On these loads twenty words still let the output set the
+rate at 32 slots, and 32 words gave about the rate of 24 with a shorter
+queue, for about 80,000 um2 more synthesized area over the four readers (run
+W1). With wider loads the output sets the rate. With 0 to 32 clusters a lane
+it sends 3.46 to 3.50 words a cycle at 12 and at 32 slots, where the loads
+and the slots allow 3.79 to 3.94, and with 0 to 24 it sends 3.62 to 3.69
+(run W2, seeds 1 to 4). The rotated workload, with one lane carrying 20 of
+an event's 32 hits, needs 16.
 
 The 24 words are a store of 20 entries, written in arrival order (entry n in
 row n / 4 and column n mod 4), and a front of one register per column that
@@ -476,9 +480,9 @@ merger when fewer than four words are stored, so a hit written in S6 in cycle
 c can leave the buffer in cycle c+4.
 
 The output can send four hits a cycle, more than the streams bring on
-average. With the buffers above it does not limit the rate on the bench's
-varying loads either, although complete events can queue for it for a while
-(see Latency).
+average. With 0 to 16 clusters a lane an event it does not limit the rate,
+although complete events can queue for it for a while (see Latency). With
+wider loads it sets the rate, as given above.
 
 Configuration ring
 ------------------

@@ -287,6 +287,8 @@ CI25   commit e599521 (CI)             global place   --         --         --  
                                                                                                       54.20% open; west column 45.8%
 CI26   commit 339dedb (CI)             global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.20% open; west column 45.8%
+W2     load range 0 to 16, 24 and      bench only     --         --         --       --         --    output sets the rate from 0 to
+       32 clusters, commit 2f0a5f0                                                                    24 clusters a lane (copies)
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
@@ -311,6 +313,7 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``ct8_separate_windows.rst``, ``r14_eco_on_clock_first.rst``,
 ``r15_latency_and_tag_span.rst``, ``r16_prefetch_depth.rst``, ``r17_east_prefetch.rst``, and
 the studies ``w1_prefetch_depth.rst`` (bench runs of four buffer depths),
+``w2_load_range.rst`` (bench runs of three load ranges),
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``
 (placement of an RTL change that is not landed), ``s2_prefetch_front.rst``
 (the registered front that is in the RTL) and ``s3_slot_paths.rst`` (the

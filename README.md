@@ -22,8 +22,8 @@ one group left open is the goals', on the latency bound listed in
 trunk-layer check (`check-clock`), which is listed there too.
 
 The 24-word buffers keep each lane's reader going while the merger serves the
-other lanes, so with the lanes' loads varying from event to event the output
-no longer limits the rate: 3.845 words a cycle against the 3.859 that the
+other lanes, so with 0 to 16 clusters a lane varying from event to event the
+output no longer limits the rate: 3.845 words a cycle against the 3.859 that the
 loads and 12 slots allow, where 16 words gave 3.706 (specification, Banks,
 prefetch and merger; run W1). The buffers did not fit the channels (R16's
 detailed routing stalled where lanes 2 and 3 meet), so all four sit in the
