@@ -8,7 +8,9 @@ so that the specification can state the range it holds for.
 We ran ``test_loads`` of commit 2f0a5f0 by hand in copies of the checkout,
 with only the upper end of the load range and the event count changed (0 to
 16 clusters and 1,200 events as in the bench, 0 to 24 and 800, 0 to 32 and
-600), at 12 and 32 slots, seeds 1 to 4. Every source offers a word each cycle
+600), at 12 and 32 slots, seeds 1 to 4. The same edit widened the load range
+of ``test_independent``, which runs after it in the same simulation, and its
+figures are not used. Every source offers a word each cycle
 and ``hit_ready`` stays high. The allowance is the test's own model of the
 loads and the slots, with the output and the readers taken as never limiting.
 A probe added to the copies of 0 to 16 clusters at 12 slots and 0 to 32 at
@@ -27,12 +29,13 @@ Clusters   Events  Rate (words a cycle)   Allowance, 12 slots    Allowance, 32 s
 From 0 to 24 clusters on, the rate is the same at 12 and at 32 slots, seed by
 seed, so the slots no longer set it. The hit port sent a beat in 99.9% of the
 cycles with either range, at 3.26 to 3.30 hits a beat with 0 to 32 clusters
-(12 and 32 slots) and at 3.40 to 3.44 with 0 to 16 (12 slots). The cause is the one given in the specification (Banks,
-prefetch and merger). A reader takes one word a cycle and holds 24, so when an
-event's share on one lane is larger than that lane has buffered, the rest of
-it leaves at one hit a beat while the other lanes' buffers are full. The 0 to
-16 rows repeat the figures of commit 369fbfa exactly. With 0 to 24 and 0 to 32
-clusters ``test_loads`` fails its 98% bound in every run, as expected.
+(12 and 32 slots) and at 3.40 to 3.44 with 0 to 16 (12 slots). The cause is
+the one given in the specification (Banks, prefetch and merger). A reader
+takes one word a cycle and holds 24, so when an event's share on one lane is
+larger than that lane has buffered, the rest of it leaves at one hit a beat
+while the other lanes' buffers are full. The 0 to 16 figures repeat those of
+commit 369fbfa exactly. With 0 to 24 and 0 to 32 clusters ``test_loads``
+fails its 98% bound in every run, as expected.
 
 The specification and the README now give 0 to 16 clusters a lane as the
 range over which the output does not set the rate. The widened loads are not
