@@ -289,6 +289,10 @@ CI26   commit 339dedb (CI)             global place   --         --         --  
                                                                                                       54.20% open; west column 45.8%
 W2     load range 0 to 16, 24 and      bench only     --         --         --       --         --    output sets the rate from 0 to
        32 clusters, commit 2f0a5f0                                                                    24 clusters a lane (copies)
+CI27   commit e4d69af (CI)             global place   --         --         --       --         --    every CI step passed; utilization
+                                                                                                      54.20% open; west column 45.8%
+CI28   commit b1712bb (CI)             global place   --         --         --       --         --    every CI step passed; utilization
+                                                                                                      54.20% open; west column 45.8%
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
