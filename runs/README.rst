@@ -293,6 +293,8 @@ CI27   commit e4d69af (CI)             global place   --         --         --  
                                                                                                       54.20% open; west column 45.8%
 CI28   commit b1712bb (CI)             global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.20% open; west column 45.8%
+CI29   commit 16bc8cd (CI)             global place   --         --         --       --         --    every CI step passed; utilization
+                                                                                                      54.20% open; west column 45.8%
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
