@@ -41,6 +41,7 @@ export CORE_AREA = 10.08 11.34 2255.04 1606.50
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/floorplan_diodes.tcl
 export PRE_PDN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export IO_PLACER_H = Metal3

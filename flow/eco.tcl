@@ -38,7 +38,8 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(ECO_DONT_USE)
 source $::env(LAYER_PARASITICS_FILE)
-source $::env(PROJECT_DIR)/flow/global_route_pre.tcl
+source $::env(PROJECT_DIR)/flow/routing_resources.tcl
+source $::env(PROJECT_DIR)/flow/macro_diodes.tcl
 
 # Parasitics
 # The platform's rules are nominal only. As in the hand-off extraction, every capacitance is
@@ -682,6 +683,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     global_route -start_incremental
     if {$pass == 1} { buffer_ports }
     if {$pass == 1} { repair_block } else { repair_sizes }
+    set diodes [macro_diode_insert $block]
+    note "pass $pass: [llength $diodes] antenna diodes at the SRAMs inserted"
     legalize $cells_pass
 
     # The hold ends before routing, since the antenna repair must be free to put a diode on any
@@ -747,6 +750,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 lassign [snapshot] cells_after
 lassign [changes $cells_before $nets_before] changed_cells removed_cells
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+set diodes_missing [macro_diode_missing $block]
 
 # Fill and supplies
 filler_placement $fill_cells
@@ -821,6 +825,8 @@ check [expr {[llength $clock_wires_final] == 0}] "clock wires" \
     "[llength $clock_wires_final] clock nets with a wire other than at the start[listing $clock_wires_final]"
 check [expr {$drc_count == 0}] "routing" "$drc_count violations of the detailed router, see [file tail $drc_report]"
 check [expr {$antenna_nets == 0}] "antennas" "$antenna_nets nets over the antenna ratio"
+check [expr {[llength $diodes_missing] == 0}] "diodes at the SRAMs" \
+    "[llength $diodes_missing] SRAM inputs or gates driven by an SRAM without a diode within $::macro_diode_reach um[listing $diodes_missing]"
 check [expr {!$unrouted}] "unrouted" "nets left unrouted"
 check [expr {!$placement_errors}] "placement" $placement_message
 
@@ -856,6 +862,8 @@ puts $channel "clock net wires with a rule kept [dict size $clock_wires], left t
     different as written [llength $clock_wires_final]"
 foreach line $pass_lines { puts $channel $line }
 puts $channel "detailed router violations $drc_count, antenna repair rounds $antenna_rounds, antenna nets $antenna_nets"
+puts $channel "SRAM inputs and gates driven by an SRAM [llength [macro_diode_targets $block]], without a diode within\
+    $::macro_diode_reach um [llength $diodes_missing]"
 puts $channel "worst setup paths after the ECO in [file tail $setup_report]"
 puts $channel [format "run time %.1f min on %d threads" [expr {([clock seconds] - $started) / 60.0}] [ord::thread_count]]
 puts $channel ""

@@ -13,7 +13,8 @@ ECO_OBJECTS = $(FLOW_DIR)/objects/ihp-sg13g2/colyton_cpe/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(CURDIR)/$(FLOW_DIR) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 ECO_INPUTS = $(ECO_SOURCE)/6_1_fill.odb $(ECO_SOURCE)/6_final.spef $(ECO_SOURCE)/6_final.sdc \
-             $(ECO_SOURCE)/1_2_yosys.v flow/eco.tcl flow/clock_wires.tcl flow/global_route_pre.tcl constraints/func.sdc \
+             $(ECO_SOURCE)/1_2_yosys.v flow/eco.tcl flow/clock_wires.tcl flow/routing_resources.tcl flow/macro_diodes.tcl \
+             constraints/func.sdc \
              $(FLOW_DIR)/longlife/longlife.sdc mk/eco.mk
 
 # The ECO reads the source's database as the router left it (6_1_fill.odb), before the final
