@@ -316,8 +316,8 @@ early-gp:
 # The hand-off views come last, so that they carry the sign-off run's power and IR drop, and the
 # abstract check's self-test follows them, since it plants its faults in the abstract that the
 # hand-off writes.
-SIGNOFF_OWN = check-clock check-clock-selftest check-topmetal2 check-topmetal2-selftest xcheck \
-              xcheck-selftest scan-shift-final
+SIGNOFF_OWN = check-clock check-clock-selftest check-topmetal2 check-topmetal2-selftest check-antenna check-antenna-selftest \
+              xcheck xcheck-selftest scan-shift-final
 SIGNOFF_OUT = build/signoff/colyton_cpe
 SIGNOFF_VARIANT = $(ECO_VARIANT)
 SIGNOFF_OWN_LOG = build/signoff-own.log

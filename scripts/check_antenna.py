@@ -1,0 +1,86 @@
+"""Antenna items of the strict deck's report: every rule of the kit's antenna deck must be present and empty."""
+
+import argparse
+import sys
+import xml.etree.ElementTree as ElementTree
+
+# Cumulative metal and via steps of the kit's deck, with and without a protection diode
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+RULES = (["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"]
+         + [f"Ant.{kind}_{layer}" for layer in LAYERS for kind in "be"]
+         + [f"Ant.{kind}_{via}" for via in VIAS for kind in "df"])
+
+
+def centre(text):
+    """Centre of a report value such as 'polygon: (x1,y1;x2,y2;...)', in um."""
+    inside = text[text.find("(") + 1:text.rfind(")")]
+    points = [tuple(float(number) for number in pair.split(",")) for pair in inside.split(";") if "," in pair]
+    if not points:
+        return text.strip()
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return f"({(min(xs) + max(xs)) / 2:.2f}, {(min(ys) + max(ys)) / 2:.2f})"
+
+
+def write_fault(source, target, top):
+    """A copy of the layout without its antenna diodes, for the check's self-test."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    cell = layout.cell(top)
+    diode = layout.cell("sg13g2_antennanp")
+    if cell is None or diode is None:
+        print(f"FAULT not planted: {top} or sg13g2_antennanp missing from {source}")
+        return 1
+    removed = [instance for instance in cell.each_inst() if instance.cell_index == diode.cell_index()]
+    for instance in removed:
+        instance.delete()
+    layout.write(target)
+    print(f"FAULT planted: {len(removed)} antenna diodes removed from {top}")
+    return 0 if removed else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report")
+    parser.add_argument("--show", type=int, default=20)
+    parser.add_argument("--write-fault", nargs=2, metavar=("GDS", "TOP"),
+                        help="write the layout GDS without antenna diodes to REPORT instead")
+    arguments = parser.parse_args()
+    if arguments.write_fault:
+        return write_fault(arguments.write_fault[0], arguments.report, arguments.write_fault[1])
+
+    try:
+        root = ElementTree.parse(arguments.report).getroot()
+    except (OSError, ElementTree.ParseError) as error:
+        print(f"FAIL antenna: the report cannot be read ({error})")
+        return 1
+
+    found = {entry.findtext("name") for entry in root.iter("category")}
+    absent = [rule for rule in RULES if rule not in found]
+    items = {}
+    for item in root.find("items").iter("item"):
+        rule = item.findtext("category").strip("'")
+        values = [centre(value.text or "") for value in item.iter("value")]
+        items.setdefault(rule, []).append(values[0] if values else "no shape")
+
+    failed = False
+    if absent:
+        print(f"FAIL antenna: {len(absent)} rules missing from the report: {' '.join(absent)}")
+        failed = True
+    for rule in sorted(items):
+        print(f"FAIL {rule}: {len(items[rule])} gates over the ratio")
+        for place in items[rule][:arguments.show]:
+            print(f"    gate at {place}")
+        if len(items[rule]) > arguments.show:
+            print(f"    and {len(items[rule]) - arguments.show} more")
+        failed = True
+    if not failed:
+        print(f"PASS antenna: {len(RULES)} rules of the strict deck, no gate over its ratio")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
