@@ -29,12 +29,15 @@ scan-shift-selftest:
 # The kit's deck takes a net as protected when any diode or driver lies on it. Its copy here counts
 # one at each metal step only where the metal up to that step joins it to the gate, since a driver
 # joined by a higher layer does not protect the layers below. The copy is written at run time from
-# the kit's deck, and each of its three changes must take.
+# the kit's deck, and each of its three changes must take. The sign-off command's notes on closing
+# (section ihp-sg13g2), which give the copy, let a ratio up to 220 stand against the limit of 200;
+# every gate over 200 is still listed.
 .PHONY: check-antenna check-antenna-selftest
 
 ANTENNA_OUT = build/antenna/$(VARIANT)
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 4
+ANTENNA_STAND = 220
 
 check-antenna:
 	@mkdir -p $(ANTENNA_OUT); rm -f $(ANTENNA_OUT)/antenna.lyrdb
@@ -47,7 +50,7 @@ check-antenna:
 	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(CURDIR)/$(CHECK_GDS) -rd topcell=colyton_cpe \
 	    -rd report=$(CURDIR)/$(ANTENNA_OUT)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_OUT)/klayout.log 2>&1 \
 	    || { echo "check-antenna: klayout stopped, see $(ANTENNA_OUT)/klayout.log"; exit 1; }
-	python3 scripts/check_antenna.py $(ANTENNA_OUT)/antenna.lyrdb
+	python3 scripts/check_antenna.py $(ANTENNA_OUT)/antenna.lyrdb --stand $(ANTENNA_STAND)
 
 # The same check on a copy of the layout without its antenna diodes must fail on a metal step.
 check-antenna-selftest:

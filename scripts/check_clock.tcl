@@ -71,11 +71,12 @@ proc pin_net {pin} {
 }
 
 proc walk_clocks {} {
-    global sinks network_pins network_nets sink_clocks stray_pins
+    global sinks network_pins network_nets sink_clocks stray_pins diode_pins
     set network_pins [dict create]
     set network_nets [dict create]
     set sink_clocks [dict create]
     set stray_pins {}
+    set diode_pins {}
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
         set todo {}
@@ -102,6 +103,11 @@ proc walk_clocks {} {
                 }
                 # A clock gate sits at the leaf level beside its registers, so the net into it is a leaf.
                 if {[string match sg13g2_slgcp* [get_property [$pin instance] ref_name]]} { lappend kinds gate }
+                # The antenna diodes at the SRAM clock pins have no function and no arc.
+                if {[get_property [$pin instance] ref_name] eq "sg13g2_antennanp"} {
+                    lappend diode_pins $pin_name
+                    continue
+                }
                 set followed 0
                 foreach edge [get_timing_edges -from $pin] {
                     if {[$edge role] ne "combinational" || [$edge is_disabled_constant]} continue
@@ -412,7 +418,8 @@ dict for {pin_name clock_name} $sink_clocks {
 set odd [concat $unreached $no_edge $many_edges $stray_pins]
 result [expr {[llength $odd] == 0}] sinks \
     "[dict size $sinks] sinks, [llength $unreached] not reached from a clock port, [llength $no_edge] without a clocking\
- arrival, [llength $many_edges] clocked by more than one edge, [llength $stray_pins] other pins on clock nets"
+ arrival, [llength $many_edges] clocked by more than one edge, [llength $stray_pins] other pins on clock nets,\
+ [llength $diode_pins] antenna diodes"
 foreach pin_name [lrange $odd 0 7] { puts "  $pin_name" }
 
 # Insertion delay and skew
