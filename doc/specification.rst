@@ -855,6 +855,24 @@ y = 23.68 um and VDD from y = 61.48 um, so the block is fed at every
 crossing outside the keep-out (594 VDD and 600 VSS points). Static IR drop
 must stay within 2% on each rail.
 
+Every SRAM input and every gate that an SRAM output drives has an antenna
+diode (``sg13g2_antennanp``) of its own on the same net, within 40 um of its
+pin. The wire inside an SRAM takes up to 41% of the kit's antenna ratio at
+its inputs, and neither that wire nor the order in which the layers join a
+driver to a gate is seen by the router's antenna check, which takes any
+driver on the net as protection. A driver that only a higher metal joins
+protects nothing on the layers below, so a net that reaches an SRAM pin
+through Metal3 and drops to it on Metal2 can break the ratio in the GDS while
+the check passes. The diodes of the SRAM inputs take their sites in the
+floorplan, in the first rows beyond the 10 um halo in front of each pin, so
+no cell of the channel stands between them. The clock pins, whose nets the
+tree replaces, and the gates behind the SRAM outputs get theirs before global
+routing, on the nearest free site, and a gate that a later repair adds behind
+an SRAM output gets one too (``flow/macro_diodes.tcl``). ``make
+check-antenna`` measures the ratio in the GDS with a copy of the kit's deck
+that counts a driver or diode at each metal step only where the metal up to
+that step joins it to the gate.
+
 Internal interfaces
 -------------------
 

@@ -270,6 +270,11 @@ R17f   commit e599521, macro block     sign-off       +0.039     0          +0.1
 R17g   ECO of ba49bae on R17f's        sign-off       +0.037     0          +0.109   0          0     capacitance miss buffered;
        routed database, make signoff                                                                  DRC passes (3,912 s);
                                                                                                       SIGNOFF OPEN (goals)
+R18    commit 88fdd03, antenna         sign-off       -0.008     -0.008     +0.104   0          0     62,093 placed with 1,860
+       diodes at the SRAMs (flow,                                                                     diodes, 56.4%; 2,376 diodes in
+       ECO, make signoff)                                                                             all; ECO in three passes;
+                                                                                                      SIGNOFF OPEN (slack,
+                                                                                                      electrical, goals)
 CI17   commit 394a089 (CI)             global place   --         --         --       --         --    every CI step passed
 CI18   commit ffa303e (CI)             global place   --         --         --       --         --    every CI step passed
 CI19   commit 852e6d8 (CI)             global place   --         --         --       --         --    every CI step passed
@@ -295,6 +300,8 @@ CI28   commit b1712bb (CI)             global place   --         --         --  
                                                                                                       54.20% open; west column 45.8%
 CI29   commit 16bc8cd (CI)             global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.20% open; west column 45.8%
+CI30   tree of commit 88fdd03 (CI)     global place   --         --         --       --         --    every CI step passed; utilization
+                                                                                                      54.50% open; west column 46.0%
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
@@ -317,7 +324,8 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``e11_fixed_clock_wires.rst``, ``r11_r12_clean_checkout.rst``,
 ``ct7_clock_first_routing.rst``, ``r13_clock_first_signoff.rst``,
 ``ct8_separate_windows.rst``, ``r14_eco_on_clock_first.rst``,
-``r15_latency_and_tag_span.rst``, ``r16_prefetch_depth.rst``, ``r17_east_prefetch.rst``, and
+``r15_latency_and_tag_span.rst``, ``r16_prefetch_depth.rst``, ``r17_east_prefetch.rst``,
+``r18_sram_diodes.rst``, and
 the studies ``w1_prefetch_depth.rst`` (bench runs of four buffer depths),
 ``w2_load_range.rst`` (bench runs of three load ranges),
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``

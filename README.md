@@ -9,17 +9,31 @@ puts the hits back in event order, and a merger sends up to four hits a cycle
 on a 128-bit port. The block runs at 120 MHz on IHP SG13G2 with eight kit SRAMs
 and is configured over the chip's register ring at 20 MHz.
 
-![Placed block (run R17f, `make place-report`): SRAM rows with the lane back ends and SRAM interface registers in the two channels, lane front ends and slot table in the west column, merger and the four prefetch buffers in the east column, the empty keep-out at the northeast](doc/images/colyton_cpe_placed.png)
+![Placed block (run R18, `make place-report`): SRAM rows with the lane back ends and SRAM interface registers in the two channels, lane front ends and slot table in the west column, merger and the four prefetch buffers in the east column, the empty keep-out at the northeast](doc/images/colyton_cpe_placed.png)
 
-The block is **not signed off**. Its present layout is run R17g: the RTL with
-24-word prefetch buffers, taken through the flow at commit e599521 (run R17f)
-and through the ECO stage of commit ba49bae, whose only change is that a net
-over its driver's capacitance limit gets the same repair as one over the slew
-limit (`runs/r17_east_prefetch.rst`). The sign-off command gives SIGNOFF OPEN
-on that layout: 27 check groups pass, DRC with no waiver among them, and the
-one group left open is the goals', on the latency bound listed in
-`signoff/pending`. `make signoff` as a whole still fails, on the project's own
+The block is **not signed off**. Its present layout is run R18: the RTL with
+24-word prefetch buffers, taken from an empty build folder through the flow
+and the ECO stage of commit 88fdd03, which puts an antenna diode beside every
+SRAM input and every gate that an SRAM output drives
+(`runs/r18_sram_diodes.rst`). The sign-off command's run in `make signoff`
+fails on that layout on two misses, which are now listed in `signoff/pending`:
+setup misses by 8 ps at one bank read capture, and one SRAM output is 0.29 fF
+over its capacitance limit. With those rows, a run of the two groups alone
+reads them open. LVS passes; sign-off's DRC of R18 had not ended when this
+was written (R17g's passed with no waiver). The goals' group is open on the
+latency bound. `make signoff` as a whole also fails on the project's own
 trunk-layer check (`check-clock`), which is listed there too.
+
+The wire inside an SRAM and a driver that joins a net only above a given
+layer are both unseen by the router's antenna check, so nets into the SRAMs
+could break the kit's antenna ratio in the GDS while the check passed. Each
+SRAM input now has a diode placed in the floorplan in front of its pin, and
+the SRAM clock pins and the gates behind the SRAM outputs get theirs before
+global routing. `make check-antenna` measures the ratio in the GDS with a
+copy of the kit's deck that counts a driver or diode only from the metal that
+joins it. On R18 it finds no SRAM net over the ratio, and five gates at 200.0
+to 204.5 against 200, three of them behind stream input ports, which stand
+under the 220 allowed with that copy (integration notes, Pins).
 
 The 24-word buffers keep each lane's reader going while the merger serves the
 other lanes, so with 0 to 16 clusters a lane varying from event to event the
@@ -32,14 +46,13 @@ keep-out so that the column is 60% used at placement. With a 30 um gap it was
 74% used and detailed routing stalled beside the hit pins (R17e). R17f's
 detailed routing ended at 0 violations in 13 minutes.
 
-Open items stand in `signoff/pending`. The starting utilization is 54.2%
+Open items stand in `signoff/pending`. The starting utilization is 54.5%
 against 52% within one point, since the buffers grew after the outline was
-fixed. The latency bound is not guaranteed for every stream at 4.0 words a
+fixed, and the diodes add 0.3 points. The latency bound is not guaranteed for every stream at 4.0 words a
 cycle, and the bench's worst case is 317 cycles, after `hit_ready` was low;
 with varying loads complete events queue for the output while every slot is
-held (67 cycles at 12 slots). The clock trunk wire below Metal4 is 100.5 um on
-15 nets, 61.9 um of it on one net between clock balancing buffers placed
-against the west core edge, so `make signoff` fails on `check-clock`. The
+held (67 cycles at 12 slots). The clock trunk wire below Metal4 is 53.1 um on
+21 nets, at most 5.4 um on one, so `make signoff` fails on `check-clock`. The
 route stage routes the clock trunks first, on their own, with Metal2 and
 Metal3 closed beyond 1.0 um of their pins and the windows of different nets
 kept apart (`flow/route_clock_first.tcl`), and holds them while the other
@@ -48,15 +61,16 @@ nets are routed. `make signoff` signs off the ECO's layout by default;
 
 A review of R17f's tree found that `scan_en` is timed from the ideal clock
 edge while every other `core_clk` port is timed from the clock at the
-registers, so the hold repair after the tree adds 1,163 buffers, most of them for scan
-enable pins (`doc/design_review.rst`, F5). The constraint has not been
-changed.
+registers, so the hold repair after the tree added 1,163 buffers in R17f, most
+of them for scan enable pins (`doc/design_review.rst`, F5), and 732 in R18.
+The constraint has not been changed.
 
 Release 1.3 (run R12) is the layout of the RTL before the latency hold was
 removed. No hand-off of the present RTL has been released. The bench rows
 come from `make ci` at commit c79f9b8 (run CI21); the RTL and testbench have
 not changed since, and CI25 at e599521 gave the same rates. The layout rows
-come from R17g's sign-off and own checks.
+come from R18's sign-off and own checks, except the cell counts, the power
+and the DRC, which name their runs.
 
 ## Targets and results
 
@@ -67,26 +81,26 @@ come from R17g's sign-off and own checks.
 | Rate with independent lane counts | reported | 4.0 over the middle of 48 events | CI21, bench `test=independent` |
 | Rate with the lanes' loads varying (0 to 16 clusters a lane in each of 1,200 events, `hit_ready` high) | the sustained rate, as far as the loads and the slots allow (the bench asks at least 98% of that allowance) | 3.845 words a cycle against 3.859 (99.6%) at 12 slots; over seeds 1 to 4, 98.8 to 99.6% at 12 slots and 98.7 to 100% at 32; 16-word buffers: 3.706 (96.0%) | CI21, bench `test_loads`; seeds 2 to 4 and 32 slots run by hand at 369fbfa |
 | Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: 676 events over 14 in the bench, worst 317 after `hit_ready` was low, 264 in `tag_span`, 67 in `test_loads` (628 events), 37 in the other directed cases | CI21, bench, every event measured |
-| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items on R17g's layout | R17g, `signoff` bench and gatesim |
+| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items on R18's layout | R18, `signoff` bench and gatesim |
 | Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | CI21, `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: the reset of `u_config.decode`, which no check drawn from the specification can catch) | CI21, `signoff` mutants |
-| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 48,806 after synthesis (with ABC's buffers and ties), 60,274 after placement, before the clock tree, hold and repair buffers and diodes; 45,358 in the final netlist, buffers and ties aside | R17f flow stages; R17g, `signoff` size |
-| Starting utilization | 52% | 54.2% of the core less the keep-out at the floorplan, cells with scan flops and ties and the eight SRAMs (open, `signoff/pending`) | R17f and CI25, `make check-floorplan` |
-| Routed setup slack, slow corner, aged | 0 | +0.037 ns in `func` (worst path `u_merger/skid_valid` to `u_merger/hit_data[86]`), +7.180 ns in `shift`; no failing endpoint (the flow's database: -0.209 ns at 21, the ECO's extraction) | R17g, `signoff` slack |
-| Routed hold slack | 0 | +0.109 ns at fast, +0.300 ns at slow unaged, every mode passes | R17g, `signoff` slack |
-| Clock insertion delay | at most 2.7 ns | 2.219 ns (slow, aged), 0.993 ns (fast) | R17g, `make check-clock` (func) |
-| Clock skew | at most 0.6 ns | 0.443 ns (slow), 0.177 ns (fast) | R17g, `make check-clock` (func) |
-| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 15,078 tree pins over 0.4 ns (worst 0.200 ns); 62.4 ps at typical; sign-off's clock group passes | R17g, `make check-clock` (func and shift) and `signoff` clocks |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 100.5 um of trunk wire on Metal2 and Metal3 beyond pin access on 15 nets, 61.9 um of it on one net (open, `signoff/pending`); no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (R15: 45.5 um on 12 nets) | R17g, trunk report of `make check-clock` |
-| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | no pin over its limit (worst slew 0.592 ns at an SRAM data pin, whose limit is 0.595 ns; R17f's ECO left one SRAM output at 70.6 fF against 64 fF); every port buffered | R17g, `signoff` electrical |
-| Antenna ratio | kit rules | no net over the ratio | R17g, `signoff` antenna |
-| Nothing on TopMetal2, 0 shapes.bR | none | 0 shapes | R17g, `make check-topmetal2` |
-| Static IR drop | at most 2% per rail | 1.34 mV (0.11%) on VDD, 1.10 mV (0.09%) on VSS, fed at the TopMetal1 crossings | R17g, `signoff` ir |
+| Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 62,093 after placement with the 1,860 diodes at the SRAM inputs, before the clock tree, hold and repair buffers and the other diodes (R17f: 48,806 after synthesis with ABC's buffers and ties, 60,274 after placement; 45,358 in R17g's final netlist, buffers and ties aside) | R18 flow stages; R17f and R17g |
+| Starting utilization | 52% | 54.5% of the core less the keep-out at the floorplan, cells with scan flops, ties and the 1,860 antenna diodes at the SRAM inputs (0.3 points), and the eight SRAMs (open, `signoff/pending`) | R18 and CI30, `make check-floorplan` |
+| Routed setup slack, slow corner, aged | 0 | -0.008 ns in `func` at one endpoint, a bank's read data to its capture register (`u_bank3/u_sram/B_DOUT[15]` to `u_bank3/read_capture[15]`; open, `signoff/pending`), +7.047 ns in `shift` (the flow's database: -0.191 ns at 19, the ECO's extraction) | R18, `signoff` slack |
+| Routed hold slack | 0 | +0.104 ns at fast, +0.310 ns at slow unaged, every mode passes | R18, `signoff` slack |
+| Clock insertion delay | at most 2.7 ns | 2.191 ns (slow, aged), 0.955 ns (fast) | R18, `make check-clock` (func) |
+| Clock skew | at most 0.6 ns | 0.567 ns (slow), 0.207 ns (fast) | R18, `make check-clock` (func) |
+| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 14,728 tree pins over 0.4 ns (worst 0.198 ns); sign-off's clock group passes | R18, `make check-clock` (func and shift) and `signoff` clocks |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 53.1 um of trunk wire on Metal2 and Metal3 beyond pin access on 21 nets, at most 5.4 um on one net (open, `signoff/pending`); no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (R17g: 100.5 um on 15 nets) | R18, trunk report of `make check-clock` |
+| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | one SRAM output at 64.29 fF against 64 fF (`u_table0/u_sram/A_DOUT[5]`, with a gate and its antenna diode; open, `signoff/pending`); no other pin over its limit (worst slew 0.572 ns at an SRAM data pin, whose limit is 0.595 ns); every port buffered | R18, `signoff` electrical |
+| Antenna ratio | kit rules | no net over the ratio in sign-off's check; in the GDS, with a driver or diode counted only from the metal that joins it, no SRAM net over 200 and five gates at 200.0 to 204.5, three of them behind stream input ports (up to 220 may stand with that deck) | R18, `signoff` antenna and `make check-antenna` |
+| Nothing on TopMetal2, 0 shapes.bR | none | 0 shapes | R18, `make check-topmetal2` |
+| Static IR drop | at most 2% per rail | 1.74 mV (0.15%) on VDD, 1.54 mV (0.13%) on VSS, fed at the TopMetal1 crossings | R18, `signoff` ir |
 | Power on the workload | reported | 34.6 mW at typical | R17g, `signoff` power |
-| Routing | clean | 0 violations, opens or shorts in sign-off's routing check (6 of 6 items); the flow's and the ECO's routings each ended at 0 violations | R17g, `signoff` routing |
-| DRC and LVS | clean | DRC passes (3 of 3 items, 3,912 s), no waiver; LVS passes (11 of 11 items) with the SRAMs as black boxes | R17g, `signoff` drc and lvs |
-| Scan chains | at most 600 flops, ring flops alone | 15 core chains of at most 538 flops and a ring chain of 105, shifted on the final netlist | R17g, `make scan-shift-final` |
-| No unknown control output after reset | none | passes | R17g, `make xcheck` |
+| Routing | clean | 0 violations, opens or shorts in sign-off's routing check (6 of 6 items); the flow's and the ECO's routings each ended at 0 violations | R18, `signoff` routing |
+| DRC and LVS | clean | LVS passes (11 of 11 items) with the SRAMs as black boxes; DRC of R18 not ended when this was written (R17g: passes, 3 of 3 items, 3,912 s, no waiver) | R18 and R17g, `signoff` drc and lvs |
+| Scan chains | at most 600 flops, ring flops alone | 15 core chains of at most 538 flops and a ring chain of 105, shifted on the final netlist | R18, `make scan-shift-final` |
+| No unknown control output after reset | none | passes | R18, `make xcheck` |
 
 The timing figures rest on the kit's SRAM Liberty views as given, whose fast
 view is characterized at -55 C while the fast corner is at -40 C.
@@ -136,7 +150,7 @@ Metal4 and Metal5 spacing violations, DRC misses and one short
 | `tests/cases/` | directed cases written by the reference model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings and the floorplan, power grid, scan, placement, clock tree and routing hooks |
-| `scripts/` | long-life set-up generator, floorplan, clock, TopMetal2, reset and scan checks, power feed points, hand-off views |
+| `scripts/` | long-life set-up generator, floorplan, clock, TopMetal2, antenna, reset and scan checks, power feed points, hand-off views |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, verification, integration notes |
 | `runs/` | table and records of the flow runs |
@@ -145,8 +159,9 @@ Metal4 and Metal5 spacing violations, DRC misses and one short
 
 The project needs the `signoff` command (sign-off of the block; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
-Icarus Verilog, Python 3, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and
-rumur for `make model`.
+Icarus Verilog, Python 3, KLayout with its Python module (the TopMetal2 and
+antenna checks), the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and rumur for
+`make model`.
 
 ## Commands
 
@@ -166,8 +181,8 @@ and shifts a pattern through every scan chain.
 Other targets: `make place` (the flow through detailed placement), `make final`
 (the flow to GDS and the routed picture), `make eco` (the ECO stage on the
 routed database), `make signoff` (from a clean checkout: the flow to GDS, the
-ECO stage, the own checks `check-clock`, `check-topmetal2`, `xcheck` and
-`scan-shift-final` with their self-tests on the ECO's layout, every check of
+ECO stage, the own checks `check-clock`, `check-topmetal2`, `check-antenna`,
+`xcheck` and `scan-shift-final` with their self-tests on the ECO's layout, every check of
 `signoff run` with `--record` on it, then the hand-off views and the
 self-test of their abstract check, `handoff-lef-selftest`; it fails where one
 of them fails), `make mutants` (coverage and mutants), `make model`
