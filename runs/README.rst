@@ -302,6 +302,8 @@ CI29   commit 16bc8cd (CI)             global place   --         --         --  
                                                                                                       54.20% open; west column 45.8%
 CI30   tree of commit 88fdd03 (CI)     global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.50% open; west column 46.0%
+CI31   commit 1edac2b (CI)             global place   --         --         --       --         --    every CI step passed; utilization
+                                                                                                      54.50% open; west column 46.0%
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
