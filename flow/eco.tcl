@@ -88,16 +88,17 @@ proc clock_net {net} {
     return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
 }
 
+# The timer prints a flattened register's name with bare brackets, which the database escapes
+# (u_bank2/read_capture\[31\]$_DFF_P_), so an instance pin is looked up through the timer.
 proc pin_net {name} {
     global block
-    set slash [string last / $name]
-    if {$slash < 0} {
+    if {[string first / $name] < 0} {
         set port [$block findBTerm $name]
         return [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
     }
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} { return NULL }
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { return NULL }
+    set iterm [sta::sta_to_db_pin $pin]
     return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
@@ -107,6 +108,32 @@ proc limit_violators {check} {
     foreach line [split $text "\n"] {
         if {![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> pin slack]} continue
         dict lappend found [expr {[clock_net [pin_net $pin]] ? "clock" : "data"}] "$pin $slack"
+    }
+    return $found
+}
+
+# The timer's violator list leaves out a pin that is over its capacitance limit by less than
+# about a femtofarad: in run R18 it listed nothing while u_table0/u_sram/A_DOUT[5] stood at
+# 64.29 fF against 64, the figure that sign-off reads from the same extraction. The worst pins are
+# therefore listed with their figures and compared here, against the limit less a share of it.
+proc capacitance_violators {margin} {
+    set count 2000
+    tee -quiet -variable text [list report_check_types -max_capacitance -max_count $count -no_line_splits -digits 6]
+    set found {data {} clock {}}
+    set listed 0
+    set largest 0.0
+    set last 0.0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)} $line -> pin limit load last]} continue
+        incr listed
+        set largest [expr {max($largest, $limit)}]
+        set slack [expr {$limit * (1.0 - $margin) - $load}]
+        if {$slack >= 0} continue
+        dict lappend found [expr {[clock_net [pin_net $pin]] ? "clock" : "data"}] "$pin [format %.5f $slack]"
+    }
+    # The list is in order of slack, so a full one must reach past the margin of every limit in it.
+    if {$listed == 0 || ($listed == $count && $last < $margin * $largest)} {
+        error "capacitance check: $listed pins listed, the last at a slack of $last"
     }
     return $found
 }
@@ -179,7 +206,7 @@ proc measure {} {
     dict set figures hold_tns [sta::total_negative_slack -corner fast -min]
     dict set figures hold_paths [path_violators fast min]
     dict set figures slew [limit_violators -max_slew]
-    dict set figures cap [limit_violators -max_capacitance]
+    dict set figures cap [capacitance_violators 0.0]
     dict set figures fanout [fanout_violators]
     dict set figures ports [unbuffered_ports]
     return $figures
@@ -269,6 +296,114 @@ proc buffer_ports {} {
     note "[llength $port_buffers] output ports buffered: $port_buffers"
 }
 
+# SRAM read registers at their pins
+# Each SRAM output drives one capture register, which the wrappers mean to stand at the pin: a
+# bank's read leaves about 0.45 ns for wire and skew, and the read's access time grows by about
+# 2.2 ps per fF of load. The placer left them up to 317 um from their pins, drawn towards the
+# prefetch buffers and the lane logic. In run R18, u_table0/read_capture[5] stood 295 um from its
+# pin, with 64.3 fF on an output limited to 64 fF, and the worst bank read missed setup by 8 ps
+# with 35 fF. A capture register further than read_reach from its pin is therefore moved in front
+# of the pin with the tie cell of its reset, and legalization puts each on the nearest free site
+# within the register's placement region. Its antenna diodes then follow it, so that they stay
+# beside the gate that they protect.
+set read_reach 20.0
+
+proc read_registers_to_pins {} {
+    global block read_reach register_masters
+    set micron [$block getDbUnitsPerMicron]
+    set leaves {}
+    set followers {}
+    set farthest 0.0
+    lassign [snapshot] cells_then
+    foreach sram [$block getInsts] {
+        if {![[$sram getMaster] isBlock]} continue
+        set box [$sram getBBox]
+        foreach output [$sram getITerms] {
+            set net [$output getNet]
+            if {![$output isOutputSignal] || $net eq "NULL"} continue
+            set registers {}
+            set diodes {}
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                    lappend diodes $inst
+                    continue
+                }
+                incr loads
+                if {[[$inst getMaster] getName] in $register_masters} { lappend registers $iterm }
+            }
+            if {$loads != 1 || [llength $registers] != 1} continue
+            set data [lindex $registers 0]
+            set register [$data getInst]
+            lassign [$output getAvgXY] found px py
+            lassign [$data getAvgXY] found dx dy
+            set distance [expr {double(abs($dx - $px) + abs($dy - $py)) / $micron}]
+            if {$distance <= $read_reach} continue
+            set farthest [expr {max($farthest, $distance)}]
+
+            # In front of the pin, on the SRAM edge that holds it
+            set master [$register getMaster]
+            set x [expr {$px - [$master getWidth] / 2}]
+            if {[$box yMax] - $py < $py - [$box yMin]} {
+                set y [$box yMax]
+            } else {
+                set y [expr {[$box yMin] - [$master getHeight]}]
+            }
+            set cells [list $register]
+            foreach iterm [$register getITerms] {
+                set other [$iterm getNet]
+                if {![$iterm isInputSignal] || $other eq "NULL" || [llength [$other getITerms]] != 2} continue
+                foreach tie [$other getITerms] {
+                    if {[string match sg13g2_tie* [[[$tie getInst] getMaster] getName]]} { lappend cells [$tie getInst] }
+                }
+            }
+            foreach cell $cells {
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+            }
+            lappend followers [list $register $diodes]
+            lappend leaves [[[$register findITerm CLK] getNet] getName]
+        }
+    }
+    legalize $cells_then
+
+    lassign [snapshot] cells_then
+    foreach entry $followers {
+        lassign $entry register diodes
+        lassign [$register getLocation] x y
+        foreach diode $diodes {
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+        }
+    }
+    legalize $cells_then
+    note [format "%d SRAM read registers moved to their pins, the farthest from %.1f um" [llength $followers] $farthest]
+    return [lsort -unique $leaves]
+}
+
+# Distance from its SRAM pin of every load on an SRAM output, diodes among them
+proc read_register_distances {} {
+    global block
+    set micron [$block getDbUnitsPerMicron]
+    set distances {}
+    foreach sram [$block getInsts] {
+        if {![[$sram getMaster] isBlock]} continue
+        foreach output [$sram getITerms] {
+            set net [$output getNet]
+            if {![$output isOutputSignal] || $net eq "NULL"} continue
+            lassign [$output getAvgXY] found px py
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [$iterm getAvgXY] found x y
+                lappend distances [expr {double(abs($x - $px) + abs($y - $py)) / $micron}]
+            }
+        }
+    }
+    return $distances
+}
+
 # Drive, setup and hold
 # The repair removes no buffers. Removing one merges the global routes of two nets, and routes
 # read back from guides often miss the pin where they join (GRT-0703).
@@ -304,19 +439,20 @@ proc stronger_cell {master} {
     return [lindex $best 0]
 }
 
-# The data nets over the slew limit less a margin, or over their driver's capacitance limit,
-# each once. The margin covers a net that a later pass routes again as a neighbour: in run R13
-# the last pass left one inverter's net of seven loads at 1.002 ns, which the pass before had
-# read just under the limit. A net over the capacitance limit takes the same repair, a stronger
-# driver or a buffer at the driver, which is the only repair for an SRAM output.
+# The data nets over the slew limit less a margin, or over their driver's capacitance limit less
+# a share of it, each once. The margins cover a net that a later pass routes again as a
+# neighbour: in run R13 the last pass left one inverter's net of seven loads at 1.002 ns, which
+# the pass before had read just under the limit. A net over the capacitance limit takes the same
+# repair, a stronger driver or a buffer at the driver, which is the only repair for an SRAM output.
 set slew_margin 0.03
+set capacitance_margin 0.03
 
 proc slew_nets {} {
-    global slew_margin
+    global slew_margin capacitance_margin
     set_max_transition [expr {$::longlife_data_transition - $slew_margin}] [current_design]
     set violators [limit_violators -max_slew]
     set_max_transition $::longlife_data_transition [current_design]
-    set over_capacitance [limit_violators -max_capacitance]
+    set over_capacitance [capacitance_violators $capacitance_margin]
     set nets {}
     foreach entry [concat [dict get $violators data] [dict get $over_capacitance data]] {
         set net [pin_net [lindex $entry 0]]
@@ -675,14 +811,21 @@ set rerouted_all [dict create]
 set neighbours 0
 set touched_clock {}
 set leaves_released {}
+set read_leaves {}
+set read_distances_before [read_register_distances]
 set antenna_rounds 0
 set pass_lines {}
 for {set pass 1} {$pass <= $passes} {incr pass} {
     lassign [snapshot] cells_pass nets_pass
     foreach object $released { $object setDoNotTouch 1 }
     global_route -start_incremental
-    if {$pass == 1} { buffer_ports }
-    if {$pass == 1} { repair_block } else { repair_sizes }
+    if {$pass == 1} {
+        buffer_ports
+        set read_leaves [read_registers_to_pins]
+        repair_block
+    } else {
+        repair_sizes
+    }
     set diodes [macro_diode_insert $block]
     note "pass $pass: [llength $diodes] antenna diodes at the SRAMs inserted"
     legalize $cells_pass
@@ -704,7 +847,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         [llength $near_leaves][listing $near_leaves]"
     foreach name [dict keys $rerouted] {
         set net [$block findNet $name]
-        if {[clock_net $net] && $name ni $leaves_released} { lappend touched_clock $name }
+        if {[clock_net $net] && $name ni $leaves_released && $name ni $read_leaves} { lappend touched_clock $name }
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         dict set rerouted_all $name 1
     }
@@ -855,7 +998,13 @@ puts $channel "cells added [tcl::mathop::+ 0 {*}[dict values $added]], resized $
 dict for {master count} [lsort -stride 2 -index 0 $added] { puts $channel "    $master $count" }
 puts $channel "nets routed again [dict size $rerouted_all], neighbours among them $neighbours (clock leaf nets\
     [llength [lsort -unique $leaves_released]]), other clock nets among them [llength $touched_clock]"
-puts $channel "clock leaf nets [dict size $leaf_wires], with another wire after the ECO $leaves_rewritten"
+puts $channel "clock leaf nets [dict size $leaf_wires], with another wire after the ECO $leaves_rewritten,\
+    of SRAM read registers moved to their pins [llength $read_leaves]"
+set read_distances_after [read_register_distances]
+puts $channel [format "SRAM output loads %d, farthest from the SRAM pin %.1f um before and %.1f um after, mean %.1f and %.1f um" \
+    [llength $read_distances_after] [tcl::mathfunc::max {*}$read_distances_before] [tcl::mathfunc::max {*}$read_distances_after] \
+    [expr {[tcl::mathop::+ {*}$read_distances_before] / [llength $read_distances_before]}] \
+    [expr {[tcl::mathop::+ {*}$read_distances_after] / [llength $read_distances_after]}]]
 puts $channel "clock net wires with a rule kept [dict size $clock_wires], left to the router for a new pin $clock_wires_left,\
     changed before routing [llength [lsort -unique $clock_wires_changed]], rewritten by the router\
     [llength [lsort -unique $clock_wires_moved]], different after routing [llength [lsort -unique $clock_wires_differ]],\
