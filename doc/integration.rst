@@ -82,7 +82,7 @@ Ports                                    R17f pins, x (um)
 ``ring_in_*``, ``ring_out_*``            287.52 to 405.12
 =======================================  =====================
 
-The block puts no antenna diode on its ports. In R18's GDS, measured with
+The block puts no antenna diode on its ports. In R19's GDS, measured with
 ``make check-antenna``, the block's own wire already takes 200.0 to 204.5 of
 the kit's cumulative ratio of 200 at the first gate behind three stream
 inputs (``clu2_data[77]``, ``clu3_data[40]`` and ``clu3_data[57]``, each into

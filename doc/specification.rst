@@ -633,9 +633,10 @@ branches.
 Below each tap the tool builds its tree with clusters of at most eight sinks,
 and a tree behind every clock gate, so each gate drives exactly one buffer.
 In each SRAM wrapper the clock inverter drives the SRAM and one buffer, and
-the 32 read capture registers hang on a small tree behind that buffer. They
-are therefore clocked later than the SRAM, which gives their 0.45 ns read
-path some of the 2 ns of hold slack that they have at the fast corner.
+the 32 read capture registers hang on a small tree behind that buffer. The
+balancing step below pads the SRAM's branch as well, so a bank's capture
+registers are clocked within 0.14 ns of their SRAM, earlier or later, and a
+table's 0.17 to 0.41 ns after it (late arrivals at the slow corner, run R19).
 
 Given a list of nets, the tool does not balance a gated branch against the
 registers next to it, and a gate with its own tree is about 0.7 ns later than
@@ -842,8 +843,13 @@ handshake then run along the channels, and the merger's late take and the
 buffers' front words stay within the column. Channel B meets the east column
 only in the 100 um below the keep-out, which buffers placed in that channel
 crowd. Each bank's read capture and retiming
-registers sit in a strip of three rows along its pin edge, since the read
-data leaves them about 0.15 ns for their wire at the slow corner.
+registers sit in a strip four rows deep along its pin edge, since the read
+data leaves them about 0.15 ns for their wire at the slow corner. Placement
+still spreads them along the strip, and leaves a table's capture registers
+in the lane's region, up to 317 um from their pins. The ECO stage therefore
+moves every capture register that stands more than 20 um from its SRAM pin,
+with its antenna diode and the tie cell of its reset, to the nearest free
+sites in front of the pin.
 
 Signals route on Metal2 to Metal5. The grid uses Metal1 followpin rails,
 Metal5 straps (also across the SRAMs' Metal4 supply pins) and TopMetal1

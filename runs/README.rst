@@ -304,6 +304,13 @@ CI30   tree of commit 88fdd03 (CI)     global place   --         --         --  
                                                                                                       54.50% open; west column 46.0%
 CI31   commit 1edac2b (CI)             global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.50% open; west column 46.0%
+R19a   R18's flow, ECO with the        sign-off       +0.012     0          +0.104   0          --    254 read registers at their pins;
+       SRAM read registers at their                                                                   6 slew pins over 1 ns on two
+       pins (unlanded)                                                                                register nets; DRC stopped
+R19b   commit c54ef2e on R18's flow    sign-off       +0.031     0          +0.104   0          --    ECO in two passes, 73 cells
+       database (ECO, make signoff)                                                                   added, 40 resized; DRC not ended
+CI32   commit c54ef2e (CI)             global place   --         --         --       --         --    every CI step passed; utilization
+                                                                                                      54.50% open; west column 46.0%
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
@@ -327,7 +334,7 @@ Records: ``p1_first_placement.rst``, ``p3_reorder_buffer.rst``,
 ``ct7_clock_first_routing.rst``, ``r13_clock_first_signoff.rst``,
 ``ct8_separate_windows.rst``, ``r14_eco_on_clock_first.rst``,
 ``r15_latency_and_tag_span.rst``, ``r16_prefetch_depth.rst``, ``r17_east_prefetch.rst``,
-``r18_sram_diodes.rst``, and
+``r18_sram_diodes.rst``, ``r19_read_registers.rst``, and
 the studies ``w1_prefetch_depth.rst`` (bench runs of four buffer depths),
 ``w2_load_range.rst`` (bench runs of three load ranges),
 ``l1_latency_hold.rst`` (testbench only), ``s1_prefetch_front.rst``

@@ -11,18 +11,20 @@ and is configured over the chip's register ring at 20 MHz.
 
 ![Placed block (run R18, `make place-report`): SRAM rows with the lane back ends and SRAM interface registers in the two channels, lane front ends and slot table in the west column, merger and the four prefetch buffers in the east column, the empty keep-out at the northeast](doc/images/colyton_cpe_placed.png)
 
-The block is **not signed off**. Its present layout is run R18: the RTL with
-24-word prefetch buffers, taken from an empty build folder through the flow
-and the ECO stage of commit 88fdd03, which puts an antenna diode beside every
-SRAM input and every gate that an SRAM output drives
-(`runs/r18_sram_diodes.rst`). The sign-off command's run in `make signoff`
-fails on that layout on two misses, which are now listed in `signoff/pending`:
-setup misses by 8 ps at one bank read capture, and one SRAM output is 0.29 fF
-over its capacitance limit. With those rows, a run of the two groups alone
-reads them open. LVS passes; sign-off's DRC of R18 had not ended when this
-was written (R17g's passed with no waiver). The goals' group is open on the
-latency bound. `make signoff` as a whole also fails on the project's own
-trunk-layer check (`check-clock`), which is listed there too.
+The block is **not signed off**. Its present layout is run R19: R18's flow
+database (the RTL with 24-word prefetch buffers, and an antenna diode beside
+every SRAM input and every gate that an SRAM output drives, from an empty
+build folder at commit 88fdd03) through the ECO stage of commit c54ef2e, which
+moves every SRAM read capture register that stands more than 20 um from its
+SRAM pin in front of the pin (`runs/r19_read_registers.rst`). The farthest
+load of an SRAM output stands 105 um from its pin, the largest load on an SRAM
+output is 26.5 fF against its limit of 64 fF, and the worst SRAM read has
++0.050 ns of setup slack. The sign-off command's slack and electrical groups
+pass, and so do LVS, routing and antennas; sign-off's DRC of R19 had not ended
+when this was written (R18's passed, 3 of 3 items, no waiver). The goals'
+group is open on the latency bound. `make signoff` as a whole also fails on
+the project's own trunk-layer check (`check-clock`), which is listed in
+`signoff/pending` too.
 
 The wire inside an SRAM and a driver that joins a net only above a given
 layer are both unseen by the router's antenna check, so nets into the SRAMs
@@ -31,7 +33,7 @@ SRAM input now has a diode placed in the floorplan in front of its pin, and
 the SRAM clock pins and the gates behind the SRAM outputs get theirs before
 global routing. `make check-antenna` measures the ratio in the GDS with a
 copy of the kit's deck that counts a driver or diode only from the metal that
-joins it. On R18 it finds no SRAM net over the ratio, and five gates at 200.0
+joins it. On R19 it finds no SRAM net over the ratio, and five gates at 200.0
 to 204.5 against 200, three of them behind stream input ports, which stand
 under the 220 allowed with that copy (integration notes, Pins).
 
@@ -62,15 +64,16 @@ nets are routed. `make signoff` signs off the ECO's layout by default;
 A review of R17f's tree found that `scan_en` is timed from the ideal clock
 edge while every other `core_clk` port is timed from the clock at the
 registers, so the hold repair after the tree added 1,163 buffers in R17f, most
-of them for scan enable pins (`doc/design_review.rst`, F5), and 732 in R18.
+of them for scan enable pins (`doc/design_review.rst`, F5), and 732 in R18,
+whose tree R19 keeps.
 The constraint has not been changed.
 
 Release 1.3 (run R12) is the layout of the RTL before the latency hold was
 removed. No hand-off of the present RTL has been released. The bench rows
 come from `make ci` at commit c79f9b8 (run CI21); the RTL and testbench have
 not changed since, and CI25 at e599521 gave the same rates. The layout rows
-come from R18's sign-off and own checks, except the cell counts, the power
-and the DRC, which name their runs.
+come from R19's sign-off and own checks, except the cell counts and the
+starting utilization, which come from R18's flow stages that R19 keeps.
 
 ## Targets and results
 
@@ -81,26 +84,26 @@ and the DRC, which name their runs.
 | Rate with independent lane counts | reported | 4.0 over the middle of 48 events | CI21, bench `test=independent` |
 | Rate with the lanes' loads varying (0 to 16 clusters a lane in each of 1,200 events, `hit_ready` high) | the sustained rate, as far as the loads and the slots allow (the bench asks at least 98% of that allowance) | 3.845 words a cycle against 3.859 (99.6%) at 12 slots; over seeds 1 to 4, 98.8 to 99.6% at 12 slots and 98.7 to 100% at 32; 16-word buffers: 3.706 (96.0%) | CI21, bench `test_loads`; seeds 2 to 4 and 32 slots run by hand at 369fbfa |
 | Last end marker to first beat | at most 14 cycles | 13 on the workload; not guaranteed: 676 events over 14 in the bench, worst 317 after `hit_ready` was low, 264 in `tag_span`, 67 in `test_loads` (628 events), 37 in the other directed cases | CI21, bench, every event measured |
-| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items on R18's layout | R18, `signoff` bench and gatesim |
+| Bench runs, RTL and gate level | all pass | 16 of 16 bench items on the RTL; 24 of 24 gate-level items on R19's layout | R19, `signoff` bench and gatesim |
 | Coverage | 90% lines and branches | 99.7% of lines, 99.0% of branches | CI21, `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor: the reset of `u_config.decode`, which no check drawn from the specification can catch) | CI21, `signoff` mutants |
 | Cells as placed | about 30,000 (estimate); corrected plan about 56,600 at `SLOTS` = 12 | 62,093 after placement with the 1,860 diodes at the SRAM inputs, before the clock tree, hold and repair buffers and the other diodes (R17f: 48,806 after synthesis with ABC's buffers and ties, 60,274 after placement; 45,358 in R17g's final netlist, buffers and ties aside) | R18 flow stages; R17f and R17g |
-| Starting utilization | 52% | 54.5% of the core less the keep-out at the floorplan, cells with scan flops, ties and the 1,860 antenna diodes at the SRAM inputs (0.3 points), and the eight SRAMs (open, `signoff/pending`) | R18 and CI30, `make check-floorplan` |
-| Routed setup slack, slow corner, aged | 0 | -0.008 ns in `func` at one endpoint, a bank's read data to its capture register (`u_bank3/u_sram/B_DOUT[15]` to `u_bank3/read_capture[15]`; open, `signoff/pending`), +7.047 ns in `shift` (the flow's database: -0.191 ns at 19, the ECO's extraction) | R18, `signoff` slack |
-| Routed hold slack | 0 | +0.104 ns at fast, +0.310 ns at slow unaged, every mode passes | R18, `signoff` slack |
-| Clock insertion delay | at most 2.7 ns | 2.191 ns (slow, aged), 0.955 ns (fast) | R18, `make check-clock` (func) |
-| Clock skew | at most 0.6 ns | 0.567 ns (slow), 0.207 ns (fast) | R18, `make check-clock` (func) |
-| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 14,728 tree pins over 0.4 ns (worst 0.198 ns); sign-off's clock group passes | R18, `make check-clock` (func and shift) and `signoff` clocks |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 53.1 um of trunk wire on Metal2 and Metal3 beyond pin access on 21 nets, at most 5.4 um on one net (open, `signoff/pending`); no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire (R17g: 100.5 um on 15 nets) | R18, trunk report of `make check-clock` |
-| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | one SRAM output at 64.29 fF against 64 fF (`u_table0/u_sram/A_DOUT[5]`, with a gate and its antenna diode; open, `signoff/pending`); no other pin over its limit (worst slew 0.572 ns at an SRAM data pin, whose limit is 0.595 ns); every port buffered | R18, `signoff` electrical |
-| Antenna ratio | kit rules | no net over the ratio in sign-off's check; in the GDS, with a driver or diode counted only from the metal that joins it, no SRAM net over 200 and five gates at 200.0 to 204.5, three of them behind stream input ports (up to 220 may stand with that deck) | R18, `signoff` antenna and `make check-antenna` |
-| Nothing on TopMetal2, 0 shapes.bR | none | 0 shapes | R18, `make check-topmetal2` |
-| Static IR drop | at most 2% per rail | 1.74 mV (0.15%) on VDD, 1.54 mV (0.13%) on VSS, fed at the TopMetal1 crossings | R18, `signoff` ir |
+| Starting utilization | 52% | 54.5% of the core less the keep-out at the floorplan, cells with scan flops, ties and the 1,860 antenna diodes at the SRAM inputs (0.3 points), and the eight SRAMs (open, `signoff/pending`) | R18 and CI32, `make check-floorplan` |
+| Routed setup slack, slow corner, aged | 0 | +0.031 ns in `func` (a merger path), +7.047 ns in `shift`; the SRAM reads +0.050 ns or more (the flow's database: -0.191 ns at 19 endpoints, the ECO's extraction) | R19, `signoff` slack |
+| Routed hold slack | 0 | +0.104 ns at fast, +0.276 ns at slow unaged, every mode passes | R19, `signoff` slack |
+| Clock insertion delay | at most 2.7 ns | 2.186 ns (slow, aged), 0.955 ns (fast) | R19, `make check-clock` (func) |
+| Clock skew | at most 0.6 ns | 0.563 ns (slow), 0.206 ns (fast) | R19, `make check-clock` (func) |
+| Clock slew | at most 0.4 ns at every tree pin; 150 ps at register clock pins at typical | 0 of 14,728 tree pins over 0.4 ns (worst 0.197 ns); sign-off's clock group passes | R19, `make check-clock` (func and shift) and `signoff` clocks |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | all trunk wire | 53.1 um of trunk wire on Metal2 and Metal3 beyond pin access on 21 nets, at most 5.4 um on one net (open, `signoff/pending`); no narrow trunk wire; no shape of another net, and no SRAM pin or obstruction, within 0.42 um of the double-width trunk wire | R19, trunk report of `make check-clock` |
+| Data slew, capacitance, fanout | 1 ns, kit limits, 8 | no pin over its limit: worst slew 0.991 ns (`u_merger/_9555_/B`), largest SRAM output load 26.5 fF against 64 fF (`u_table3/u_sram/A_DOUT[4]`); every port buffered | R19, `signoff` electrical |
+| Antenna ratio | kit rules | no net over the ratio in sign-off's check; in the GDS, with a driver or diode counted only from the metal that joins it, no SRAM net over 200 and five gates at 200.0 to 204.5, three of them behind stream input ports (up to 220 may stand with that deck) | R19, `signoff` antenna and `make check-antenna` |
+| Nothing on TopMetal2, 0 shapes.bR | none | 0 shapes | R19, `make check-topmetal2` |
+| Static IR drop | at most 2% per rail | 1.75 mV (0.15%) on VDD, 1.54 mV (0.13%) on VSS, fed at the TopMetal1 crossings | R19, `signoff` ir |
 | Power on the workload | reported | 34.6 mW at typical | R17g, `signoff` power |
-| Routing | clean | 0 violations, opens or shorts in sign-off's routing check (6 of 6 items); the flow's and the ECO's routings each ended at 0 violations | R18, `signoff` routing |
-| DRC and LVS | clean | LVS passes (11 of 11 items) with the SRAMs as black boxes; DRC of R18 not ended when this was written (R17g: passes, 3 of 3 items, 3,912 s, no waiver) | R18 and R17g, `signoff` drc and lvs |
-| Scan chains | at most 600 flops, ring flops alone | 15 core chains of at most 538 flops and a ring chain of 105, shifted on the final netlist | R18, `make scan-shift-final` |
-| No unknown control output after reset | none | passes | R18, `make xcheck` |
+| Routing | clean | 0 violations, opens or shorts in sign-off's routing check (6 of 6 items); the flow's and the ECO's routings each ended at 0 violations | R19, `signoff` routing |
+| DRC and LVS | clean | LVS passes (11 of 11 items) with the SRAMs as black boxes; DRC of R19 not ended when this was written (R18: passes, 3 of 3 items, 8,964 s, no waiver) | R19 and R18, `signoff` drc and lvs |
+| Scan chains | at most 600 flops, ring flops alone | 15 core chains of at most 538 flops and a ring chain of 105, shifted on the final netlist | R19, `make scan-shift-final` |
+| No unknown control output after reset | none | passes | R19, `make xcheck` |
 
 The timing figures rest on the kit's SRAM Liberty views as given, whose fast
 view is characterized at -55 C while the fast corner is at -40 C.
@@ -215,22 +218,24 @@ later stage follows one that reruns.
 `make unit-sizes` writes the specification's size tables from the RTL and a
 flow run.
 
-`make eco` is the ECO stage on the routed database, written into the
-variant `base_eco`. It runs up to four passes within one session and stops
-after the first whose routed result is clean. The first repairs drive, setup and
-hold, buffers output ports, legalizes only the cells that it added or
-changed, and routes again the changed nets and the nets whose wire lies over
-a changed cell, then repairs antennas. It times the nets that it changes on
+`make eco` is the ECO stage on the routed database, written into the variant
+`base_eco`. It runs up to four passes within one session and stops after the
+first whose routed result is clean. The first moves every SRAM read capture
+register that stands more than 20 um from its SRAM pin in front of the pin,
+with its antenna diodes and the tie cell of its reset, repairs drive, setup
+and hold, buffers output ports, legalizes only the cells that it added or
+changed, and routes again the changed nets and the nets whose wire lies over a
+changed cell, then repairs antennas. It times the nets that it changes on
 placement estimates. The later passes work on an extraction of the routed
-block, so they see those nets as routed, and only resize cells and buffer
-slew drivers that have no stronger size, aiming 0.03 ns under the slew
-limit. The wire of every clock net with the trunk rule is copied before the
-first pass. While the router runs, the rules are off and each trunk wire is
-given to it as fixed wiring, with patches that show it at its drawn width
-and the rule's spacing, since the router reads wires back at the default
-width (`runs/e11_fixed_clock_wires.rst`); the copies are put back after it.
-Leaf clock nets are routed like signal nets where a changed cell lies under
-them (`runs/r14_eco_on_clock_first.rst`). The stage fails while its own
-report lists violations, and `make signoff` signs off its variant
-(`SIGNOFF_VARIANT=base` signs off the flow's routed database instead, as in
-run R8).
+block, so they see those nets as routed, and only resize cells and buffer slew
+drivers that have no stronger size, aiming 0.03 ns under the slew limit and 3%
+under each pin's capacitance limit. The wire of every clock net with the trunk
+rule is copied before the first pass. While the router runs, the rules are off
+and each trunk wire is given to it as fixed wiring, with patches that show it
+at its drawn width and the rule's spacing, since the router reads wires back
+at the default width (`runs/e11_fixed_clock_wires.rst`); the copies are put
+back after it. Leaf clock nets are routed like signal nets where a changed
+cell lies under them (`runs/r14_eco_on_clock_first.rst`) or a moved read
+register hangs on them. The stage fails while its own report lists violations,
+and `make signoff` signs off its variant (`SIGNOFF_VARIANT=base` signs off the
+flow's routed database instead, as in run R8).
