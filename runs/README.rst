@@ -307,8 +307,10 @@ CI31   commit 1edac2b (CI)             global place   --         --         --  
 R19a   R18's flow, ECO with the        sign-off       +0.012     0          +0.104   0          --    254 read registers at their pins;
        SRAM read registers at their                                                                   6 slew pins over 1 ns on two
        pins (unlanded)                                                                                register nets; DRC stopped
-R19b   commit c54ef2e on R18's flow    sign-off       +0.031     0          +0.104   0          --    ECO in two passes, 73 cells
-       database (ECO, make signoff)                                                                   added, 40 resized; DRC not ended
+R19b   commit c54ef2e on R18's flow    sign-off       +0.031     0          +0.104   0          0     ECO in two passes, 73 cells
+       database (ECO, make signoff)                                                                   added, 40 resized; SIGNOFF FAIL
+                                                                                                      on two stale pending rows alone,
+                                                                                                      goals open
 CI32   commit c54ef2e (CI)             global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.50% open; west column 46.0%
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================

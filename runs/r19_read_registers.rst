@@ -115,9 +115,9 @@ machine for R19b::
 R19b
 ----
 
-R19b is the ECO of commit c54ef2e, run by ``make signoff`` in a checkout
-whose build folder held R18's flow stages, which ``make`` kept since none of
-their inputs had changed. Its first pass moved the same 254 registers as
+R19b is the ECO of commit c54ef2e, run by ``make eco`` in a checkout whose
+build folder held R18's flow stages, which ``make`` kept since none of their
+inputs had changed; ``make signoff`` then found the ECO up to date. Its first pass moved the same 254 registers as
 R19a's and routed 3,121 nets again, and the second pass, on the extraction of
 the first, buffered the two register nets that R19a had left::
 
@@ -150,8 +150,8 @@ clock insertion / skew, slow (ns)      2.191 / 0.567       2.186 / 0.563
 trunk wire off Metal4 and Metal5       53.1 um on 21 nets  53.1 um on 21 nets
 IR drop VDD / VSS                      0.15% / 0.13%       0.15% / 0.13%
 LVS                                    11 of 11 items      11 of 11 items
-DRC                                    3 of 3 items        not ended when this
-                                       (8,964 s)           was written
+DRC                                    3 of 3 items        3 of 3 items
+                                       (8,964 s)           (9,524 s)
 =====================================  ==================  ==================
 
 R18's DRC ran to its end in this session, in a run of its own
@@ -192,6 +192,19 @@ layout passes both::
     PASS  electrical   19 of 19 items passed, 150 s
     PASS  slack        36 of 36 items passed, 150 s
 
+Every other group of the run in ``make signoff`` passed but goals, which is
+open on the latency bound, and its DRC ran to its end::
+
+    PASS  drc          3 of 3 items passed, 9524 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    SIGNOFF FAIL colyton_cpe (not signed off): 26 passed; failed: slack, electrical; open: goals;
+        not applicable: frozen, rebuilt, levels, faults, record
+
+The run wrote its figures to ``runs/signoff.csv`` (``--record``): setup
++0.031 ns, hold +0.104 ns, 34.63 mW on the workload. ``make signoff`` was
+stopped in its last step, the hand-off views, which had been built from the
+same layout by hand before (below).
+
 Own checks
 ----------
 
@@ -206,7 +219,12 @@ slow corner (0.955 and 0.206 ns at fast), no tree pin over 0.4 ns (worst
 since the ECO keeps every trunk wire.
 ``make xcheck`` and ``make scan-shift-final`` pass on R19b's netlist (15 core
 chains of at most 538 flops and a ring chain of 105), and each own check's
-self-test caught its planted fault.
+self-test caught its planted fault. ``make handoff`` and
+``make handoff-lef-selftest`` were run by hand while sign-off's DRC ran
+(``make signoff`` runs them after the sign-off command). The hand-off's timing
+summary reads +0.031 ns of aged setup and +0.104 ns of hold at fast in
+``func``, its abstract check passes every item, and its self-test caught each
+planted fault.
 
 What failed or went unchecked
 -----------------------------
@@ -220,5 +238,4 @@ below Metal4, the latency bound and the starting utilization stay open in
 pass whose routed result is clean at the limit itself, so it did not repair
 that pin further. The seven endpoints that missed after the first pass's
 routing were cleared by the second pass and not listed. The later capture
-clock was measured in the timer only. Sign-off's DRC of R19b had
-not ended when this was written.
+clock was measured in the timer only.

@@ -20,11 +20,12 @@ SRAM pin in front of the pin (`runs/r19_read_registers.rst`). The farthest
 load of an SRAM output stands 105 um from its pin, the largest load on an SRAM
 output is 26.5 fF against its limit of 64 fF, and the worst SRAM read has
 +0.050 ns of setup slack. The sign-off command's slack and electrical groups
-pass, and so do LVS, routing and antennas; sign-off's DRC of R19 had not ended
-when this was written (R18's passed, 3 of 3 items, no waiver). The goals'
-group is open on the latency bound. `make signoff` as a whole also fails on
-the project's own trunk-layer check (`check-clock`), which is listed in
-`signoff/pending` too.
+pass once the two rows of R18's misses are out of `signoff/pending`, and so do
+DRC (no waiver), LVS, routing and antennas. The run in `make signoff`, which
+read `signoff/pending` with those rows still in it, gave SIGNOFF FAIL on them
+alone (`runs/r19_read_registers.rst`). The goals' group is open on the latency
+bound. `make signoff` as a whole also fails on the project's own trunk-layer
+check (`check-clock`), which is listed in `signoff/pending` too.
 
 The wire inside an SRAM and a driver that joins a net only above a given
 layer are both unseen by the router's antenna check, so nets into the SRAMs
@@ -99,9 +100,9 @@ starting utilization, which come from R18's flow stages that R19 keeps.
 | Antenna ratio | kit rules | no net over the ratio in sign-off's check; in the GDS, with a driver or diode counted only from the metal that joins it, no SRAM net over 200 and five gates at 200.0 to 204.5, three of them behind stream input ports (up to 220 may stand with that deck) | R19, `signoff` antenna and `make check-antenna` |
 | Nothing on TopMetal2, 0 shapes.bR | none | 0 shapes | R19, `make check-topmetal2` |
 | Static IR drop | at most 2% per rail | 1.75 mV (0.15%) on VDD, 1.54 mV (0.13%) on VSS, fed at the TopMetal1 crossings | R19, `signoff` ir |
-| Power on the workload | reported | 34.6 mW at typical | R17g, `signoff` power |
+| Power on the workload | reported | 34.6 mW at typical | R19, `signoff` power |
 | Routing | clean | 0 violations, opens or shorts in sign-off's routing check (6 of 6 items); the flow's and the ECO's routings each ended at 0 violations | R19, `signoff` routing |
-| DRC and LVS | clean | LVS passes (11 of 11 items) with the SRAMs as black boxes; DRC of R19 not ended when this was written (R18: passes, 3 of 3 items, 8,964 s, no waiver) | R19 and R18, `signoff` drc and lvs |
+| DRC and LVS | clean | DRC passes (3 of 3 items, 9,524 s, no waiver); LVS passes (11 of 11 items) with the SRAMs as black boxes | R19, `signoff` drc and lvs |
 | Scan chains | at most 600 flops, ring flops alone | 15 core chains of at most 538 flops and a ring chain of 105, shifted on the final netlist | R19, `make scan-shift-final` |
 | No unknown control output after reset | none | passes | R19, `make xcheck` |
 
