@@ -313,6 +313,8 @@ R19b   commit c54ef2e on R18's flow    sign-off       +0.031     0          +0.1
                                                                                                       goals open
 CI32   commit c54ef2e (CI)             global place   --         --         --       --         --    every CI step passed; utilization
                                                                                                       54.50% open; west column 46.0%
+CI33   commit 99f73af (CI)             global place   --         --         --       --         --    every CI step passed; utilization
+                                                                                                      54.50% open; west column 46.0%
 =====  ==============================  =============  =========  =========  =======  =========  ====  ==========================
 
 CI1 is the CI run of ``make ci`` on a fresh clone, which stops after global
